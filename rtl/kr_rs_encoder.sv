@@ -38,17 +38,42 @@ module kr_rs_encoder (
     return product;
   endfunction
 
-  function automatic logic [63:0] divide_step(input logic [63:0] remainder, input logic [7:0] data_byte);
-    logic [7:0]  feedback;
-    logic [63:0] shifted;
-    feedback = data_byte ^ remainder[63:56];
-    shifted = {remainder[55:0], 8'h00};
-    for (int k = 0; k < 8; k++) begin
-      shifted[8*k +: 8] = shifted[8*k +: 8] ^ gf_times(feedback, GEN[k]);
+  // Bit b of constant * value is the parity of value under row b of the product matrix.
+  function automatic logic [7:0] product_row(input logic [7:0] constant, input int row);
+    logic [7:0] mask;
+    logic [7:0] column_value;
+    for (int column = 0; column < 8; column++) begin
+      column_value = gf_times(8'(1 << column), constant);
+      mask[column] = column_value[row];
     end
-    return shifted;
+    return mask;
   endfunction
 
+  // Two division steps in one: with u = c_{2n-1} ^ r7 and v = c_{2n} ^ r6,
+  // r_k' = r_{k-2} ^ (g_{k-1} ^ g_k g7) u ^ g_k v. Row masks are packed as [64k + 8b +: 8].
+  function automatic logic [511:0] division_rows(input logic first);
+    logic [511:0] rows;
+    logic [7:0]   factor;
+    for (int k = 0; k < 8; k++) begin
+      if (first) begin
+        factor = ((k == 0) ? 8'h00 : GEN[k - 1]) ^ gf_times(GEN[k], GEN[7]);
+      end else begin
+        factor = GEN[k];
+      end
+      for (int b = 0; b < 8; b++) begin
+        rows[64*k + 8*b +: 8] = product_row(factor, b);
+      end
+    end
+    return rows;
+  endfunction
+
+  localparam logic [511:0] FIRST_ROWS = division_rows(1'b1);
+  localparam logic [511:0] SECOND_ROWS = division_rows(1'b0);
+
+  logic        hold_valid;
+  logic [15:0] hold_data;
+  logic        hold_cw_first;
+  logic        hold_frame_first;
   logic [63:0] remainder;               // r7 (x^7 coefficient) in [63:56]
   logic [6:0]  data_count;
   logic        parity_phase;
@@ -60,24 +85,58 @@ module kr_rs_encoder (
   logic [7:0]  lane0;
   logic [7:0]  lane1;
   logic [63:0] remainder_next;
+  logic [63:0] remainder_divided;
+  logic [7:0]  first_sum;
+  logic [7:0]  second_sum;
 
-  // HANDSHAKE
+  // INPUT REGISTER
 
-  // A frame starts only when the interleaver has a free bank for all of it.
-  assign enc_ready = ~parity_phase & (ilv_frame_ready | ~sch_frame_first);
-  assign accept = sch_valid & enc_ready;
+  // The scheduler sits far from the encoder, so each pair is registered before
+  // the division. A frame starts only when the interleaver has a free bank for all of it.
+  assign accept = hold_valid & ~parity_phase & (ilv_frame_ready | ~hold_frame_first);
+  assign enc_ready = ~hold_valid | accept;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+      hold_data <= '0;
+      hold_cw_first <= 1'b0;
+      hold_frame_first <= 1'b0;
+    end else if (enc_ready) begin
+      hold_valid <= sch_valid;
+      hold_data <= sch_data;
+      hold_cw_first <= sch_cw_first;
+      hold_frame_first <= sch_frame_first;
+    end
+  end
 
   // The pad byte of pair 0 is dropped, which leaves the cleared remainder at zero.
-  assign lane0 = sch_cw_first ? 8'h00 : sch_data[7:0];
-  assign lane1 = sch_data[15:8];
+  assign lane0 = hold_cw_first ? 8'h00 : hold_data[7:0];
+  assign lane1 = hold_data[15:8];
 
   // REMAINDER
-  assign remainder_next = parity_phase ? {remainder[47:0], 16'h0000}
-                                       : divide_step(divide_step(remainder, lane0), lane1);
+
+  // Each remainder bit is written as one parity over at most 17 terms, which
+  // synthesis builds as a balanced tree rather than two chained division steps.
+  assign first_sum = lane0 ^ remainder[63:56];
+  assign second_sum = lane1 ^ remainder[55:48];
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      for (int b = 0; b < 8; b++) begin
+        remainder_divided[8*k + b] = (^(first_sum & FIRST_ROWS[64*k + 8*b +: 8]))
+                                   ^ (^(second_sum & SECOND_ROWS[64*k + 8*b +: 8]))
+                                   ^ ((k >= 2) ? remainder[8*(k-2) + b] : 1'b0);
+      end
+    end
+  end
+
+  assign remainder_next = parity_phase ? {remainder[47:0], 16'h0000} : remainder_divided;
   assign remainder_enable = accept | parity_phase;
 
   kr_clock_gate u_remainder_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(remainder_enable),
     .scan_en(scan_en),
     .gated_clk(remainder_clk)
@@ -126,8 +185,8 @@ module kr_rs_encoder (
     end else begin
       enc_valid <= accept | parity_phase;
       enc_data <= parity_phase ? {remainder[55:48], remainder[63:56]} : {lane1, lane0};
-      enc_cw_first <= accept & sch_cw_first;
-      enc_frame_first <= accept & sch_frame_first;
+      enc_cw_first <= accept & hold_cw_first;
+      enc_frame_first <= accept & hold_frame_first;
     end
   end
 
