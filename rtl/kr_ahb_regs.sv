@@ -16,11 +16,13 @@ module kr_ahb_regs (
 
   input  logic        rx_clk,
   input  logic        rx_rst_n,        // synchronized
+  input  logic        rx_reset_pin_n,  // for STATUS only
   input  logic [26:0] rx_count_inc,
   output logic [31:0] rx_ctrl,
 
   input  logic        tx_clk,
   input  logic        tx_rst_n,        // synchronized
+  input  logic        tx_reset_pin_n,  // for STATUS only
   input  logic [7:0]  tx_count_inc,
   output logic [31:0] tx_ctrl,
 
@@ -131,6 +133,8 @@ module kr_ahb_regs (
   end
 
   // LINK RESET STATE
+  // STATUS follows the reset pins rather than the domains, because the rx domain enters reset
+  // only on an rx_clk edge and software must see a reset that is held while rx_clk is stopped.
   // The synchronizer clears to "in reset", so no rise is reported for a link
   // that is found in reset when hresetn ends.
   kr_sync2 #(
@@ -138,7 +142,7 @@ module kr_ahb_regs (
   ) u_link_reset_sync (
     .clk(hclk),
     .rst_n(hresetn),
-    .d({tx_rst_n, rx_rst_n}),
+    .d({tx_reset_pin_n, rx_reset_pin_n}),
     .q(link_running)
   );
 

@@ -64,10 +64,12 @@ module tb_ahb_regs;
     .irq(irq),
     .rx_clk(rx_clk),
     .rx_rst_n(rx_rst_n),
+    .rx_reset_pin_n(rx_rst_n),
     .rx_count_inc(rx_count_inc),
     .rx_ctrl(rx_ctrl),
     .tx_clk(tx_clk),
     .tx_rst_n(tx_rst_n),
+    .tx_reset_pin_n(tx_rst_n),
     .tx_count_inc(tx_count_inc),
     .tx_ctrl(tx_ctrl),
     .scan_en(1'b0)
