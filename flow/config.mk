@@ -1,0 +1,70 @@
+# KIT
+KIT_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_TECH_LEF = $(KIT_DIR)/lef/sg13g2_tech.lef
+KIT_CELL_LEF = $(KIT_DIR)/lef/sg13g2_stdcell.lef
+KIT_LIB_SLOW = $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+KIT_LIB_FAST = $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+KIT_RC = $(KIT_DIR)/setRC.tcl
+KIT_SITE = CoreSite
+
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_LEF = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+SRAM_LIB_SLOW = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+SRAM_LIB_FAST = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+
+# CONSTRAINTS
+CONSTRAINTS_SDC = constraints/func.sdc
+CONSTRAINTS_ASYNC_INPUTS = rx_rst_n tx_rst_n
+
+# SYNTHESIS
+SURVIVOR_DEPTH ?= 32
+SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_antennanp
+SYNTH_KEEP_MODULES = kr_branch_metric* kr_viterbi*
+SYNTH_ABC_SCRIPT = flow/abc.script
+# ABC sees no wire, flop or derate, so its target is the 8.08 ns budget less about 2 ns for those.
+SYNTH_ABC_DELAY_PS = 6000
+SYNTH_ABC_DRIVER = sg13g2_buf_4
+SYNTH_ABC_LOAD = 6.0
+
+# FLOORPLAN
+FLOORPLAN_UTILIZATION = 0.52
+FLOORPLAN_ASPECT = 2.0
+# Scan flops, the clock tree and repair come after sizing, so the synthesized area is grown by this factor.
+FLOORPLAN_CELL_GROWTH = 1.18
+FLOORPLAN_MARGIN = 10.08
+FLOORPLAN_TX_CHANNEL = 250
+FLOORPLAN_MIDDLE_GAP = 100
+FLOORPLAN_MACRO_SPACING = 4.8
+FLOORPLAN_MACRO_HALO = 40
+FLOORPLAN_FENCE = u_branch_metric.* u_viterbi_*
+FLOORPLAN_FENCE_DENSITY = 0.6
+FLOORPLAN_FENCE_BAND = 60
+FLOORPLAN_PIN_LAYER_SIDES = Metal3
+FLOORPLAN_PIN_LAYER_NORTH = Metal4
+
+# SCAN
+SCAN_CHAINS = 8
+
+# GRID
+GRID_RAIL_WIDTH = 0.44
+GRID_TOP_WIDTH = 6.0
+GRID_TOP_PITCH = 151.2
+GRID_STRAP_WIDTH = 2.0
+GRID_STRAP_PITCH = 113.4
+GRID_SRAM_STRAP_WIDTH = 2.0
+GRID_SRAM_STRAP_PITCH = 30.24
+
+# PLACEMENT
+PLACE_DENSITY = 0.55
+PLACE_PADDING = 1
+PLACE_WIDE_FANOUT = 500
+PLACE_TIMING_DRIVEN = 0
+
+# REPAIR
+REPAIR_SETUP_MARGIN = 0.0
+REPAIR_HOLD = 0
+REPAIR_HOLD_MARGIN = 0.03
+REPAIR_SLEW_MARGIN = 20
+REPAIR_CAP_MARGIN = 20
+REPAIR_PATH_METRICS = u_viterbi_*.path_metric*
