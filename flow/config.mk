@@ -18,7 +18,7 @@ CONSTRAINTS_SDC = constraints/func.sdc
 CONSTRAINTS_ASYNC_INPUTS = rx_rst_n tx_rst_n
 
 # SYNTHESIS
-SURVIVOR_DEPTH ?= 32
+SURVIVOR_DEPTH ?= 24
 SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_antennanp
 SYNTH_KEEP_MODULES = kr_branch_metric* kr_viterbi*
 SYNTH_ABC_SCRIPT = flow/abc.script

@@ -1,6 +1,6 @@
 // Link repeater datapath: west decoder, tunnel queues, east encoder and the back-channel stages.
 module kerrera_rdp #(
-  parameter int SURVIVOR_DEPTH = 32
+  parameter int SURVIVOR_DEPTH = 24
 ) (
   // WEST PORT
   input  logic         rx_clk,
