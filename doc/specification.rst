@@ -155,8 +155,11 @@ The survivors are kept by register exchange for SURVIVOR_DEPTH steps. Paths
 merge within five to eight constraint lengths, which is 20 to 32 steps for
 this code (K = 4), as section 6.4 of the same document discusses. We plan 32
 steps and allow 24 to 48 in even steps, since two steps move per cycle. The
-depth is fixed at the first synthesis to bring the block nearest its planned
-size. Each step of depth costs about 40 cells a decoder.
+depth was fixed at the first synthesis to bring the block nearest its planned
+size of about 33,000 cells. The whole block came to 53,383 cells at 32 steps
+and 51,714 at 24 (runs flow-05-fence-bm and flow-06-depth24), so the depth is
+24, about five constraint lengths. Every even depth from 24 to 48 decodes the
+testbench's noise case without error in the model.
 
 The decoded steps leave from state 0's survivor. At the end of a frame the
 trellis is in state 0, and the last SURVIVOR_DEPTH steps are flushed from
