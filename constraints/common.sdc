@@ -86,7 +86,14 @@ set_false_path -hold -from $link_resets
 # Gray pointers, flush handshakes, status bits and the request and acknowledge toggles all enter
 # their new domain at the first stage of a kr_sync2. The path is bounded to one link period so that
 # a pointer's bits arrive together, and its hold check is meaningless between unrelated clocks.
-set first_stages [get_pins -regexp {.*\.stage1(\[[0-9]+\])?\$_[A-Z0-9_]+/D}]
+# The queues' write-reset delay (u_sync_write_reset) carries an rx_clk signal within rx_clk, so it
+# keeps its ordinary setup and hold checks and is left out here.
+set first_stages {}
+foreach pin [get_pins -regexp {.*\.stage1(\[[0-9]+\])?\$_[A-Z0-9_]+/D}] {
+  if {![string match *u_sync_write_reset* [get_full_name $pin]]} {
+    lappend first_stages $pin
+  }
+}
 set_max_delay $link_period -ignore_clock_latency -to $first_stages
 set_false_path -hold -to $first_stages
 
