@@ -44,7 +44,7 @@ is in reset.
      - none
      - west
      -
-     - asserted low at any time, released on rx_clk
+     - asserted low at any time, taken and released on rx_clk
    * - rx_symbols
      - 32
      - in
@@ -525,14 +525,19 @@ has been high for 1,024 hclk cycles.
   before the reset. The cleared values arrive within the bound after the reset
   ends.
 * After hresetn alone the shadows read 0 and refill within the bound. The
-  counters themselves keep counting through it.
+  counters themselves keep counting through it. A snapshot that was crossing
+  when hresetn began is not taken after it, so with a link clock stopped that
+  domain's counters read 0 after hresetn until the clock runs again.
 
 Resets
 ------
 
-A reset never crosses into another domain as a reset. A link reset pin is
-asserted asynchronously and released through a two-stage synchronizer on its
-own clock. hresetn is taken directly by the slave.
+A reset never crosses into another domain as a reset. tx_rst_n is asserted
+asynchronously and released through a two-stage synchronizer on tx_clk.
+rx_rst_n is asserted and released through a two-stage synchronizer on rx_clk,
+so the rx domain enters reset on the second rx_clk edge after the pin falls,
+and not at all while rx_clk is stopped. hresetn is taken directly by the
+slave.
 
 .. list-table::
    :header-rows: 1

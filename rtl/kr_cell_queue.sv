@@ -131,7 +131,10 @@ module kr_cell_queue #(
       if (write_step) begin
         write_published <= write_published + PW'(1);
         write_gray <= write_gray_next;
-        write_gray_step: assert (one_step(write_gray, write_gray_next));
+        // Pointers have no reset, so the check waits until a flush has made them consistent
+        if (write_gray == to_gray(write_published)) begin
+          write_gray_step: assert (one_step(write_gray, write_gray_next));
+        end
       end
     end
   end
@@ -264,7 +267,9 @@ module kr_cell_queue #(
       if (read_step) begin
         read_published <= read_published + PW'(1);
         read_gray <= read_gray_next;
-        read_gray_step: assert (one_step(read_gray, read_gray_next));
+        if (read_gray == to_gray(read_published)) begin
+          read_gray_step: assert (one_step(read_gray, read_gray_next));
+        end
       end
     end
   end

@@ -121,6 +121,7 @@ module kerrera_rdp_tb;
   int frame_limit = 0;
   bit settings_ready = 1'b0;
   bit rx_clock_on = 1'b1;
+  bit tx_clock_on = 1'b1;
   bit strict = 1'b1;                 // a passed-over cell fails at once
 
   // ERRORS
@@ -153,7 +154,8 @@ module kerrera_rdp_tb;
     edge_time = tx_offset;
     forever begin
       #(edge_time - $realtime);
-      tx_clk = ~tx_clk;
+      if (tx_clock_on)
+        tx_clk = ~tx_clk;
       edge_time = edge_time + tx_period / 2.0;
     end
   end
@@ -254,6 +256,44 @@ module kerrera_rdp_tb;
     $display("case %s: %0d lines, %0d complete frames, %0d cells expected", case_name, rx_line_count, case_frames, cell_total);
   endtask
 
+  // BYTE ERRORS ON THE LINE
+  // An error is carried by the uncoded bit u1, which the trellis code does not see. Inverting bit 7
+  // of a soft symbol moves it by two levels within its subset and keeps its noise.
+  function automatic int frame_cycle_line(int frame, int cycle);
+    int count;
+    count = -1;
+    for (int i = case_frame_line[frame]; i < rx_line_count; i++) begin
+      if (rx_lines[i][32])
+        count++;
+      if (count == cycle)
+        return i;
+    end
+    return -1;
+  endfunction
+
+  function automatic logic [7:0] uncoded_mask(int position);
+    logic [7:0] mask;
+    for (int i = 0; i < 8; i++)
+      mask[i] = (8 * position + i) % 3 == 2;
+    return mask;
+  endfunction
+
+  function automatic void damage_byte(int frame, int codeword, int index, logic [7:0] value);
+    int position;
+    int bit_index;
+    int line;
+    position = 8 * index + codeword;
+    if ((value & ~uncoded_mask(position)) != 8'h00)
+      fail($sformatf("bench: error %h on frame byte %0d touches coded bits", value, position));
+    for (int i = 0; i < 8; i++) begin
+      if (value[i]) begin
+        bit_index = 8 * position + i;
+        line = frame_cycle_line(frame, bit_index / 12);
+        rx_lines[line][8 * ((bit_index % 12) / 3) + 7] = ~rx_lines[line][8 * ((bit_index % 12) / 3) + 7];
+      end
+    end
+  endfunction
+
   function automatic int frame_at_line(int line);
     for (int k = 0; k < case_frames; k++)
       if (case_frame_line[k] == line)
@@ -277,17 +317,21 @@ module kerrera_rdp_tb;
   real reset_release_time [32];
   bit reset_on_tx [32];
   int reset_events = 0;
+  int reset_held [2] = '{-1, -1};    // entry of the rx and tx reset now asserted
 
+  // An rx and a tx reset may overlap, so each side keeps its own open entry.
   function automatic void note_link_reset(bit on_tx, bit release_edge);
-    if (reset_events >= 32)
-      return;
     if (!release_edge) begin
+      if (reset_events >= 32)
+        return;
       reset_on_tx[reset_events] = on_tx;
       reset_assert_time[reset_events] = $realtime;
       reset_release_time[reset_events] = 1.0e12;
-    end else begin
-      reset_release_time[reset_events] = $realtime;
+      reset_held[on_tx] = reset_events;
       reset_events++;
+    end else if (reset_held[on_tx] >= 0) begin
+      reset_release_time[reset_held[on_tx]] = $realtime;
+      reset_held[on_tx] = -1;
     end
   endfunction
 
@@ -768,10 +812,7 @@ module kerrera_rdp_tb;
         high = east_idle_before($realtime) + 3 * CELLS_PER_FRAME;
         expect_counter(TX_CELLS_IDLE, low < 0 ? 0 : low, high);
       end
-      if (n < RX_COUNTERS)
-        bus_read(RX_COUNTER_BASE + 12'(4 * n), value);
-      else
-        bus_read(TX_COUNTER_BASE + 12'(4 * (n - RX_COUNTERS)), value);
+      read_counter(n, value);
       counter_value[n] = value;
       if (counter_low[n] < 0)
         continue;
@@ -794,6 +835,13 @@ module kerrera_rdp_tb;
       cells += counter_value[TX_CELLS + q];
     if (cells < CELLS_PER_FRAME * (counter_value[TX_FRAMES] - 3) || cells > CELLS_PER_FRAME * (counter_value[TX_FRAMES] + 3))
       fail($sformatf("%s: %0d cell slots counted east for %0d frames", what, cells, counter_value[TX_FRAMES]));
+  endtask
+
+  task automatic read_counter(input int n, output logic [31:0] value);
+    if (n < RX_COUNTERS)
+      bus_read(RX_COUNTER_BASE + 12'(4 * n), value);
+    else
+      bus_read(TX_COUNTER_BASE + 12'(4 * (n - RX_COUNTERS)), value);
   endtask
 
   function automatic string counter_name(int n);
@@ -957,11 +1005,11 @@ module kerrera_rdp_tb;
     bus_write(IRQ_STATUS, 32'h7);
   endtask
 
-  function automatic void play();
+  function automatic void play(int first_frame = 0);
     west_stop = rx_line_count;
     if (frame_limit > 0 && frame_limit < case_frames)
       west_stop = case_frame_line[frame_limit];
-    west_index = 0;
+    west_index = first_frame > 0 ? case_frame_line[first_frame] : 0;
     west_done = 1'b0;
     west_playing = 1'b1;
   endfunction
@@ -1011,10 +1059,37 @@ module kerrera_rdp_tb;
     $display("FIGURE cycles %0d", longint'((last_cell_time - frame_start_time[0]) / rx_period));
   endtask
 
+  // Frames 0, 1 and 5 of the case are clean apart from codeword 3 of frame 1, and every other codeword
+  // there gets four byte errors near its ends. In frames 0 and 1 the errors cancel in pairs, so the
+  // first syndrome is zero and the key equation's length first grows at an odd step.
   task automatic run_rs_errors();
+    int paired [4] = '{0, 3, 251, 254};
+    int single [4] = '{1, 2, 252, 253};
+    int corrected;
+    logic [7:0] mask;
+    corrected = 2;                   // codewords that the case corrects itself
+
+    for (int frame = 0; frame < 2; frame++) begin
+      for (int codeword = 0; codeword < 8; codeword++) begin
+        if (frame == 0 || codeword != 3) begin
+          foreach (paired[e])
+            damage_byte(frame, codeword, paired[e], uncoded_mask(8 * paired[e] + codeword));
+          corrected++;
+        end
+      end
+    end
+
+    for (int codeword = 0; codeword < 8; codeword++) begin
+      foreach (single[e]) begin
+        mask = uncoded_mask(8 * single[e] + codeword);
+        damage_byte(5, codeword, single[e], mask & -mask);
+      end
+      corrected++;
+    end
+
     bus_write(IRQ_ENABLE, 32'h1);
     run_plain();
-    expect_case(6, 0, 2, 2, 0, 11, 0, 0);
+    expect_case(6, 0, corrected, 2, 0, 11, 0, 0);
     check_counters("rs_errors");
     expect_read(IRQ_STATUS, 32'h3, "rs_errors IRQ_STATUS after a failed codeword and RS drops");
     expect_irq(1'b1, "rs_errors with IRQ_ENABLE[0]");
@@ -1124,7 +1199,8 @@ module kerrera_rdp_tb;
     check_counters("overflow");
   endtask
 
-  // Two rx resets in mid-traffic with tunnel 4 disabled. Each release puts a strobe on the third edge.
+  // Two rx resets in mid-traffic with tunnel 4 disabled, then flush corners with every tunnel enabled.
+  // Each release puts a strobe on the third edge.
   task automatic run_rx_reset();
     int low;
     int high;
@@ -1165,6 +1241,42 @@ module kerrera_rdp_tb;
       fail($sformatf("bench: %0d frames seen west after the last rx reset", west_complete));
     if (!frame_required[2] || !frame_required[9])
       fail("bench: the first frames after the rx resets are not required");
+
+    // Queue flush corners, with tunnel 4 enabled again from frame 13
+    bus_write(CTRL, 32'h0000_003F);
+    enable_restored_time = $realtime;
+    frame_limit = 24;
+
+    // E1 starts its 40th cell since the last flush at about line 332 of frame 20. That cell runs
+    // over the end of the ring, so the read side finishes it across word 0 while the write side
+    // is in reset, and the cell must still leave east as written.
+    schedule_rx_reset(20, 332);
+
+    // An rx reset during the flush that a tx reset has started
+    schedule_rx_reset(22, 630);
+    play(13);
+    wait_line(case_frame_line[22] + 600);
+    pulse_tx_reset(40);
+    wait (west_done);
+    drain();
+    wait_shadows();
+
+    expect_nothing();
+    expect_counter(RX_FRAMES, 1, 1);
+    for (int n = RX_FRAMES_ABORTED; n <= CELLS_DISABLED; n++)
+      expect_counter(n, 0, 0);
+    expect_counter(CELLS_IDLE_RX, 0, 1);
+    for (int q = 0; q < 6; q++) begin
+      entries_within(q, 23, 23, low, high);
+      expect_counter(CELLS_IN + q, low, high);
+      expect_counter(CELLS_DROP_FULL + q, 0, 0);
+      expect_counter(CELLS_DROP_FLUSH + q, 0, 0);
+    end
+    check_counters("rx_reset after the flush corners");
+    if (west_complete != 1)
+      fail($sformatf("bench: %0d frames seen west after the last rx reset", west_complete));
+    if (!frame_required[23])
+      fail("bench: the frame after the last rx reset is not required");
   endtask
 
   // The second of two tx resets falls while CTRL.TX_HOLD is set, and the hold must outlast it.
@@ -1379,6 +1491,38 @@ module kerrera_rdp_tb;
     bus_write(IRQ_STATUS, 32'h2);
     expect_read(IRQ_STATUS, 32'h0, "ahb IRQ_STATUS after W1C");
     expect_irq(1'b0, "ahb after W1C");
+
+    // Both link clocks stop across an hresetn, so the shadows clear and no snapshot can refill them
+    @(negedge rx_clk);
+    rx_clock_on = 1'b0;
+    @(negedge tx_clk);
+    tx_clock_on = 1'b0;
+    repeat (8) @(negedge hclk);
+    for (int n = 0; n < RX_COUNTERS + TX_COUNTERS; n++) begin
+      read_counter(n, value);
+      counter_value[n] = value;
+    end
+    for (int n = 0; n < RX_COUNTERS + TX_COUNTERS; n++) begin
+      read_counter(n, value);
+      if (value != counter_value[n])
+        fail($sformatf("ahb: counter %s changed with its link clock stopped", counter_name(n)));
+    end
+    @(negedge hclk);
+    hresetn = 1'b0;
+    repeat (2) @(negedge hclk);
+    hresetn = 1'b1;
+    repeat (2) @(negedge hclk);
+    for (int n = 0; n < RX_COUNTERS + TX_COUNTERS; n++) begin
+      read_counter(n, value);
+      if (value != 0)
+        fail($sformatf("ahb: counter %s reads %0d after hresetn with its link clock stopped", counter_name(n), value));
+    end
+    rx_clock_on = 1'b1;
+    tx_clock_on = 1'b1;
+    wait_shadows();
+    check_counters("ahb after hresetn with the link clocks stopped");
+    expect_read(IRQ_STATUS, 32'h0, "ahb IRQ_STATUS after the shadows refilled");
+    bus_write(IRQ_ENABLE, 32'h7);
 
     // rx_clk stopped with rx in reset: reads still complete at once
     @(negedge rx_clk);
