@@ -29,8 +29,7 @@ the design now has and the test or run that covers it.
        pointer 195 to 208 under a fast reader). Murphi model
        model/queue_flush.m with JUMP_PUBLISH as the fault.
      - Murphi model passes, and fails with the fault put back.
-       tests/unit/cell_queue passes these phases, then stops at its time
-       limit (see the note).
+       tests/unit/cell_queue passes.
    * - R2
      - Codeword 0 carries five byte errors. With the Chien search and error
        values in line with the delay-buffer output, the failure is known only
@@ -42,8 +41,8 @@ the design now has and the test or run that covers it.
      - Bench run rs_errors (codewords with 1, 4, 5 and 8 errors).
        tests/unit/rs_decoder. Model self-check 'R2 codeword 0 with 5 errors
        drops cells 0..4' and the other R2 checks.
-     - Model self-check and tests/unit/rs_decoder pass, the latter with a
-       delay-buffer depth of 280 words. Bench run fails (see the note).
+     - Model self-check, tests/unit/rs_decoder and bench run rs_errors
+       pass. The unit bench measures a delay-buffer depth of 280 words.
    * - R3
      - With 9-bit modulo path metrics, a noise-free path and a competitor at
        the saturated 255.5 differ by 511 LSB, which wraps to -1, so the worse
@@ -57,8 +56,11 @@ the design now has and the test or run that covers it.
        saturation' and three more R3 checks. tests/unit/viterbi (noise that
        saturates the branch metrics, against a reference decoder). Line 'acs
        loop slow' of the repair-stage timing summary.
-     - Model self-check and tests/unit/viterbi pass. Loop slack not run yet.
-       It needs the placed design.
+     - Model self-check and tests/unit/viterbi pass. Placed in
+       flow-06-depth24, before the clock tree, the loop has no failing
+       endpoint, and rx_clk misses setup by 0.01 ns at two path metric
+       flops on paths that start outside the loop. Routed slack not run
+       yet.
    * - R4
      - The scheduler has read word 6 of a cell when rx_rst_n falls, and a
        tx-side copy of the reset clears the read side at once. Words 7 to 12
@@ -71,9 +73,8 @@ the design now has and the test or run that covers it.
      - Bench runs rx_reset and tx_reset (every cell east must match an
        expected cell whole). tests/unit/cell_queue (each side reset in
        mid-cell). Murphi model model/queue_flush.m. Sign-off check crossings.
-     - Murphi model passes. tests/unit/cell_queue passes these phases, then
-       stops at its time limit. Bench runs fail (see the note). Crossings not
-       run yet. It needs the final netlist.
+     - Murphi model, tests/unit/cell_queue and bench runs rx_reset and
+       tx_reset pass. Crossings not run yet. It needs the final netlist.
    * - R5
      - Software disables tunnel 3, then hresetn pulses alone. CTRL reads back
        its default while the link side keeps the old word, because the toggle
@@ -85,7 +86,8 @@ the design now has and the test or run that covers it.
        document.
      - Bench runs h_reset, rx_reset and tx_reset (a disabled tunnel or
        TX_HOLD set across each reset). tests/unit/ahb_regs.
-     - tests/unit/ahb_regs passes. Bench runs fail (see the note).
+     - tests/unit/ahb_regs and bench runs h_reset, rx_reset and tx_reset
+       pass.
    * - R6
      - rx_rst_n is held while the west port retrains and rx_clk stops. A
        counter read waits for a snapshot acknowledge that never comes, and
@@ -96,7 +98,7 @@ the design now has and the test or run that covers it.
        shows the reset of each link domain.
      - Bench run ahb (every counter read with rx_clk stopped and rx in reset,
        hreadyout checked in every cycle). tests/unit/ahb_regs.
-     - tests/unit/ahb_regs passes. Bench run fails (see the note).
+     - tests/unit/ahb_regs and bench run ahb pass.
    * - R7
      - The master writes CTRL in the first cycle after hresetn rises, while a
        reset synchronizer still holds the slave. The data phase ends OKAY and
@@ -107,7 +109,7 @@ the design now has and the test or run that covers it.
      - Bench runs ahb and h_reset (a write and a read in the first cycle
        after hresetn). tests/unit/ahb_regs. Sign-off check slack for recovery
        and removal.
-     - tests/unit/ahb_regs passes. Bench runs fail (see the note). Slack not
+     - tests/unit/ahb_regs and bench runs ahb and h_reset pass. Slack not
        run yet. It needs the routed design.
    * - R8
      - The five floorplan rows need 1,459 um of height and the middle strip
@@ -119,7 +121,9 @@ the design now has and the test or run that covers it.
        placement.
      - Floorplan check script flow/checks/floorplan_check.py (utilization,
        outline, strips, middle gap, keep-outs) and the first placement.
-     - Not run yet. It needs the repaired placement.
+     - The check script passed every item on the repaired placement of
+       flow-06-depth24, with 0.500 of the core used against the planned 0.52
+       and the three strips in their planned order.
    * - R9
      - The rate adaptation relied on an idle share that the plan did not
        state. At 400 ppm a fully loaded link fills a queue in about 20 ms.
@@ -130,7 +134,9 @@ the design now has and the test or run that covers it.
      - Model self-check 'rate study, idle only when nothing is queued: no
        cell lost'. Bench run workload (911 data cells in 912 slots, tx_clk
        200 ppm slower than rx_clk).
-     - Model self-check passes. Bench run fails (see the note).
+     - Model self-check and bench run workload pass. The workload run holds
+       24 frames, far too few to fill a queue, so the rate study of the
+       model is what covers R9.
    * - R10
      - A zero input does not clear the recursive encoder, so a zero tail does
        not bring it back to state 0.
@@ -140,8 +146,7 @@ the design now has and the test or run that covers it.
        states' and two more R10 checks. tests/unit/viterbi (frames that end
        in each of the 8 states). The top-level testbench checks the tail of
        every frame sent east.
-     - Model self-check and tests/unit/viterbi pass. Bench runs fail (see
-       the note).
+     - Model self-check, tests/unit/viterbi and every bench run pass.
    * - R11
      - The memory table showed port A of the deinterleaver banks as
        write-only and gave the transmit build time as 1,020 cycles.
@@ -158,8 +163,8 @@ the design now has and the test or run that covers it.
      - The block's own tree balances each clock within 0.6 ns, and the port
        budgets count from the mean clock arrival.
      - The project's skew script. Sign-off check clocks.
-     - Skew script not built yet. Sign-off check not run yet, because the
-       flow has no clock-tree stage yet.
+     - Skew script not run yet on the committed flow, which ends at repair.
+       Sign-off check clocks not run yet.
    * - R13
      - rx_clk was constrained at its nominal period, 1.6 ps optimistic for a
        clock recovered from a transmitter with the same 200 ppm tolerance.
@@ -167,8 +172,9 @@ the design now has and the test or run that covers it.
      - Both link clocks are constrained at 8.331 ns in constraints/func.sdc.
      - Sign-off check sdc. The clock items of the sign-off bench group check
        the period that the runs apply.
-     - Sign-off check sdc not run yet. The clock items are judged only when
-       a bench run passes (see the note).
+     - Sign-off check sdc passes on the placement of flow-06-depth24, with
+       both link clocks at 8.331 ns. The clock items pass, with rx_clk
+       applied at 8.331 ns and tx_clk at 8.329 to 8.333 ns.
    * - R14
      - Clock to DOUT was quoted at the best point of the SRAM's table.
      - minor
@@ -176,18 +182,21 @@ the design now has and the test or run that covers it.
        into a flop placed at the pin.
      - Reading of the RTL. Sign-off check slack at the slow corner.
      - Every DOUT in use is captured directly by a flop (kr_cell_queue,
-       kr_deinterleaver, kr_rs_decoder, kr_interleaver). Slack not run yet.
-       It needs the routed design.
+       kr_deinterleaver, kr_rs_decoder, kr_interleaver), and the floorplan
+       check of flow-06-depth24 found each of these flops placed at its pin.
+       Slack not run yet. It needs the routed design.
    * - R15
      - The survivor-depth rule and its cost were stated loosely.
      - minor
      - Section 6.4 of "Evaluation of Word Length Effects on Multistandard
-       Soft Decision Viterbi Decoding" gives 20 to 32 steps for K = 4. We
-       plan 32 and allow 24 to 48 in even steps, at about 40 cells per step
-       per decoder.
+       Soft Decision Viterbi Decoding" gives 20 to 32 steps for K = 4. Even
+       depths from 24 to 48 are allowed, and the depth is 24, the one
+       nearest the planned block size at the first synthesis.
      - tests/unit/viterbi at SURVIVOR_DEPTH 24, 32 and 48. Model self-check
        '2720 steps per stream at SURVIVOR_DEPTH 24, 32, 48'.
-     - Both pass. The cost per step is not measured yet.
+     - Both pass. Synthesis gave 1,669 fewer cells at 24 steps than at 32
+       (flow-06-depth24 against flow-05-fence-bm), about 104 cells per step
+       per decoder.
    * - R16
      - A gap in rx_valid after a frame held the last steps of that frame in
        the decoders.
@@ -197,7 +206,7 @@ the design now has and the test or run that covers it.
      - tests/unit/viterbi (the flush must end within a 300-cycle gap). Bench
        run strobe (300 idle cycles after a frame). Each bench run that plays
        a case ends with a frame and no further input.
-     - tests/unit/viterbi passes. Bench runs fail (see the note).
+     - tests/unit/viterbi and every bench run pass.
    * - R17
      - The SRAM inputs need about 1.0 ns of hold at the slow corner and
        0.4 ns at the fast corner on about 770 driven pins, the largest
@@ -208,9 +217,9 @@ the design now has and the test or run that covers it.
        Revision A leaves hold margin at these pins for revision B.
      - The hold-buffer area script in both revisions. Lines 'sram input
        hold' of the repair-stage timing summary.
-     - Script not built yet. It needs the routed design of each revision.
-       The summary lines are not run yet. They need the repaired
-       placement.
+     - Hold-buffer area script not run yet on the committed flow, which
+       ends at repair. In flow-06-depth24, 245 SRAM inputs fail hold at the
+       fast corner, because hold is not repaired before the clock tree.
    * - S1
      - The input runs at +200 ppm with 2,499 data cells in 2,500 and the
        output at -200 ppm. A forced idle cell in 2,500 leaves the output
@@ -243,23 +252,25 @@ the design now has and the test or run that covers it.
        tests/unit/cell_queue phase "rx reset after a commit", which is the
        model's counterexample.
      - Murphi model passes (992,750 states) and fails with the fault put
-       back. tests/unit/cell_queue passes this phase, then stops at its time
-       limit (see the note).
+       back. tests/unit/cell_queue passes, this phase included.
    * - S3
      - An asynchronous rx reset assertion can glitch the write address of a
        queue SRAM while its write enable is high, and corrupt a word that the
        read side is sending.
      - serious
-     - The flops that drive the write pins of a queue SRAM have no
-       asynchronous reset and clear on a reset whose assertion is
-       synchronized to rx_clk (rtl/kr_cell_queue.sv).
-     - No test can show the glitch in RTL simulation, and there is no
-       structural check of these flops. tests/unit/cell_queue resets rx in
-       mid-cell.
-     - Open. take_first and take_word, which feed these flops, still fall at
-       once when running and cell_open clear asynchronously. After a dropped
-       cell, an assertion just before an rx_clk edge can still capture a mix
-       of two addresses with the enable high.
+     - The rx reset synchronizer asserts on an rx_clk edge as well as
+       releasing on one (u_rx_reset_sync with SYNC_ASSERT = 1 in
+       rtl/kerrera_rdp.sv). Every rx flop then changes just after an edge,
+       including running and cell_open, which reach the write-pin flops of
+       each queue SRAM through take_first and take_word. The write-pin flops
+       themselves have no asynchronous reset.
+     - Reading of rtl/kr_reset_sync.sv and rtl/kr_cell_queue.sv. Static
+       timing, in which the paths from the synchronized rx reset to the SRAM
+       pins are ordinary timed paths. No simulation can show the glitch.
+       tests/unit/cell_queue resets rx in mid-cell.
+     - Fixed. tests/unit/cell_queue passes. signoff --early passes lock,
+       exceptions, constrained and sdc on the placement of flow-06-depth24.
+       Slack not run yet. It needs the routed design.
    * - S4
      - An early or missing frame strobe had no defined result. Units could
        stay misaligned, with the deinterleaver bank boundary inside every
@@ -273,19 +284,25 @@ the design now has and the test or run that covers it.
        strobes on consecutive cycles). tests/unit/rs_decoder (dec_first
        after 700 words). Model self-check 'early strobes drop their frames,
        stray valid cycles are ignored'.
-     - Model self-check, tests/unit/viterbi and tests/unit/rs_decoder pass.
-       Bench run fails (see the note).
+     - Model self-check, tests/unit/viterbi, tests/unit/rs_decoder and
+       bench run strobe pass.
 
-The statuses come from make model-check, the benches under tests/unit, the
-lock, design and bench groups of signoff, and the Murphi model run with rumur,
-which make model does not run yet. The transmit units, kr_tunnel_demux,
-kr_cell_queue and its unit bench were being changed while these ran.
+The statuses come from these runs of the committed sources:
 
-* The top level does not elaborate on the current sources, because
-  kerrera_rdp connects a scan_en port that kr_rs_encoder no longer has, so
-  every bench run fails. A copy of the sources taken before that change, with
-  the rst_n input of the kr_clock_gate in kr_tunnel_demux connected, passed
-  all eleven bench runs at 12 line bits per cycle.
-* tests/unit/cell_queue passes its first nine phases of thirteen without an
-  error, "rx reset after a commit" among them, and then stops at its 20 ms
-  time limit.
+* make model-check, in which all 40 self-checks pass.
+* make murphi, which explores 992,750 states of model/queue_flush.m without
+  error. The model fails its invariant when JUMP_PUBLISH or
+  RESET_CLEARS_POINTER is set.
+* The five benches under tests/unit, with tests/unit/viterbi at
+  SURVIVOR_DEPTH 24, 32 and 48.
+* The lock, design and bench groups of signoff. All eleven bench runs pass at
+  12 line bits per cycle.
+* The coverage and mutant groups of signoff, with 99.56% of lines and 98.86%
+  of branches covered and 26 of 30 mutants caught (15 of 20 in control
+  logic).
+* The flow through repair at SURVIVOR_DEPTH 24 (flow-06-depth24) with its
+  floorplan check, and signoff --early on its repaired placement.
+
+The committed flow stops at repair. Clock trees, routing and the sign-off
+checks that need the routed design (crossings, slack and clocks) have not run
+yet.

@@ -22,14 +22,16 @@ core (um)                              3,205.44 x        3,182.88 x
 rx_clk setup WNS / TNS (ns)            -0.02 / -0.09     -0.01 / -0.02
 tx_clk setup WNS (ns)                  0.40              0.09
 hclk setup WNS (ns)                    1.42              1.51
-add-compare-select loop WNS (ns)       -0.02             -0.01
+add-compare-select loop WNS (ns)       -0.02             0.00
 rx_clk / tx_clk hold WNS, fast (ns)    -0.17 / -0.17     -0.16 / -0.17
 SRAM inputs failing hold, fast         253               245
 =====================================  ================  ================
 
 Figures are at the slow corner with placement parasitics and ideal clocks, before the
 tree. The setup targets of the trial netlist (-0.42 ns on the link clocks, -0.83 ns on
-hclk) are met. The worst endpoints are the decoders' path metrics::
+hclk) are met. The add-compare-select loop itself, from path metric to path metric, has
+no failing endpoint (+0.003 ns at worst). The worst rx_clk endpoints are path metrics
+reached from the branch metric unit's pair-sum registers, which lie outside the loop::
 
    u_viterbi_a.path_metric[84]$_SDFF_PP0_/D (sg13g2_sdfrbpq_1)    7.68    7.69   -0.01 (VIOLATED)
    u_viterbi_b.path_metric[28]$_SDFF_PP0_/D (sg13g2_sdfrbpq_1)    7.71    7.72   -0.01 (VIOLATED)
