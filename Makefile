@@ -50,3 +50,4 @@ ci:
 	tests/ci_steps.sh model-check check-cases unit bench mutants flow-check early
 
 include flow/flow.mk
+include flow/backend.mk

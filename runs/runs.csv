@@ -5,3 +5,5 @@ flow-03-dout,RTL 54141 cells,repair,-0.03,-0.08,-0.18,,,1040780
 flow-04-rtl,RTL 52316 cells,repair,-0.02,-0.07,-0.17,,,1017159
 flow-05-fence-bm,RTL 53383 cells,repair,-0.02,-0.09,-0.17,,,1024940
 flow-06-depth24,RTL 51714 cells (depth 24),repair,-0.01,-0.02,-0.16,,,991258
+backend-01-clock-tree,RTL 54141 cells (depth 32),clock tree and repair,0.05,0.00,0.04,,,
+backend-02-strip-crossings,RTL 54141 cells (depth 32),global route,-2.81,-10.8,-1.39,0,,

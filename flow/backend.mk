@@ -1,0 +1,140 @@
+# STITCH
+STITCH_BAND = 30
+STITCH_OUTPUT_BUFFER = sg13g2_buf_4
+
+# CLOCK TREE
+# IHP's fanout limit of 8 holds on clock nets too, so no cluster may be larger.
+CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+CTS_ROOT_BUFFER = sg13g2_buf_16
+CTS_CLUSTER_SIZE = 8
+CTS_CLUSTER_DIAMETER = 60
+CTS_BUFFER_DISTANCE = 100
+CTS_REGISTER_SKEW = 0.40
+CTS_TRIM_BUFFER = sg13g2_buf_2
+CTS_TRIM_STEP = 0.10
+CTS_TRIM_PASSES = 2
+CTS_SRAM_BUFFER = sg13g2_buf_8
+CTS_SRAM_REACH = 600
+CTS_SRAM_SKEW = 0.50
+CTS_SRAM_BUFFER_DELAY = 0.13
+CTS_SRAM_WIRE_FACTOR = 0.2
+
+# REPAIR AFTER THE TREE
+CTS_REPAIR_SETUP_MARGIN = 0.05
+CTS_REPAIR_HOLD_MARGIN = 0.04
+CTS_REPAIR_HOLD_BUFFER_PERCENT = 8
+
+# ROUTING
+ROUTE_LAYERS = Metal2-Metal5
+ROUTE_ADJUSTMENTS = Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15
+ROUTE_DIODE = sg13g2_antennanp
+ROUTE_ANTENNA_ITERATIONS = 5
+ROUTE_ANTENNA_MARGIN = 10
+ROUTE_THREADS = 8
+ROUTE_ITERATIONS = 40
+
+# FINISH
+FINISH_FILL = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+FINISH_GDS = $(KIT_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+FINISH_KLAYOUT_TECH = $(KIT_DIR)/sg13g2.lyt
+
+export $(filter STITCH_% CTS_% ROUTE_% FINISH_%,$(.VARIABLES))
+
+BACKEND_SCRIPTS = $(FLOW_SCRIPTS) flow/scripts/backend.tcl
+
+# STAMPS
+$(FLOW_DIR)/stamps/stitch.hash: $(FLOW_DIR)/stamps/repair.hash flow/scripts/stitch.tcl $(SDC_FILES) FORCE
+	$(call flow_stamp,$< flow/scripts/stitch.tcl $(BACKEND_SCRIPTS) $(SDC_FILES),CONSTRAINTS_% STITCH_%)
+
+$(FLOW_DIR)/stamps/cts.hash: $(FLOW_DIR)/stamps/stitch.hash flow/scripts/cts.tcl FORCE
+	$(call flow_stamp,$< flow/scripts/cts.tcl $(BACKEND_SCRIPTS),CTS_%)
+
+$(FLOW_DIR)/stamps/cts_repair.hash: $(FLOW_DIR)/stamps/cts.hash flow/scripts/cts_repair.tcl FORCE
+	$(call flow_stamp,$< flow/scripts/cts_repair.tcl $(BACKEND_SCRIPTS),REPAIR_% CTS_REPAIR_%)
+
+$(FLOW_DIR)/stamps/groute.hash: $(FLOW_DIR)/stamps/cts_repair.hash flow/scripts/global_route.tcl FORCE
+	$(call flow_stamp,$< flow/scripts/global_route.tcl $(BACKEND_SCRIPTS),REPAIR_% ROUTE_%)
+
+$(FLOW_DIR)/stamps/route.hash: $(FLOW_DIR)/stamps/groute.hash flow/scripts/detail_route.tcl FORCE
+	$(call flow_stamp,$< flow/scripts/detail_route.tcl $(BACKEND_SCRIPTS),ROUTE_%)
+
+$(FLOW_DIR)/stamps/finish.hash: $(FLOW_DIR)/stamps/route.hash flow/scripts/finish.tcl FORCE
+	$(call flow_stamp,$< flow/scripts/finish.tcl $(BACKEND_SCRIPTS),FINISH_%)
+
+$(FLOW_DIR)/stamps/gds.hash: $(FLOW_DIR)/stamps/finish.hash flow/scripts/gds.py FORCE
+	$(call flow_stamp,$< flow/scripts/gds.py,FINISH_%)
+
+# STAGES
+$(FLOW_DIR)/7_stitch.odb: $(FLOW_DIR)/stamps/stitch.hash | $(FLOW_DIR)/6_repair.odb
+	$(call flow_openroad,7_stitch,stitch)
+
+$(FLOW_DIR)/8_cts.odb: $(FLOW_DIR)/stamps/cts.hash | $(FLOW_DIR)/7_stitch.odb
+	$(call flow_openroad,8_cts,cts)
+
+$(FLOW_DIR)/9_cts_repair.odb: $(FLOW_DIR)/stamps/cts_repair.hash | $(FLOW_DIR)/8_cts.odb
+	$(call flow_openroad,9_cts_repair,cts_repair)
+
+$(FLOW_DIR)/10_groute.odb: $(FLOW_DIR)/stamps/groute.hash | $(FLOW_DIR)/9_cts_repair.odb
+	$(call flow_openroad,10_groute,global_route)
+
+$(FLOW_DIR)/11_route.odb: $(FLOW_DIR)/stamps/route.hash | $(FLOW_DIR)/10_groute.odb
+	$(call flow_openroad,11_route,detail_route)
+
+$(FLOW_DIR)/12_final.odb: $(FLOW_DIR)/stamps/finish.hash | $(FLOW_DIR)/11_route.odb
+	$(call flow_openroad,12_final,finish)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/stamps/gds.hash | $(FLOW_DIR)/12_final.odb
+	@mkdir -p $(FLOW_DIR)/logs
+	/usr/bin/time -f '%e' -o $(FLOW_DIR)/logs/13_gds.time \
+	  klayout -zz -rd def_file=$(FLOW_DIR)/final.def -rd out_file=$@ -r flow/scripts/gds.py \
+	  > $(FLOW_DIR)/logs/13_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/13_gds.log; exit 1; }
+
+# CHECKS
+BACKEND_CHECKS = clock_skew hold_area utilization scan_shift reset_outputs
+
+$(FLOW_DIR)/checks/clock_skew.txt: $(FLOW_DIR)/9_cts_repair.odb flow/checks/clock_skew.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/checks/clock_skew.py $(FLOW_DIR)/9_cts_repair_clock_pins.txt $(FLOW_DIR)/12_final_clock_pins.txt > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv -f $@.new $@
+	@cat $@
+
+$(FLOW_DIR)/checks/hold_area.txt: $(FLOW_DIR)/12_final.odb flow/checks/hold_area.py
+	@mkdir -p $(@D)
+	$(OPENROAD) -no_init -no_splash -exit -python flow/checks/hold_area.py $(FLOW_DIR)/12_final.odb > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv -f $@.new $@
+	@cat $@
+
+$(FLOW_DIR)/checks/utilization.txt: $(FLOW_DIR)/12_final.odb flow/checks/utilization.py flow/checks/floorplan_check.py
+	@mkdir -p $(@D)
+	$(OPENROAD) -no_init -no_splash -exit -python flow/checks/utilization.py $(FLOW_DIR)/12_final.odb > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv -f $@.new $@
+	@cat $@
+
+$(FLOW_DIR)/checks/scan_shift.txt: $(FLOW_DIR)/12_final.odb flow/checks/scan_shift.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/checks/scan_shift.py $(FLOW_DIR)/final.v $(FLOW_DIR)/7_scan_chains.txt > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv -f $@.new $@
+	@cat $@
+
+$(FLOW_DIR)/checks/reset_outputs.txt: $(FLOW_DIR)/12_final.odb flow/checks/reset_outputs.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/checks/reset_outputs.py $(FLOW_DIR)/final.v > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv -f $@.new $@
+	@cat $@
+
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/12_final.odb flow/scripts/picture.py
+	$(OPENROAD) -no_init -no_splash -exit -python flow/scripts/picture.py $< $@ > $(FLOW_DIR)/logs/final_picture.log 2>&1
+	convert $@ -resize 800x -colors 64 $@
+
+.PHONY: flow-stitch flow-cts flow-route flow-finish flow-gds flow-backend-checks flow-backend-times
+flow-stitch: $(FLOW_DIR)/7_stitch.odb
+flow-cts: $(FLOW_DIR)/9_cts_repair.odb
+flow-route: $(FLOW_DIR)/11_route.odb
+flow-finish: $(FLOW_DIR)/12_final.odb
+flow-gds: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
+flow-backend-checks: $(foreach check,$(BACKEND_CHECKS),$(FLOW_DIR)/checks/$(check).txt)
+
+flow-backend-times:
+	@for stage in 7_stitch 8_cts 9_cts_repair 10_groute 11_route 12_final 13_gds; do \
+	  test -f $(FLOW_DIR)/logs/$$stage.time && printf '%-14s %8s s\n' $$stage "$$(tail -1 $(FLOW_DIR)/logs/$$stage.time)"; \
+	done; true

@@ -1,0 +1,105 @@
+# New buffers join no group, and legalization would push those inside a fence out of it. They join
+# the fence's group instead, so that each stays beside the cells it drives.
+proc join_fence {} {
+  set block [ord::get_db_block]
+  set fences {}
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} continue
+    foreach box [$region getBoundaries] {
+      lappend fences [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    foreach fence $fences {
+      lassign $fence group x1 y1 x2 y2
+      if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+        $group addInst $inst
+        break
+      }
+    }
+  }
+}
+
+# Arrival of the rising clock edge at a pin in ns, latest (max, slow corner) or earliest (min, fast corner).
+# The worst arrival over both edges would be the falling edge, half a period later.
+proc pin_arrival {pin {min_max max}} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $min_max]
+  if {$path eq "NULL"} {
+    return ""
+  }
+  return [expr {[$path arrival] * 1e9}]
+}
+
+# One line per register and SRAM clock pin: clock, pin, latest and earliest arrival in ns.
+proc write_clock_pins {file_name} {
+  report_worst_slack -max > /dev/null
+  set out [open $file_name w]
+  foreach clock {rx_clk tx_clk hclk} {
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+      if {[lsearch -exact [get_name [get_property $pin clocks]] $clock] < 0} continue
+      puts $out [format "%s %s %.4f %.4f" $clock [get_full_name $pin] [pin_arrival $pin max] [pin_arrival $pin min]]
+    }
+  }
+  close $out
+}
+
+# Standard-cell area in um2, without SRAMs, fill and decap cells.
+proc design_cell_area {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} continue
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  return $area
+}
+
+proc captured {args} {
+  sta::redirect_string_begin
+  {*}$args
+  return [sta::redirect_string_end]
+}
+
+# Slack of every failing endpoint, worst first.
+proc failing_slacks {args} {
+  set text [captured report_checks {*}$args -format end -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+  set slacks {}
+  foreach {line slack} [regexp -all -inline -line {\s(-?[0-9.]+) \(VIOLATED\)$} $text] {
+    lappend slacks $slack
+  }
+  return [lsort -real $slacks]
+}
+
+proc worst_slack {args} {
+  set text [captured report_checks {*}$args -format end -group_path_count 1 -endpoint_path_count 1]
+  set slacks {}
+  foreach {line slack} [regexp -all -inline -line {\s(-?[0-9.]+) \((?:VIOLATED|MET)\)$} $text] {
+    lappend slacks $slack
+  }
+  return [expr {[llength $slacks] ? [lindex [lsort -real $slacks] 0] : "-"}]
+}
+
+# Worst and total slack of setup and hold at each corner, and the worst hold slack at the SRAM inputs.
+proc report_timing_summary {label {file_name ""}} {
+  set lines {}
+  set sram_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"]
+  foreach corner {slow fast} {
+    foreach {kind min_max} {setup max hold min} {
+      set failing [failing_slacks -path_delay $min_max -corner $corner]
+      lappend lines [format "%-14s %-9s %-5s wns %8s  tns %9.2f  failing %d" $label $kind $corner \
+        [worst_slack -path_delay $min_max -corner $corner] [tcl::mathop::+ 0 {*}$failing] [llength $failing]]
+    }
+    lappend lines [format "%-14s %-9s %-5s wns %8s" $label "sram hold" $corner [worst_slack -path_delay min -corner $corner -to $sram_inputs]]
+  }
+  puts [join $lines \n]
+  if {$file_name ne ""} {
+    set out [open $file_name w]
+    puts $out [join $lines \n]
+    close $out
+  }
+}

@@ -1,0 +1,158 @@
+read_db $::env(FLOW_DIR)/6_repair.odb
+source flow/scripts/libraries.tcl
+source flow/scripts/constraints.tcl
+source $::env(KIT_RC)
+read_constraints
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# FLOPS BY CLOCK
+set members [dict create]
+foreach clock [lsort -unique $::scan_chain_clocks] {
+  foreach cell [all_registers -clock $clock -cells -edge_triggered] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    dict lappend members $clock $inst
+  }
+}
+
+# A chain must not end on a synchronizer stage, because scan_out would then be a second load on
+# a stage that may feed only the next stage.
+proc is_synchronizer {inst} {
+  return [regexp {\.stage[12](\\?\[[0-9]+\\?\])?\$_} [$inst getName]]
+}
+
+# CHAIN ORDER
+# Each clock's flops are ordered along a serpentine of horizontal bands from the north edge, where
+# the scan pins are, and the order is cut into that clock's chains of equal length.
+set band [expr {round($::env(STITCH_BAND) * $dbu)}]
+set chains [dict create]
+foreach clock [lsort -unique $::scan_chain_clocks] {
+  set keyed {}
+  foreach inst [dict get $members $clock] {
+    lassign [$inst getLocation] x y
+    set row [expr {([$core yMax] - $y) / $band}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $inst]
+  }
+  set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+
+  set indices [lsearch -all $::scan_chain_clocks $clock]
+  set count [llength $ordered]
+  set start 0
+  foreach chain $indices {
+    set position [lsearch $indices $chain]
+    set length [expr {$count / [llength $indices] + ($position < $count % [llength $indices])}]
+    set piece [lrange $ordered $start [expr {$start + $length - 1}]]
+    incr start $length
+
+    set last [expr {[llength $piece] - 1}]
+    while {$last >= 0 && [is_synchronizer [lindex $piece $last]]} {
+      incr last -1
+    }
+    if {$last < 0} {
+      error "STITCH: chain $chain holds only synchronizer stages"
+    }
+    set tail [lindex $piece $last]
+    set piece [concat [lreplace $piece $last $last] [list $tail]]
+    dict set chains $chain $piece
+  }
+}
+
+# STITCHING
+set buffer_master [[ord::get_db] findMaster $::env(STITCH_OUTPUT_BUFFER)]
+set report [open $::env(FLOW_DIR)/7_scan_chains.txt w]
+foreach chain [lsort -integer [dict keys $chains]] {
+  set piece [dict get $chains $chain]
+  set clock [lindex $::scan_chain_clocks $chain]
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set hops 0
+  set last_x [$core xMin]
+  set last_y [$core yMax]
+  foreach inst $piece {
+    set scan_input [$inst findITerm SCD]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [[$inst findITerm Q] getNet]
+    lassign [$inst getLocation] x y
+    incr hops [expr {abs($x - $last_x) + abs($y - $last_y)}]
+    set last_x $x
+    set last_y $y
+  }
+
+  # The RTL ties scan_out low. The tie goes, and a buffer beside the last flop drives the port, so
+  # that the long wire north loads no functional net.
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set port_net [$port getNet]
+  foreach iterm [$port_net getITerms] {
+    set tie [$iterm getInst]
+    $iterm disconnect
+    if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
+      odb::dbInst_destroy $tie
+    }
+  }
+  set driver [odb::dbInst_create $block $buffer_master "scan_out_driver_$chain"]
+  [$driver findITerm A] connect $previous
+  [$driver findITerm X] connect $port_net
+  set tail [lindex $piece end]
+  lassign [$tail getLocation] x y
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+  if {[$tail getGroup] ne "NULL"} {
+    [$tail getGroup] addInst $driver
+  }
+
+  puts $report [format "chain %d clock %s scan_in scan_in\[%d\] scan_out scan_out\[%d\] length %d wire_um %.0f first %s last %s" \
+    $chain $clock $chain $chain [llength $piece] [expr {double($hops) / $dbu}] [[lindex $piece 0] getName] [$tail getName]]
+}
+close $report
+
+# CHAIN TRACE
+# Every chain is followed from its scan input through the SCD pins to its port.
+set trace [open $::env(FLOW_DIR)/7_scan_order.txt w]
+foreach chain [lsort -integer [dict keys $chains]] {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set clock [lindex $::scan_chain_clocks $chain]
+  set owners [dict create]
+  while 1 {
+    set next {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend next [$iterm getInst]
+      }
+    }
+    if {[llength $next] == 0} break
+    if {[llength $next] > 1} {
+      error "STITCH: [$net getName] feeds [llength $next] scan inputs"
+    }
+    set inst [lindex $next 0]
+    puts $trace "$chain [$inst getName]"
+    incr length
+    set net [[$inst findITerm Q] getNet]
+  }
+  set expected [llength [dict get $chains $chain]]
+  if {$length != $expected} {
+    error "STITCH: chain $chain traces $length flops, planned $expected"
+  }
+  set ends [lmap iterm [$net getITerms] {expr {[[$iterm getInst] getName] eq "scan_out_driver_$chain" ? $iterm : [continue]}}]
+  if {[llength $ends] != 1} {
+    error "STITCH: chain $chain does not reach scan_out\[$chain\]"
+  }
+}
+close $trace
+
+# LEGALIZATION
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+report_worst_slack -max
+report_worst_slack -min
+
+write_db $::env(FLOW_DIR)/7_stitch.odb
