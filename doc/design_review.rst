@@ -163,8 +163,10 @@ the design now has and the test or run that covers it.
      - The block's own tree balances each clock within 0.6 ns, and the port
        budgets count from the mean clock arrival.
      - The project's skew script. Sign-off check clocks.
-     - Skew script not run yet on the committed flow, which ends at repair.
-       Sign-off check clocks not run yet.
+     - flow/checks/clock_skew.py passes on the depth-32 tree of run
+       backend-01-clock-tree (rx_clk 0.42 ns, tx_clk 0.55 ns, hclk 0.11 ns,
+       worst corner). Not run yet at depth 24. Sign-off check clocks not run
+       yet.
    * - R13
      - rx_clk was constrained at its nominal period, 1.6 ps optimistic for a
        clock recovered from a transmitter with the same 200 ppm tolerance.
@@ -217,9 +219,11 @@ the design now has and the test or run that covers it.
        Revision A leaves hold margin at these pins for revision B.
      - The hold-buffer area script in both revisions. Lines 'sram input
        hold' of the repair-stage timing summary.
-     - Hold-buffer area script not run yet on the committed flow, which
-       ends at repair. In flow-06-depth24, 245 SRAM inputs fail hold at the
-       fast corner, because hold is not repaired before the clock tree.
+     - flow/checks/hold_area.py passes on run backend-01-clock-tree
+       (depth 32): 574 hold cells, 0.82% of cell area, hold met at both
+       corners after the tree. After global route (backend-02) hold fails
+       again by 1.39 ns where SRAM taps sat across a strip. Not run yet at
+       depth 24 or for revision B.
    * - S1
      - The input runs at +200 ppm with 2,499 data cells in 2,500 and the
        output at -200 ppm. A forced idle cell in 2,500 leaves the output

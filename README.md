@@ -18,9 +18,12 @@ north strip.
 
 The RTL, the reference model, the testbench and the flow through placement and repair are
 in place. The design is placed on the planned floorplan and meets the trial netlist's setup
-targets at the slow corner before the clock tree. Clock trees, routing, GDS and the full
-sign-off have not been run on the committed flow, so the design is not signed off, and the
-items not measured yet are marked so in the table below.
+targets at the slow corner before the clock tree. Scan stitching, clock trees and global
+routing have been run on an earlier placement at SURVIVOR_DEPTH 32. Global route has no
+overflow but misses setup by 2.81 ns, because nets whose cells lie on both sides of an SRAM
+strip detour through the middle gap. Detailed routing, GDS and the full sign-off have not
+been run, so the design is not signed off. The four-state reset check of the netlist fails:
+tx_valid and tx_frame go unknown after reset release.
 
 The design came out larger than planned: 51,714 cells after synthesis against about
 33,000, and 0.99 mm2 of standard cells after repair against 0.6 to 0.85 mm2. The core is
@@ -43,7 +46,10 @@ placement parasitics and ideal clocks at the slow corner (1.08 V, 125 C) with 5%
 | Standard-cell area after repair | 0.6 to 0.85 mm2 planned | 0.991 mm2 | flow-06-depth24 |
 | Outline | 2:1 at 52% | core 3,182.88 x 1,591.38 um, 50% after repair | flow-06-depth24 |
 | Pin sides, macro strips, layers | plan's floorplan | floorplan check passes | flow-06-depth24 |
-| Hold, skew, transition, IR drop, DRC, LVS | see specification | not measured yet | |
+| Skew within each domain | 0.6 ns | rx_clk 0.42, tx_clk 0.55, hclk 0.11 ns (depth-32 placement) | backend-01-clock-tree |
+| Hold buffers | under 8% of cell area | 0.82% after the tree (depth-32 placement) | backend-01-clock-tree |
+| Setup after global route | met | -2.81 ns, no overflow (depth-32 placement) | backend-02-strip-crossings |
+| Transition, IR drop, DRC, LVS, power | see specification | not measured yet | |
 | Line and branch coverage | 90% | 99.6% and 98.9% | signoff coverage (commit b422cfe) |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 26 of 30, 15 of 20 | signoff mutants (commit b422cfe) |
 
@@ -89,4 +95,6 @@ Other targets:
 | doc/ | specification, interface, design review table, integration notes |
 | runs/ | run table and records |
 
-Figures in this file come from commit FILL.
+Figures in this file come from the runs named in the table. The RTL is that of commit
+b422cfe; the synthesized netlist of flow-06-depth24 is the same, since the later RTL change
+touched only assertions, which synthesis leaves out.
