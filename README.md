@@ -66,7 +66,7 @@ the IHP SG13G2 PDK in `$PDK_ROOT`. The Murphi model needs `rumur` (Debian packag
 
 `.ci/run` installs what it needs and runs `make ci`: the model's self-checks and a check that
 the committed vectors match their generator, the unit benches, `signoff run --only
-lock,design,bench`, the mutants, the flow through repair with its floorplan check, and `signoff
+lock,design,bench`, the mutants and coverage, the flow through repair with its floorplan check, and `signoff
 run --early` on the repaired database. It ends with a line "N passed, M failed".
 
 Other targets:
@@ -76,7 +76,7 @@ Other targets:
 | `make model` | model self-checks and the Murphi model of the queue flush (outside CI) |
 | `make cases` | writes tests/cases from the model's generator |
 | `make unit` | the unit benches under tests/unit |
-| `make bench`, `make mutants` | the sign-off command's bench and mutant checks |
+| `make bench`, `make mutants` | the sign-off command's bench, and its mutant and coverage checks |
 | `make flow-repair`, `make flow-check` | the flow through repair and its floorplan check |
 | `make early` | `signoff run --early` on the repaired database |
 
