@@ -4,7 +4,7 @@ SIGNOFF_CONFIG = signoff/kerrera_rdp.toml
 SIGNOFF_JOBS ?= 8
 UNIT_BENCHES = $(sort $(dir $(wildcard tests/unit/*/Makefile)))
 
-.PHONY: all model model-check murphi cases check-cases unit bench mutants coverage early signoff ci
+.PHONY: all model model-check murphi cases check-cases unit bench mutants coverage early signoff power-sources ci
 
 all: ci
 
@@ -44,6 +44,19 @@ mutants:
 
 early: build/flow/6_repair.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early build/flow/6_repair.odb --out build/signoff/early
+
+# SIGN-OFF
+# Every stage is rebuilt to the GDS, then the sign-off runs, then the flow's own checks. It takes
+# hours and stays out of CI. The feed points in signoff/kerrera_rdp.power.toml follow the routed grid,
+# so they are written again and must match the committed file.
+signoff: flow-gds
+	$(OPENROAD) -no_init -no_splash -exit -python flow/scripts/power_sources.py $(FLOW_DIR)/final.odb $(FLOW_DIR)/power.toml
+	cmp $(FLOW_DIR)/power.toml signoff/kerrera_rdp.power.toml || { echo "power sources changed: commit $(FLOW_DIR)/power.toml"; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D flow=$(FLOW_DIR) --out build/signoff/full; \
+	  status=$$?; $(MAKE) -k flow-backend-checks || status=1; exit $$status
+
+power-sources: $(FLOW_DIR)/12_final.odb
+	$(OPENROAD) -no_init -no_splash -exit -python flow/scripts/power_sources.py $(FLOW_DIR)/final.odb signoff/kerrera_rdp.power.toml
 
 # CONTINUOUS INTEGRATION
 ci:

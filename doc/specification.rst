@@ -267,6 +267,13 @@ preference:
 #. a complete Ethernet cell, round robin over E0 and E1;
 #. an idle cell (tunnel 7, zero payload).
 
+A queue can lose its cell between the choice and the first read, when the
+flush after an rx reset begins. The first read then goes to the choice made
+again in that cycle, so every slot issues 13 reads and the slot timing never
+depends on what the queues hold. The transmit framing therefore follows the tx
+reset alone, and the queue state that has no reset reaches only the contents
+of cells.
+
 Memories
 --------
 
@@ -398,6 +405,13 @@ either side at any point, and takes every bit that changed through a
 synchronizer as old or new on its own. It leaves out the SRAM, the read-data
 pipeline and the demultiplexer. It fails, as it must, when a pointer is reset
 or published in one jump, or when a handshake level has a reset.
+
+In a four-state simulation from power-up the flush level and the acknowledge
+stay unknown, because each follows the other and neither has a reset, and so
+do the queue's pointers and availability flag. In silicon each starts at 0 or
+1, and the model shows that every start leads to a complete flush. Only cell
+contents and the tx cell counters depend on them (see Scheduling), so
+tx_valid and tx_frame stay known in that simulation.
 
 Timing budgets
 --------------

@@ -8,11 +8,14 @@ CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 CTS_ROOT_BUFFER = sg13g2_buf_16
 CTS_CLUSTER_SIZE = 8
 CTS_CLUSTER_DIAMETER = 60
+CTS_TRUNK_STEP = 300
+CTS_BALANCE_BUFFER = sg13g2_buf_4
+CTS_BALANCE_BUFFERS = 8
 CTS_BUFFER_DISTANCE = 100
 CTS_REGISTER_SKEW = 0.40
 CTS_TRIM_BUFFER = sg13g2_buf_2
 CTS_TRIM_STEP = 0.10
-CTS_TRIM_PASSES = 2
+CTS_TRIM_PASSES = 3
 CTS_SRAM_BUFFER = sg13g2_buf_8
 CTS_SRAM_REACH = 600
 CTS_SRAM_SKEW = 0.50
@@ -47,7 +50,7 @@ $(FLOW_DIR)/stamps/stitch.hash: $(FLOW_DIR)/stamps/repair.hash flow/scripts/stit
 	$(call flow_stamp,$< flow/scripts/stitch.tcl $(BACKEND_SCRIPTS) $(SDC_FILES),CONSTRAINTS_% STITCH_%)
 
 $(FLOW_DIR)/stamps/cts.hash: $(FLOW_DIR)/stamps/stitch.hash flow/scripts/cts.tcl FORCE
-	$(call flow_stamp,$< flow/scripts/cts.tcl $(BACKEND_SCRIPTS),CTS_%)
+	$(call flow_stamp,$< flow/scripts/cts.tcl $(BACKEND_SCRIPTS),CTS_% FLOORPLAN_MACRO_HALO)
 
 $(FLOW_DIR)/stamps/cts_repair.hash: $(FLOW_DIR)/stamps/cts.hash flow/scripts/cts_repair.tcl FORCE
 	$(call flow_stamp,$< flow/scripts/cts_repair.tcl $(BACKEND_SCRIPTS),REPAIR_% CTS_REPAIR_%)

@@ -20,7 +20,7 @@ CONSTRAINTS_ASYNC_INPUTS = rx_rst_n tx_rst_n
 # SYNTHESIS
 SURVIVOR_DEPTH ?= 24
 SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_antennanp
-SYNTH_KEEP_MODULES = kr_branch_metric* kr_viterbi*
+SYNTH_KEEP_MODULES = kr_branch_metric* kr_viterbi* kr_cell_queue*
 SYNTH_ABC_SCRIPT = flow/abc.script
 # ABC sees no wire, flop or derate, so its target is the 8.08 ns budget less about 2 ns for those.
 SYNTH_ABC_DELAY_PS = 6000
@@ -60,6 +60,10 @@ PLACE_DENSITY = 0.55
 PLACE_PADDING = 1
 PLACE_WIDE_FANOUT = 500
 PLACE_TIMING_DRIVEN = 0
+# Units placed north of the middle strip, in the tx channel. Nets of more loads than the fanout limit
+# (resets, scan enable) do not decide a cell's side.
+PLACE_NORTH_UNITS = u_ahb_regs u_rs_encoder u_interleaver u_trellis_encoder u_mapper u_backchannel_pipe u_queue_e1 u_tx_reset_sync
+PLACE_PARTITION_FANOUT = 40
 
 # REPAIR
 REPAIR_SETUP_MARGIN = 0.0

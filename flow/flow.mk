@@ -11,7 +11,7 @@ RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 endif
 
 SDC_FILES = $(wildcard constraints/*.sdc)
-FLOW_SCRIPTS = flow/scripts/libraries.tcl flow/scripts/constraints.tcl
+FLOW_SCRIPTS = flow/scripts/libraries.tcl flow/scripts/constraints.tcl flow/scripts/partition.tcl
 
 export FLOW_DIR TOP RTL_FILES SURVIVOR_DEPTH
 export $(filter KIT_% SRAM_% CONSTRAINTS_% SYNTH_% FLOORPLAN_% SCAN_% GRID_% PLACE_% REPAIR_%,$(.VARIABLES))

@@ -19,8 +19,9 @@ setattr -unset init
 hierarchy -check -top $::env(TOP)
 
 # GENERIC SYNTHESIS
-# The decoders stay modules until mapping is done, so that every one of their cells carries the
-# instance's name into the flat netlist, where the placement fence finds it.
+# The decoders and the cell queues stay modules until mapping is done, so that every one of their cells
+# carries the instance's name into the flat netlist, where the placement fences find it. Flattened early,
+# the six queues' equal write-data registers were merged into one set that drove all six SRAMs.
 foreach module $::env(SYNTH_KEEP_MODULES) {
   setattr -mod -set keep_hierarchy 1 $module
 }

@@ -47,9 +47,9 @@ module kr_scheduler (
   logic         hold;
 
   // RETURN PIPELINE AND WORD FIFO
-  logic         idle_word_p1;
+  logic         issue_p1;
   logic         idle_header_p1;
-  logic         idle_word_p2;
+  logic         issue_p2;
   logic         idle_header_p2;
   logic [31:0]  fifo_word [FIFO_WORDS];
   logic [2:0]   fifo_write_ptr;
@@ -74,6 +74,8 @@ module kr_scheduler (
   logic [17:0]  skid_pair;
   logic         output_free;
 
+  logic         keep_source;
+  logic [6:0]   source;                 // one-hot, the source of this request
   logic         issue;
   logic         commit;
   logic         pop;
@@ -89,14 +91,19 @@ module kr_scheduler (
   // ISSUE AND CREDIT
 
   // A queue may withdraw its cell between the decision and the first request
-  // (flush after an rx reset), so the first request is gated by the live flag.
+  // (flush after an rx reset). The first request then goes to the live choice
+  // instead, so every pending request issues and the slot timing never depends
+  // on queue state, which has no reset until the first flush completes.
+  assign keep_source = ~first_word | fetch_source[SOURCE_IDLE] | (|(fetch_source[5:0] & rd_cell_avail));
+  assign source = keep_source ? fetch_source : choice;
+
   always_comb begin
     for (int q = 0; q < 6; q++) begin
-      rd_req[q] = issue_pending & fetch_source[q] & (rd_cell_avail[q] | ~first_word);
+      rd_req[q] = issue_pending & source[q];
     end
   end
 
-  assign issue = (|rd_req) | (issue_pending & fetch_source[SOURCE_IDLE]);
+  assign issue = issue_pending;
   assign commit = issue & first_word;
   assign committed_next = committed_words + {3'd0, issue} - {3'd0, pop};
   assign credit = committed_next < 4'(FIFO_WORDS);
@@ -157,16 +164,14 @@ module kr_scheduler (
         end
 
         default: begin
-          if (issue_pending && !issue) begin
-            fetch_state <= FETCH_DECIDE;
-            issue_pending <= 1'b0;
-          end else if (issue && words_issued == 4'(CELL_WORDS - 1)) begin
+          if (issue && words_issued == 4'(CELL_WORDS - 1)) begin
             fetch_state <= FETCH_DECIDE;
             issue_pending <= 1'b0;
           end else begin
             issue_pending <= credit;
           end
           if (issue) begin
+            fetch_source <= source;
             words_issued <= words_issued + 4'd1;
             first_word <= 1'b0;
           end
@@ -184,20 +189,20 @@ module kr_scheduler (
       cell_count_inc <= '0;
     end else begin
       hold <= tx_hold;
-      cell_count_inc <= {fetch_source[5:0], fetch_source[SOURCE_IDLE]} & {7{commit}};
-      if (commit && fetch_source[0]) begin
+      cell_count_inc <= {source[5:0], source[SOURCE_IDLE]} & {7{commit}};
+      if (commit && source[0]) begin
         last_video <= 2'd0;
       end
-      if (commit && fetch_source[1]) begin
+      if (commit && source[1]) begin
         last_video <= 2'd1;
       end
-      if (commit && fetch_source[2]) begin
+      if (commit && source[2]) begin
         last_video <= 2'd2;
       end
-      if (commit && fetch_source[3]) begin
+      if (commit && source[3]) begin
         last_ethernet <= 1'b0;
       end
-      if (commit && fetch_source[4]) begin
+      if (commit && source[4]) begin
         last_ethernet <= 1'b1;
       end
     end
@@ -205,17 +210,18 @@ module kr_scheduler (
 
   // WORD RETURN
 
-  // Idle words follow the queue read latency to keep the word order.
+  // Every request returns one word after the queue read latency, idle words
+  // included, so the push follows the requests alone.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      idle_word_p1 <= 1'b0;
+      issue_p1 <= 1'b0;
       idle_header_p1 <= 1'b0;
-      idle_word_p2 <= 1'b0;
+      issue_p2 <= 1'b0;
       idle_header_p2 <= 1'b0;
     end else begin
-      idle_word_p1 <= issue_pending & fetch_source[SOURCE_IDLE];
-      idle_header_p1 <= issue_pending & fetch_source[SOURCE_IDLE] & first_word;
-      idle_word_p2 <= idle_word_p1;
+      issue_p1 <= issue;
+      idle_header_p1 <= issue & source[SOURCE_IDLE] & first_word;
+      issue_p2 <= issue_p1;
       idle_header_p2 <= idle_header_p1;
     end
   end
@@ -227,7 +233,7 @@ module kr_scheduler (
     end
   end
 
-  assign push = idle_word_p2 | (|rd_data_valid);
+  assign push = issue_p2;
 
   // WORD FIFO
   for (genvar entry = 0; entry < FIFO_WORDS; entry++) begin : g_fifo

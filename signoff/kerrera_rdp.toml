@@ -1,10 +1,14 @@
-include = "signoff/kerrera_rdp.limits.toml"
+include = ["signoff/kerrera_rdp.limits.toml", "signoff/kerrera_rdp.power.toml"]
 design = "design.json"
 
+# A trial layout is judged with -D flow=build/FOLDER.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 # MODES
 [[mode]]

@@ -1,27 +1,4 @@
-# New buffers join no group, and legalization would push those inside a fence out of it. They join
-# the fence's group instead, so that each stays beside the cells it drives.
-proc join_fence {} {
-  set block [ord::get_db_block]
-  set fences {}
-  foreach group [$block getGroups] {
-    set region [$group getRegion]
-    if {$region eq "NULL"} continue
-    foreach box [$region getBoundaries] {
-      lappend fences [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
-    lassign [$inst getLocation] x y
-    foreach fence $fences {
-      lassign $fence group x1 y1 x2 y2
-      if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
-        $group addInst $inst
-        break
-      }
-    }
-  }
-}
+source flow/scripts/partition.tcl
 
 # Arrival of the rising clock edge at a pin in ns, latest (max, slow corner) or earliest (min, fast corner).
 # The worst arrival over both edges would be the falling edge, half a period later.

@@ -25,8 +25,95 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SIDE ROOTS
+# A clock wire from one side of the middle strip to the other must pass through its gap, which the tree
+# builder does not know. So a clock with registers on both sides gets a trunk of our own from its port
+# to the centre of the gap, where it splits into a root for the north side and one for the south side,
+# and the builder makes a tree below each root. Registers in the gap go with the nearer side.
+set west_box ""
+set east_box ""
+foreach inst [$block getInsts] {
+  if {[string match *u_queue_v1.* [$inst getName]] && [[$inst getMaster] isBlock]} {
+    set west_box [$inst getBBox]
+  }
+  if {[string match *u_queue_v2.* [$inst getName]] && [[$inst getMaster] isBlock]} {
+    set east_box [$inst getBBox]
+  }
+}
+if {$west_box eq "" || $east_box eq ""} {
+  error "CTS: the middle strip's gap SRAMs were not found"
+}
+set gap_x [expr {([$west_box xMax] + [$east_box xMin]) / 2}]
+set gap_y [expr {([$west_box yMin] + [$west_box yMax]) / 2}]
+set mouth [expr {round($::env(FLOORPLAN_MACRO_HALO) * $dbu / 2)}]
+set root_y [dict create north [expr {[$west_box yMax] + $mouth}] south [expr {[$west_box yMin] - $mouth}]]
+
+set root_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+proc add_clock_buffer {master name input x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block "${name}_out"]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+set tree_nets {}
+foreach clock {rx_clk tx_clk hclk} {
+  set port [$block findBTerm $clock]
+  set port_net [$port getNet]
+  set sides [dict create north {} south {}]
+  foreach iterm [$port_net getITerms] {
+    lassign [$iterm getAvgXY] - x y
+    dict lappend sides [expr {$y >= $gap_y ? "north" : "south"}] $iterm
+  }
+  if {![llength [dict get $sides north]] || ![llength [dict get $sides south]]} {
+    lappend tree_nets [$port_net getName]
+    continue
+  }
+
+  # Trunk along the channel of the port, then along the gap, a buffer every CTS_TRUNK_STEP.
+  set box [$port getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set step [expr {round($::env(CTS_TRUNK_STEP) * $dbu)}]
+  set net $port_net
+  set count 0
+  while {abs($x - $gap_x) > $step || abs($y - $gap_y) > $step} {
+    if {abs($x - $gap_x) > $step} {
+      set x [expr {$x + ($gap_x > $x ? $step : -$step)}]
+    } else {
+      set y [expr {$y + ($gap_y > $y ? $step : -$step)}]
+    }
+    set net [add_clock_buffer $root_master "${clock}_trunk_$count" $net $x $y]
+    incr count
+  }
+  foreach side {north south} {
+    set root [add_clock_buffer $root_master "${clock}_${side}_root" $net $gap_x [dict get $root_y $side]]
+    foreach iterm [dict get $sides $side] {
+      $iterm disconnect
+      $iterm connect $root
+    }
+    lappend tree_nets [$root getName]
+  }
+  puts "CTS: $clock trunk of $count buffers, [llength [dict get $sides north]] sinks north and [llength [dict get $sides south]] south"
+}
+
+# Nets behind clock gates get a tree only when they are listed.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated ne "NULL"} {
+    lappend tree_nets [$gated getName]
+  }
+}
+
 # TREES
 clock_tree_synthesis \
+  -clk_nets [join $tree_nets " "] \
   -buf_list $::env(CTS_BUFFERS) \
   -root_buf $::env(CTS_ROOT_BUFFER) \
   -sink_clustering_enable \
@@ -42,50 +129,168 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max > /dev/null
 
+# SIDE BALANCE
+# The side with fewer registers gets a shallower tree. Buffers go in front of its root until the latest
+# registers of the two sides lie within CTS_TRIM_STEP of each other.
+set balance_master [[ord::get_db] findMaster $::env(CTS_BALANCE_BUFFER)]
+foreach clock {rx_clk tx_clk hclk} {
+  if {[$block findInst ${clock}_north_root] eq "NULL"} continue
+  for {set round 0} {$round < $::env(CTS_BALANCE_BUFFERS)} {incr round} {
+    set latest [dict create north 0.0 south 0.0]
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+      set side [expr {$y >= $gap_y ? "north" : "south"}]
+      set arrival [pin_arrival $pin]
+      if {$arrival ne "" && $arrival > [dict get $latest $side]} {
+        dict set latest $side $arrival
+      }
+    }
+    set difference [expr {[dict get $latest north] - [dict get $latest south]}]
+    puts [format "CTS: %s latest register north %.3f, south %.3f ns" $clock [dict get $latest north] [dict get $latest south]]
+    if {abs($difference) < $::env(CTS_TRIM_STEP)} break
+    set early [expr {$difference < 0 ? "north" : "south"}]
+    set root [$block findInst ${clock}_${early}_root]
+    set input [[$root findITerm A] getNet]
+    [$root findITerm A] disconnect
+    lassign [$root getLocation] x y
+    set delayed [add_clock_buffer $balance_master "${clock}_${early}_delay_$round" $input $x $y]
+    [$root findITerm A] connect $delayed
+    estimate_parasitics -placement
+    report_worst_slack -max > /dev/null
+  }
+}
+
 # SKEW TRIM
-# Gated branches come out of the tree builder up to 0.2 ns ahead of the rest. A buffer is put on each
-# leaf net whose registers arrive more than CTS_REGISTER_SKEW before the latest register of its clock,
-# as long as its own latest register stays ahead of that one, and this is repeated once.
+# Gated branches and small side trees come out of the tree builder early, some by up to 1 ns. A branch
+# whose registers arrive more than CTS_REGISTER_SKEW before the latest register of its clock gets a chain
+# of buffers at its start, about one for every CTS_TRIM_STEP that it is early, as long as its own latest
+# register stays ahead of the clock's latest. Whole gated branches are delayed at the gate first, then
+# the leaf nets, and this is repeated for CTS_TRIM_PASSES rounds.
 set trim_master [[ord::get_db] findMaster $::env(CTS_TRIM_BUFFER)]
 set trim_count 0
+
+proc insert_chain {iterms count x y} {
+  global trim_master trim_count
+  set block [ord::get_db_block]
+  set net [[lindex $iterms 0] getNet]
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block $trim_master "clock_trim_buffer_$trim_count"]
+    set output [odb::dbNet_create $block "clock_trim_$trim_count"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $output
+    incr trim_count
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# Register clock pins below a net, through buffers and clock gates.
+proc clock_sinks {net} {
+  set sinks {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isClocked]} {
+        lappend sinks [$iterm getName]
+      } elseif {[string match sg13g2_buf_* [$master getName]]} {
+        lappend queue [[[$iterm getInst] findITerm X] getNet]
+      } elseif {[$master getName] eq "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] eq "GATE"} {
+        continue
+      } elseif {[$master getName] eq "sg13g2_slgcp_1"} {
+        set gated [[[$iterm getInst] findITerm GCLK] getNet]
+        if {$gated ne "NULL"} {
+          lappend queue $gated
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
 for {set pass 0} {$pass < $::env(CTS_TRIM_PASSES)} {incr pass} {
-  set leaves [dict create]
+  set arrival_of [dict create]
+  set clock_of [dict create]
   set latest [dict create]
   foreach clock {rx_clk tx_clk hclk} {
     foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
       set arrival [pin_arrival $pin]
-      dict lappend leaves [list $clock [get_nets -of_objects $pin]] $arrival
+      if {$arrival eq ""} continue
+      set name [[sta::sta_to_db_pin $pin] getName]
+      dict set arrival_of $name $arrival
+      dict set clock_of $name $clock
       if {![dict exists $latest $clock] || $arrival > [dict get $latest $clock]} {
         dict set latest $clock $arrival
       }
     }
   }
-  set inserted 0
-  dict for {key arrivals} $leaves {
-    lassign $key clock net
-    set floor [expr {[dict get $latest $clock] - $::env(CTS_REGISTER_SKEW)}]
-    if {[tcl::mathfunc::min {*}$arrivals] >= $floor} continue
-    if {[tcl::mathfunc::max {*}$arrivals] + $::env(CTS_TRIM_STEP) > [dict get $latest $clock]} continue
-    set leaf [sta::sta_to_db_net $net]
-    set driver [[$leaf getFirstOutput] getInst]
-    set buffer [odb::dbInst_create $block $trim_master "clock_trim_buffer_$trim_count"]
-    set trimmed_net [odb::dbNet_create $block "clock_trim_$trim_count"]
-    $trimmed_net setSigType CLOCK
-    foreach iterm [$leaf getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $trimmed_net
+
+  # Branches: the clock input of each gate, then every leaf net that drives registers.
+  set branches {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+      lappend branches [list gate [$inst findITerm CLK] [[$inst findITerm GCLK] getNet]]
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [$iterm isClocked]} {
+        lappend registers $iterm
       }
     }
-    [$buffer findITerm A] connect $leaf
-    [$buffer findITerm X] connect $trimmed_net
-    lassign [$driver getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    incr trim_count
-    incr inserted
+    if {[llength $registers]} {
+      lappend branches [list leaf $registers $net]
+    }
   }
-  puts "CTS: trim pass $pass put a buffer on $inserted leaf nets"
+
+  set delayed [dict create gate 0 leaf 0 buffers 0]
+  set done [dict create]
+  foreach branch $branches {
+    lassign $branch kind iterms net
+    if {$net eq "NULL"} continue
+    if {$kind eq "gate"} {
+      set sinks [clock_sinks $net]
+    } else {
+      set sinks [lmap iterm $iterms {$iterm getName}]
+    }
+    set arrivals {}
+    set clock ""
+    foreach sink $sinks {
+      if {[dict exists $done $sink]} {
+        set arrivals {}
+        break
+      }
+      if {[dict exists $arrival_of $sink]} {
+        lappend arrivals [dict get $arrival_of $sink]
+        set clock [dict get $clock_of $sink]
+      }
+    }
+    if {![llength $arrivals]} continue
+    set early [expr {[dict get $latest $clock] - $::env(CTS_REGISTER_SKEW) - [tcl::mathfunc::min {*}$arrivals]}]
+    set room [expr {[dict get $latest $clock] - [tcl::mathfunc::max {*}$arrivals]}]
+    set count [expr {int(min($early, $room) / $::env(CTS_TRIM_STEP))}]
+    if {$early <= 0 || $count < 1} continue
+    set output [$net getFirstOutput]
+    if {$output eq "NULL"} continue
+    lassign [[$output getInst] getLocation] x y
+    insert_chain $iterms $count $x $y
+    foreach sink $sinks {
+      dict set done $sink 1
+    }
+    dict incr delayed $kind
+    dict incr delayed buffers $count
+  }
+  puts "CTS: trim pass $pass delayed [dict get $delayed gate] gated branches and [dict get $delayed leaf] leaf nets with [dict get $delayed buffers] buffers"
   estimate_parasitics -placement
   report_worst_slack -max > /dev/null
 }

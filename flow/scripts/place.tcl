@@ -1,6 +1,7 @@
 read_db $::env(FLOW_DIR)/4_grid.odb
 source flow/scripts/libraries.tcl
 source flow/scripts/constraints.tcl
+source flow/scripts/partition.tcl
 source $::env(KIT_RC)
 read_constraints
 
@@ -65,6 +66,46 @@ foreach macro [$block getInsts] {
   }
 }
 
+# CHANNELS
+# The tx channel with the north window and the middle gap become fences of their own, and every cell
+# goes to the side of its unit (flow/scripts/partition.tcl). Cells in no group stay south of the strip.
+proc macro_box {pattern} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      return [$inst getBBox]
+    }
+  }
+  error "PLACE: no SRAM matches $pattern"
+}
+set west_box [macro_box *u_queue_v1*]
+set east_box [macro_box *u_queue_v2*]
+set middle_top [$west_box yMax]
+set side [partition_channels $::env(PLACE_NORTH_UNITS) [expr {double($middle_top) / $dbu}] $::env(PLACE_PARTITION_FANOUT) \
+  [lmap flop $held {$flop getName}]]
+
+set north_region [odb::dbRegion_create $block north]
+$north_region setRegionType EXCLUSIVE
+odb::dbBox_create $north_region [$core xMin] $middle_top [$core xMax] [$core yMax]
+set north_group [odb::dbGroup_create $north_region north]
+set gap_region [odb::dbRegion_create $block gap]
+$gap_region setRegionType EXCLUSIVE
+odb::dbBox_create $gap_region [$west_box xMax] [$west_box yMin] [$east_box xMin] $middle_top
+set gap_group [odb::dbGroup_create $gap_region gap]
+
+set counts [dict create north 0 south 0 gap 0]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set where [dict get $side [$inst getName]]
+  dict incr counts $where
+  if {[$inst getGroup] ne "NULL"} continue
+  if {$where eq "north"} {
+    $north_group addInst $inst
+  } elseif {$where eq "gap"} {
+    $gap_group addInst $inst
+  }
+}
+puts "PLACE: cells north [dict get $counts north], south [dict get $counts south], gap [dict get $counts gap]"
+
 # GLOBAL PLACEMENT
 # With PLACE_TIMING_DRIVEN set, the placer's trial buffering stops with RSZ-2008 on the reset and scan
 # enable nets, which fan out to thousands of flops, so they are left alone until repair_design buffers them.
@@ -87,6 +128,8 @@ foreach flop $held {
 }
 
 # LEGALIZATION
+pull_into_fences
+push_out_of_fences
 detailed_placement
 check_placement -verbose
 

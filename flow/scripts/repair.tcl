@@ -1,6 +1,7 @@
 read_db $::env(FLOW_DIR)/5_place.odb
 source flow/scripts/libraries.tcl
 source flow/scripts/constraints.tcl
+source flow/scripts/partition.tcl
 source $::env(KIT_RC)
 read_constraints
 
@@ -27,18 +28,8 @@ if {$::env(REPAIR_HOLD)} {
 }
 
 # LEGALIZATION
-# Repair buffers join no group, and the fence would push those inside it out. They join the decoders'
-# group instead, so that each stays beside the cells it drives.
-set block [ord::get_db_block]
-set group [$block findGroup decoders]
-set fence [lindex [[$block findRegion decoders] getBoundaries] 0]
-foreach inst [$block getInsts] {
-  if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
-  lassign [$inst getLocation] x y
-  if {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]} {
-    $group addInst $inst
-  }
-}
+# Repair buffers join no group, and the fences would push those inside one out of it.
+join_fence
 detailed_placement
 check_placement -verbose
 global_connect

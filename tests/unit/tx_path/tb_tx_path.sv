@@ -229,7 +229,7 @@ module tb_tx_path;
   bit          static_request = 0;
   bit          flush_armed [6];
   int          flushes_done = 0;
-  int          cancels_seen = 0;
+  int          redirects_seen = 0;
 
   // Measurements
   longint      release_cycle = -1;
@@ -479,7 +479,7 @@ module tb_tx_path;
       if ($countones(tx_count_inc[7:1]) > 1) fail("two cells counted in one cycle");
       if (tx_count_inc[0] != (tx_valid && tx_frame)) fail("TX_FRAMES pulse not with tx_frame");
       if (tx_count_inc[0]) frame_pulses++;
-      if (u_scheduler.issue_pending && u_scheduler.first_word && !u_scheduler.issue) cancels_seen++;
+      if (u_scheduler.issue_pending && u_scheduler.first_word && !u_scheduler.keep_source) redirects_seen++;
       if (enc_valid && enc_frame_first) build_start = cycle;
       if (u_interleaver.write_last && cycle - build_start > build_longest) build_longest = cycle - build_start;
     end
@@ -833,7 +833,7 @@ module tb_tx_path;
     wait_cycles(4 * FRAME_CYCLES);
     traffic_per_mille = 0;
     drain(12 * FRAME_CYCLES);
-    if (flushes_done == 0 || cancels_seen < flushes_done) fail("withdrawn cell did not cancel the first request");
+    if (flushes_done == 0 || redirects_seen < flushes_done) fail("withdrawn cell did not redirect the first request");
 
     // Single cells into an idle link for the latency
     timed_mode = 1;
@@ -860,7 +860,7 @@ module tb_tx_path;
     $display("longest frame build, first pair to bank full: %0d cycles", build_longest + 1);
     $display("standalone encoder codewords checked %0d", pad_codewords_checked);
     if (pad_codewords_checked < 100) fail("standalone encoder checked too few codewords");
-    $display("flushes %0d, cancelled first requests %0d, back-channel cycles compared %0d", flushes_done, cancels_seen, bc_checks);
+    $display("flushes %0d, redirected first requests %0d, back-channel cycles compared %0d", flushes_done, redirects_seen, bc_checks);
     foreach (first_frame_after_release[i]) begin
       $display("reset release %0d: tx_frame rises at edge %0d after the pin", i, first_frame_after_release[i]);
     end
