@@ -62,7 +62,12 @@ supplies are both joined to VDD inside the block.
   the whole block. We plan them 6.0 um wide, with one VDD and one VSS strap
   in every 151.2 um.
 * The chip feeds the block from its own TopMetal2 straps, which must run east
-  to west so that they cross ours, and places the vias at the crossings.
+  to west so that they cross ours, and places the vias at the crossings. The
+  drop figures assume one VDD and one VSS TopMetal2 strap in every 151.2 um,
+  with VDD centred 37.8 um and VSS 113.4 um above the block's south edge.
+  The sign-off takes its feed points at these crossings
+  (signoff/kerrera_rdp.power.toml, written by flow/scripts/power_sources.py).
+  A coarser chip grid raises the block's drop, and must then be checked again.
 * Inside the block, Metal5 straps run east to west under TopMetal1 and over
   the SRAMs, and Metal1 rails feed the cells.
 

@@ -35,3 +35,50 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement, and the RTL declares scan_in unused and scan_out tied low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "u_ahb_regs.u_rx_counters.u_send.req_n", "u_ahb_regs.u_rx_ctrl_send.req_n", "u_ahb_regs.u_rx_ctrl_take.ack",
+  "u_ahb_regs.u_rx_shadows.u_take.ack", "u_ahb_regs.u_tx_counters.u_send.req_n", "u_ahb_regs.u_tx_ctrl_send.req_n",
+  "u_ahb_regs.u_tx_ctrl_take.ack", "u_ahb_regs.u_tx_shadows.u_take.ack",
+]
+reason = "request and acknowledge levels of the register block's four-phase handshakes, each through kr_sync2"
+
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "u_queue_*.ack", "u_queue_*.flush", "u_queue_*.want",
+  "u_queue_*.read_gray", "u_queue_*.write_gray", "u_queue_*.read_published*", "u_queue_*.write_published*",
+]
+reason = "cell queue pointers in Gray code that step one word a cycle, and the flush handshake levels, each through kr_sync2"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rx_rst_n", "tx_rst_n"]
+to = ["u_rx_reset_sync.stage1", "u_tx_reset_sync.stage1", "u_tx_reset_sync.stage2", "u_ahb_regs.u_link_reset_sync.stage1"]
+reason = "link resets enter their own domain through kr_reset_sync, and STATUS samples the raw pins through kr_sync2 in hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = [
+  "u_ahb_regs.u_rx_counters.u_send.data_out", "u_ahb_regs.u_tx_counters.u_send.data_out",
+  "u_ahb_regs.u_rx_ctrl_send.data_out*", "u_ahb_regs.u_tx_ctrl_send.data_out*",
+]
+reason = "snapshot and control words are held by the sender until the acknowledge returns, and are taken only on the take pulse of the synchronised request"
+
+# ALLOWED STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["hreadyout", "hresp"]
+reason = "the register block answers every transfer in one cycle without error, so HREADYOUT is tied high and HRESP low"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]", "hwdata[6]", "hwdata[7]", "hwdata[9]", "hwdata[10]",
+  "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]",
+  "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]",
+  "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "registers are word-aligned, and no register has a writable bit at 6, 7 or above 8. HTRANS bit 0 only tells NONSEQ from SEQ, which the slave treats alike"

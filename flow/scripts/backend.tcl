@@ -1,5 +1,12 @@
 source flow/scripts/partition.tcl
 
+# New cells join the fence they lie in, and the legalizer searches further than its default, because a
+# buffer over an SRAM can lie far from a free row outside the fences.
+proc legalize {} {
+  join_fence
+  detailed_placement -max_displacement {1500 400}
+}
+
 # Arrival of the rising clock edge at a pin in ns, latest (max, slow corner) or earliest (min, fast corner).
 # The worst arrival over both edges would be the falling edge, half a period later.
 proc pin_arrival {pin {min_max max}} {

@@ -425,8 +425,7 @@ dict for {key ports} $tapped {
 }
 
 # LEGALIZATION
-join_fence
-detailed_placement
+legalize
 check_placement -verbose
 global_connect
 

@@ -40,8 +40,7 @@ puts $hold_file [format "hold_buffer_area_um2 %.0f cell_area_um2 %.0f share %.4f
 close $hold_file
 
 # LEGALIZATION
-join_fence
-detailed_placement
+legalize
 check_placement -verbose
 global_connect
 

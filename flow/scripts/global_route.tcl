@@ -29,8 +29,7 @@ estimate_parasitics -global_routing
 report_timing_summary "before repair"
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 global_route -start_incremental
-join_fence
-detailed_placement
+legalize
 global_route -end_incremental
 
 # Hold is not repaired here. With global-route parasitics it legalized after every few buffers and ran
@@ -38,8 +37,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100
 global_route -start_incremental
-join_fence
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/10_groute_congestion_repair.rpt
 
 # ANTENNAS

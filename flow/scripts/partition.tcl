@@ -129,9 +129,16 @@ proc join_fence {} {
       lappend fences [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
+  # Port buffers come at the pin, outside the core, so each new cell is first moved inside the core.
+  set core [$block getCoreArea]
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
     lassign [$inst getLocation] x y
+    set master [$inst getMaster]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
     foreach fence $fences {
       lassign $fence group x1 y1 x2 y2
       if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {

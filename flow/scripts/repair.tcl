@@ -28,9 +28,11 @@ if {$::env(REPAIR_HOLD)} {
 }
 
 # LEGALIZATION
-# Repair buffers join no group, and the fences would push those inside one out of it.
+# Repair buffers join no group, and the fences would push those inside one out of it. Buffers of the
+# reset and scan-enable trees that land over an SRAM can lie further from a free row outside the fences
+# than the legalizer's default search of 500 sites and 100 rows.
 join_fence
-detailed_placement
+detailed_placement -max_displacement {1500 400}
 check_placement -verbose
 global_connect
 foreach net {VDD VSS} {

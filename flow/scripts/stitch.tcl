@@ -2,6 +2,7 @@ read_db $::env(FLOW_DIR)/6_repair.odb
 source flow/scripts/libraries.tcl
 source flow/scripts/constraints.tcl
 source $::env(KIT_RC)
+source flow/scripts/backend.tcl
 read_constraints
 
 set block [ord::get_db_block]
@@ -145,7 +146,7 @@ foreach chain [lsort -integer [dict keys $chains]] {
 close $trace
 
 # LEGALIZATION
-detailed_placement
+legalize
 check_placement -verbose
 global_connect
 
