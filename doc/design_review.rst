@@ -163,10 +163,10 @@ the design now has and the test or run that covers it.
      - The block's own tree balances each clock within 0.6 ns, and the port
        budgets count from the mean clock arrival.
      - The project's skew script. Sign-off check clocks.
-     - flow/checks/clock_skew.py passes on the depth-32 tree of run
-       backend-01-clock-tree (rx_clk 0.42 ns, tx_clk 0.55 ns, hclk 0.11 ns,
-       worst corner). Not run yet at depth 24. Sign-off check clocks not run
-       yet.
+     - flow/checks/clock_skew.py passes on the tree of run
+       backend-05-channels at depth 24 (rx_clk 0.49 ns, tx_clk 0.48 ns,
+       hclk 0.44 ns, slow corner, placement parasitics). The sign-off check
+       clocks is in the full sign-off run.
    * - R13
      - rx_clk was constrained at its nominal period, 1.6 ps optimistic for a
        clock recovered from a transmitter with the same 200 ppm tolerance.
@@ -219,11 +219,12 @@ the design now has and the test or run that covers it.
        Revision A leaves hold margin at these pins for revision B.
      - The hold-buffer area script in both revisions. Lines 'sram input
        hold' of the repair-stage timing summary.
-     - flow/checks/hold_area.py passes on run backend-01-clock-tree
-       (depth 32): 574 hold cells, 0.82% of cell area, hold met at both
-       corners after the tree. After global route (backend-02) hold fails
-       again by 1.39 ns where SRAM taps sat across a strip. Not run yet at
-       depth 24 or for revision B.
+     - In run backend-05-channels the SRAM clocks arrive 0.16 to 0.23 ns
+       before the register mean, and repair after the tree meets hold at
+       both corners with 1.19% of cell area in hold buffers. Global route
+       then reads the SRAM input hold 0.19 ns short, which the ECO stage on
+       the routed database repairs. flow/checks/hold_area.py runs on the
+       final database. Revision B not run yet.
    * - S1
      - The input runs at +200 ppm with 2,499 data cells in 2,500 and the
        output at -200 ppm. A forced idle cell in 2,500 leaves the output

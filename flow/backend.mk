@@ -36,12 +36,18 @@ ROUTE_ANTENNA_MARGIN = 10
 ROUTE_THREADS = 8
 ROUTE_ITERATIONS = 40
 
+# ECO ON THE ROUTED DATABASE
+# Hold after the tree was judged on estimated clock wires, so the last misses are repaired on the
+# extracted routed design. The margins cover the sign-off's minimum and maximum RC corners.
+ECO_SETUP_MARGIN = 0.05
+ECO_HOLD_MARGIN = 0.05
+
 # FINISH
 FINISH_FILL = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 FINISH_GDS = $(KIT_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 FINISH_KLAYOUT_TECH = $(KIT_DIR)/sg13g2.lyt
 
-export $(filter STITCH_% CTS_% ROUTE_% FINISH_%,$(.VARIABLES))
+export $(filter STITCH_% CTS_% ROUTE_% ECO_% FINISH_%,$(.VARIABLES))
 
 BACKEND_SCRIPTS = $(FLOW_SCRIPTS) flow/scripts/backend.tcl
 
@@ -61,7 +67,10 @@ $(FLOW_DIR)/stamps/groute.hash: $(FLOW_DIR)/stamps/cts_repair.hash flow/scripts/
 $(FLOW_DIR)/stamps/route.hash: $(FLOW_DIR)/stamps/groute.hash flow/scripts/detail_route.tcl FORCE
 	$(call flow_stamp,$< flow/scripts/detail_route.tcl $(BACKEND_SCRIPTS),ROUTE_%)
 
-$(FLOW_DIR)/stamps/finish.hash: $(FLOW_DIR)/stamps/route.hash flow/scripts/finish.tcl FORCE
+$(FLOW_DIR)/stamps/eco.hash: $(FLOW_DIR)/stamps/route.hash flow/scripts/eco.tcl FORCE
+	$(call flow_stamp,$< flow/scripts/eco.tcl $(BACKEND_SCRIPTS),ECO_% ROUTE_% CTS_REPAIR_HOLD_BUFFER_PERCENT)
+
+$(FLOW_DIR)/stamps/finish.hash: $(FLOW_DIR)/stamps/eco.hash flow/scripts/finish.tcl FORCE
 	$(call flow_stamp,$< flow/scripts/finish.tcl $(BACKEND_SCRIPTS),FINISH_%)
 
 $(FLOW_DIR)/stamps/gds.hash: $(FLOW_DIR)/stamps/finish.hash flow/scripts/gds.py FORCE
@@ -83,7 +92,10 @@ $(FLOW_DIR)/10_groute.odb: $(FLOW_DIR)/stamps/groute.hash | $(FLOW_DIR)/9_cts_re
 $(FLOW_DIR)/11_route.odb: $(FLOW_DIR)/stamps/route.hash | $(FLOW_DIR)/10_groute.odb
 	$(call flow_openroad,11_route,detail_route)
 
-$(FLOW_DIR)/12_final.odb: $(FLOW_DIR)/stamps/finish.hash | $(FLOW_DIR)/11_route.odb
+$(FLOW_DIR)/11_eco.odb: $(FLOW_DIR)/stamps/eco.hash | $(FLOW_DIR)/11_route.odb
+	$(call flow_openroad,11_eco,eco)
+
+$(FLOW_DIR)/12_final.odb: $(FLOW_DIR)/stamps/finish.hash | $(FLOW_DIR)/11_eco.odb
 	$(call flow_openroad,12_final,finish)
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/stamps/gds.hash | $(FLOW_DIR)/12_final.odb
@@ -129,7 +141,9 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/12_final.odb flow/scripts/picture.py
 	$(OPENROAD) -no_init -no_splash -exit -python flow/scripts/picture.py $< $@ > $(FLOW_DIR)/logs/final_picture.log 2>&1
 	convert $@ -resize 800x -colors 64 $@
 
-.PHONY: flow-stitch flow-cts flow-route flow-finish flow-gds flow-backend-checks flow-backend-times
+flow-eco: $(FLOW_DIR)/11_eco.odb
+
+.PHONY: flow-stitch flow-cts flow-route flow-eco flow-finish flow-gds flow-backend-checks flow-backend-times
 flow-stitch: $(FLOW_DIR)/7_stitch.odb
 flow-cts: $(FLOW_DIR)/9_cts_repair.odb
 flow-route: $(FLOW_DIR)/11_route.odb
@@ -138,6 +152,6 @@ flow-gds: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
 flow-backend-checks: $(foreach check,$(BACKEND_CHECKS),$(FLOW_DIR)/checks/$(check).txt)
 
 flow-backend-times:
-	@for stage in 7_stitch 8_cts 9_cts_repair 10_groute 11_route 12_final 13_gds; do \
+	@for stage in 7_stitch 8_cts 9_cts_repair 10_groute 11_route 11_eco 12_final 13_gds; do \
 	  test -f $(FLOW_DIR)/logs/$$stage.time && printf '%-14s %8s s\n' $$stage "$$(tail -1 $(FLOW_DIR)/logs/$$stage.time)"; \
 	done; true

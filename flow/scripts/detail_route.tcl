@@ -5,10 +5,8 @@ source $::env(KIT_RC)
 set_thread_count $::env(ROUTE_THREADS)
 
 # DETAILED ROUTE
-lassign [split $::env(ROUTE_LAYERS) -] bottom top
 set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_LAYERS)
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-  -output_drc $::env(FLOW_DIR)/11_route_drc.rpt \
+detailed_route -output_drc $::env(FLOW_DIR)/11_route_drc.rpt \
   -output_maze $::env(FLOW_DIR)/11_route_maze.log \
   -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 

@@ -1,4 +1,4 @@
-read_db $::env(FLOW_DIR)/11_route.odb
+read_db $::env(FLOW_DIR)/11_eco.odb
 source flow/scripts/libraries.tcl
 source flow/scripts/constraints.tcl
 source flow/scripts/backend.tcl

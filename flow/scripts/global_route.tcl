@@ -40,6 +40,17 @@ global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/10_groute_congestion_repair.rpt
 
+# FENCES
+# The fences have kept every unit on its side of the strips. repair_antennas legalizes its diodes without
+# them, and the legalizer would then push a diode out of a fence, so the fences are dropped here.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # ANTENNAS
 # repair_antennas places its diodes legally and routes them again, so no cell is moved after it.
 repair_antennas $::env(ROUTE_DIODE) -iterations $::env(ROUTE_ANTENNA_ITERATIONS) \
