@@ -74,8 +74,9 @@ supplies are both joined to VDD inside the block.
 The static IR-drop limit of 3% per rail is the block's own share. It is
 counted from the TopMetal1 pins to the cells. The drop in the chip's grid up
 to those pins adds to it and must fit within the chip's own share. The plan expects under 150 mW at the
-typical corner, most of it in the SRAMs and the decoders. This is an estimate
-until the sign-off power check has run on the workload.
+typical corner, most of it in the SRAMs and the decoders. The sign-off's power
+check on the workload gave 94.7 mW at the typical corner, and its static drop
+0.12% on VDD and 0.20% on VSS with the feed points above (run signoff-01).
 
 Clocks
 ------

@@ -41,6 +41,8 @@ ROUTE_ITERATIONS = 40
 # extracted routed design. The margins cover the sign-off's minimum and maximum RC corners.
 ECO_SETUP_MARGIN = 0.05
 ECO_HOLD_MARGIN = 0.05
+# The finish takes the ECO's database. FINISH_FROM = 11_route skips the ECO.
+FINISH_FROM ?= 11_eco
 
 # FINISH
 FINISH_FILL = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
@@ -67,10 +69,10 @@ $(FLOW_DIR)/stamps/groute.hash: $(FLOW_DIR)/stamps/cts_repair.hash flow/scripts/
 $(FLOW_DIR)/stamps/route.hash: $(FLOW_DIR)/stamps/groute.hash flow/scripts/detail_route.tcl FORCE
 	$(call flow_stamp,$< flow/scripts/detail_route.tcl $(BACKEND_SCRIPTS),ROUTE_%)
 
-$(FLOW_DIR)/stamps/eco.hash: $(FLOW_DIR)/stamps/route.hash flow/scripts/eco.tcl FORCE
-	$(call flow_stamp,$< flow/scripts/eco.tcl $(BACKEND_SCRIPTS),ECO_% ROUTE_% CTS_REPAIR_HOLD_BUFFER_PERCENT)
+$(FLOW_DIR)/stamps/eco.hash: $(FLOW_DIR)/stamps/route.hash flow/scripts/extract.tcl flow/scripts/eco.tcl FORCE
+	$(call flow_stamp,$< flow/scripts/extract.tcl flow/scripts/eco.tcl $(BACKEND_SCRIPTS),ECO_% ROUTE_% CTS_REPAIR_HOLD_BUFFER_PERCENT)
 
-$(FLOW_DIR)/stamps/finish.hash: $(FLOW_DIR)/stamps/eco.hash flow/scripts/finish.tcl FORCE
+$(FLOW_DIR)/stamps/finish.hash: $(FLOW_DIR)/stamps/$(if $(filter 11_eco,$(FINISH_FROM)),eco,route).hash flow/scripts/finish.tcl FORCE
 	$(call flow_stamp,$< flow/scripts/finish.tcl $(BACKEND_SCRIPTS),FINISH_%)
 
 $(FLOW_DIR)/stamps/gds.hash: $(FLOW_DIR)/stamps/finish.hash flow/scripts/gds.py FORCE
@@ -93,9 +95,10 @@ $(FLOW_DIR)/11_route.odb: $(FLOW_DIR)/stamps/route.hash | $(FLOW_DIR)/10_groute.
 	$(call flow_openroad,11_route,detail_route)
 
 $(FLOW_DIR)/11_eco.odb: $(FLOW_DIR)/stamps/eco.hash | $(FLOW_DIR)/11_route.odb
+	$(call flow_openroad,11_extract,extract)
 	$(call flow_openroad,11_eco,eco)
 
-$(FLOW_DIR)/12_final.odb: $(FLOW_DIR)/stamps/finish.hash | $(FLOW_DIR)/11_eco.odb
+$(FLOW_DIR)/12_final.odb: $(FLOW_DIR)/stamps/finish.hash | $(FLOW_DIR)/$(FINISH_FROM).odb
 	$(call flow_openroad,12_final,finish)
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/stamps/gds.hash | $(FLOW_DIR)/12_final.odb

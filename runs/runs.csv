@@ -7,3 +7,7 @@ flow-05-fence-bm,RTL 53383 cells,repair,-0.02,-0.09,-0.17,,,1024940
 flow-06-depth24,RTL 51714 cells (depth 24),repair,-0.01,-0.02,-0.16,,,991258
 backend-01-clock-tree,RTL 54141 cells (depth 32),clock tree and repair,0.05,0.00,0.04,,,
 backend-02-strip-crossings,RTL 54141 cells (depth 32),global route,-2.81,-10.8,-1.39,0,,
+backend-05-channels,RTL 52525 cells (depth 24),clock tree and repair,-0.17,-0.17,0.03,,,1136477
+route-01,RTL 52525 cells (depth 24),detailed route and GDS,-0.03,-0.05,-0.19,0,0,1138521
+signoff-01,RTL 52525 cells (depth 24),sign-off before ECO,-0.778,-43.33,-0.096,0,,1138521
+signoff-02,RTL 52525 cells (depth 24),sign-off after ECO,-0.605,-32.98,-0.088,0,,1140868

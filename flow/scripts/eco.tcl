@@ -11,9 +11,20 @@ set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_LAYERS)
 set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2}]
 set_thread_count $::env(ROUTE_THREADS)
 
+# GLOBAL ROUTE
+# Every edit of the netlist calls the global router, which crashes (signal 11 in addDirtyNet) unless it
+# holds routes. So the design is routed globally first, and the changed nets are routed again
+# incrementally at the end.
+foreach adjustment $::env(ROUTE_ADJUSTMENTS) {
+  lassign [split $adjustment :] layer value
+  set_global_routing_layer_adjustment $layer $value
+}
+global_route -congestion_iterations 50
+global_route -start_incremental
+
 # ROUTED TIMING
-# The routed wires are extracted, since hold after the tree was judged on estimated clock wires.
-extract_parasitics -ext_model_file $::env(KIT_DIR)/IHP_rcx_patterns.rules
+# Hold after the tree was judged on estimated clock wires, so the routed wires' parasitics are read.
+read_spef $::env(FLOW_DIR)/11_route.spef
 report_timing_summary "routed"
 
 # STARTING POINT
@@ -24,10 +35,12 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# The margins cover the difference between this extraction and the sign-off's corners.
-global_route -start_incremental
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+# The margins cover the difference between this extraction and the sign-off's corners. Setup repair
+# only sizes cells and swaps pins. Hold buffers may cost setup, because the misses sit on scan inputs whose drivers also start
+# failing setup paths of the add-compare-select loop, where a buffer on the scan branch costs little.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+  -skip_gate_cloning -skip_buffering -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations \
   -max_buffer_percent $::env(CTS_REPAIR_HOLD_BUFFER_PERCENT)
 legalize
 
@@ -60,6 +73,9 @@ puts "ECO: $added cells added, $changed resized or moved, [dict size $touched] n
 
 check_placement -verbose
 global_connect
+
+# GUIDES
+# The detailed router keeps the wires that stand and routes the nets without wires along new guides.
 global_route -end_incremental
 
 # ROUTING OF THE CHANGED NETS

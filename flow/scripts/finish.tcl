@@ -1,4 +1,4 @@
-read_db $::env(FLOW_DIR)/11_eco.odb
+read_db $::env(FLOW_DIR)/$::env(FINISH_FROM).odb
 source flow/scripts/libraries.tcl
 source flow/scripts/constraints.tcl
 source flow/scripts/backend.tcl

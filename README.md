@@ -8,50 +8,62 @@ that cross from rx_clk to tx_clk, and encodes them again onto the east port at f
 register stages. An AHB-Lite slave on hclk holds control, status and counters. The block is
 built flat with the kit's standard cells and eleven two-port SRAMs.
 
-![Placed design](runs/flow-06-depth24.png)
+![Placed design](runs/backend-05-channels.png)
 
-The picture shows the placed design of run flow-06-depth24: the three SRAM strips, the
-decoders' fence at the west end of the rx channel (orange), and the tx channel under the
-north strip.
+The picture shows the repaired placement of run backend-05-channels, which signoff-02
+judges once routed: the three SRAM strips, the decoders (orange) at the west end of the
+rx channel, the tx channel under the north strip, and the middle gap through which every
+wire between the channels passes. The routed and filled layout is in runs/route-01.png.
 
 ## Status
 
-The RTL, the reference model, the testbench and the flow through placement and repair are
-in place. The design is placed on the planned floorplan and meets the trial netlist's setup
-targets at the slow corner before the clock tree. Scan stitching, clock trees and global
-routing have been run on an earlier placement at SURVIVOR_DEPTH 32. Global route has no
-overflow but misses setup by 2.81 ns, because nets whose cells lie on both sides of an SRAM
-strip detour through the middle gap. Detailed routing, GDS and the full sign-off have not
-been run, so the design is not signed off. The four-state reset check of the netlist fails:
-tx_valid and tx_frame go unknown after reset release.
+The block is routed, and the full sign-off has run on it in both modes at the slow,
+typical and fast corners, with power and static IR drop. It is not signed off: the
+verdict of signoff-02 is SIGNOFF OPEN, with every miss listed in signoff/pending. The
+misses are setup in the add-compare-select loop of u_viterbi_b (-0.605 ns), one scan-input
+hold path (-0.09 ns), slew on 31 pins of the same decoder, 172 ports without a buffer, 23
+antenna violations and one clock pin 4 ps over the slew limit at the typical corner.
+LVS, equivalence, the RTL comparison, crossings, the bench on the final netlist, power and
+IR drop pass. The records in runs/ give the causes.
 
-The design came out larger than planned: 51,714 cells after synthesis against about
-33,000, and 0.99 mm2 of standard cells after repair against 0.6 to 0.85 mm2. The core is
-therefore 3,183 um wide rather than 2,870 to 3,030 um. The outline is fixed at RTL freeze.
+The RTL is frozen at commit e8b1cbe. Any later RTL change needs a reason from a report, a
+review or a failing test.
+
+The design came out larger than planned: 52,525 cells after synthesis against about
+33,000, and 1.141 mm2 of standard cells after routing (without fill) against 0.6 to 0.85
+mm2. At 52% utilization a 2:1 core for that area is 3,213.12 x 1,606.50 um, and the die
+3,233.28 x 1,629.18 um (5.27 mm2). The layout of signoff-02 still has the core that the
+flow derived from the synthesized netlist, 3,198.24 x 1,598.94 um, at 52.4%.
 
 ## Targets
 
-Figures are from the run named in the last column (records in runs/). "Placed" figures use
-placement parasitics and ideal clocks at the slow corner (1.08 V, 125 C) with 5% OCV.
+Figures are from the run named in the last column (records in runs/). Sign-off timing uses
+extracted parasitics with 12% more or less capacitance at the slow and fast corners, and
+5% OCV.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 12 bits per rx_clk cycle | 12.0 | bench run workload (signoff bench) |
-| rx_clk setup WNS, placed | no worse than -0.42 ns | -0.01 ns | flow-06-depth24 |
-| tx_clk setup WNS, placed | no worse than -0.42 ns | +0.09 ns | flow-06-depth24 |
-| hclk setup WNS, placed | no worse than -0.83 ns | +1.51 ns | flow-06-depth24 |
-| Add-compare-select loop slack, placed | met after routing | +0.003 ns (0 failing) | flow-06-depth24 |
-| Cells after synthesis | about 33,000 | 51,714 at SURVIVOR_DEPTH 24, 53,383 at 32 | flow-06-depth24, flow-05-fence-bm |
-| SURVIVOR_DEPTH | even, 24 to 48, nearest 33,000 cells | 24 | flow-06-depth24 |
-| Standard-cell area after repair | 0.6 to 0.85 mm2 planned | 0.991 mm2 | flow-06-depth24 |
-| Outline | 2:1 at 52% | core 3,182.88 x 1,591.38 um, 50% after repair | flow-06-depth24 |
-| Pin sides, macro strips, layers | plan's floorplan | floorplan check passes | flow-06-depth24 |
-| Skew within each domain | 0.6 ns | rx_clk 0.42, tx_clk 0.55, hclk 0.11 ns (depth-32 placement) | backend-01-clock-tree |
-| Hold buffers | under 8% of cell area | 0.82% after the tree (depth-32 placement) | backend-01-clock-tree |
-| Setup after global route | met | -2.81 ns, no overflow (depth-32 placement) | backend-02-strip-crossings |
-| Transition, IR drop, DRC, LVS, power | see specification | not measured yet | |
-| Line and branch coverage | 90% | 99.6% and 98.9% | signoff coverage (commit b422cfe) |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 26 of 30, 15 of 20 | signoff mutants (commit b422cfe) |
+| Throughput | 12 bits per rx_clk cycle | 12.0 | signoff-02 (bench) |
+| Setup, func, slow corner | met | -0.605 ns, 181 endpoints, all in the add-compare-select loop | signoff-02 |
+| Hold, both modes, all corners | met | -0.09 ns, 1 to 3 endpoints (scan_in[0] to one scan input) | signoff-02 |
+| Transition | 1.5 ns | 1.85 ns on 31 pins in u_viterbi_b | signoff-02 |
+| Clock-pin slew at typical | 150 ps | 154 ps on one pin | signoff-02 |
+| Skew within each domain | 0.6 ns | rx_clk 0.49, tx_clk 0.48, hclk 0.44 ns after the tree; rx_clk 0.63 ns routed (flow's extraction) | backend-05-channels, signoff-02 |
+| Port registers near the mean clock arrival | 500 ps | met | signoff-02 (clocks) |
+| Hold buffers | under 8% of cell area | 1.37% | signoff-02 (flow/checks/hold_area.py) |
+| Utilization | 52% | 52.44% | signoff-02 (flow/checks/utilization.py) |
+| Outline | 2:1 | core 3,198.24 x 1,598.94 um | signoff-02 |
+| Pin sides | AHB-Lite and scan north, rx west, tx east | met | signoff-02 (flow/checks/utilization.py) |
+| Static IR drop | 3% | 0.12% VDD, 0.20% VSS | signoff-01 |
+| Power at typical, workload | under 150 mW planned | 94.7 mW | signoff-01 |
+| DRC, LVS | clean | LVS passes; DRC see signoff-02 record | signoff-02 |
+| Antenna | no violation | 23 nets | signoff-02 |
+| Scan shift through all 8 chains | passes | passes | signoff-02 (flow/checks/scan_shift.py) |
+| No unknown control output after reset | passes | passes | signoff-02 (flow/checks/reset_outputs.py) |
+| Cells after synthesis | about 33,000 | 52,525 at SURVIVOR_DEPTH 24 | signoff-02 |
+| Standard-cell area after routing | 0.6 to 0.85 mm2 planned | 1.141 mm2 | signoff-02 |
+| Line and branch coverage | 90% | 99.8% and 98.5% | signoff-02 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 15 of 20 | signoff-02 |
 
 ## Tools
 
@@ -79,6 +91,10 @@ Other targets:
 | `make bench`, `make mutants` | the sign-off command's bench, and its mutant and coverage checks |
 | `make flow-repair`, `make flow-check` | the flow through repair and its floorplan check |
 | `make early` | `signoff run --early` on the repaired database |
+| `make flow-gds` | every stage to the routed, repaired and filled layout and its GDS |
+| `make flow-backend-checks` | the flow's own checks of skew, hold-buffer area, utilization, outline and pin sides, scan shift and four-state reset |
+| `make signoff` | rebuilds every stage to the GDS, then runs the full sign-off and the own checks (hours, outside CI) |
+| `make power-sources` | writes the IR-drop feed points of signoff/kerrera_rdp.power.toml from the final database |
 
 ## Layout of the repository
 
@@ -95,6 +111,6 @@ Other targets:
 | doc/ | specification, interface, design review table, integration notes |
 | runs/ | run table and records |
 
-Figures in this file come from the runs named in the table. The RTL is that of commit
-b422cfe; the synthesized netlist of flow-06-depth24 is the same, since the later RTL change
-touched only assertions, which synthesis leaves out.
+Figures in this file come from the runs named in the table. Run signoff-02 judged the layout
+of the committed flow, whose ECO stage ran with 4 router threads where the flow's default is
+8. Run signoff-01 judged the same routed layout before the ECO stage.
