@@ -9,5 +9,5 @@ backend-01-clock-tree,RTL 54141 cells (depth 32),clock tree and repair,0.05,0.00
 backend-02-strip-crossings,RTL 54141 cells (depth 32),global route,-2.81,-10.8,-1.39,0,,
 backend-05-channels,RTL 52525 cells (depth 24),clock tree and repair,-0.17,-0.17,0.03,,,1136477
 route-01,RTL 52525 cells (depth 24),detailed route and GDS,-0.03,-0.05,-0.19,0,0,1138521
-signoff-01,RTL 52525 cells (depth 24),sign-off before ECO,-0.778,-43.33,-0.096,0,,1138521
+signoff-01,RTL 52525 cells (depth 24),sign-off before ECO,-0.778,-43.33,-0.096,0,pass,1138521
 signoff-02,RTL 52525 cells (depth 24),sign-off after ECO,-0.605,-32.98,-0.088,0,,1140868

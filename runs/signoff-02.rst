@@ -6,7 +6,9 @@ signoff-01 judged ``build/flow`` as routed (``FINISH_FROM = 11_route``). Run sig
 judged the same layout after the ECO stage (``flow/scripts/eco.tcl``, run with 4 router
 threads), which is the flow's default. Both cover func and shift at the slow, typical and
 fast corners, with the workload's power and static IR drop fed at the TopMetal2 crossings.
-signoff-02 was recorded into ``runs/signoff.csv``.
+signoff-01 completed every check and was recorded into ``runs/signoff.csv``. signoff-02
+completed every check but DRC, whose two longest decks were still running when this record
+was committed.
 
 =====================================  ==================  ==================
 Check                                  signoff-01          signoff-02
@@ -20,10 +22,14 @@ Clock-pin slew at typical              154 ps, 1 pin       154 ps, 1 pin
 Bench, gatesim, equiv, rtl, crossings  pass                pass
 Placement, macros, grid, LVS           pass                pass
 Power, IR drop                         pass                pass
+Routing (router's checker, opens)      pass                pass
+DRC                                    pass (6,734 s)      not finished
 =====================================  ==================  ==================
 
-The DRC and routing checks had not finished when these lines were written, and their
-results are not given here.
+signoff-01 reported 94.7 mW at the typical corner and a static drop of 0.12% on VDD and
+0.20% on VSS. Its DRC took 6,734 s, most of it in two decks of the kit's extra rules that
+run on one core each. The verdict line of signoff-01 reads FAIL, because it ran before
+signoff/pending existed. Its failures are the classes that the pending list now holds.
 
 Setup in the add-compare-select loop
 ------------------------------------

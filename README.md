@@ -18,13 +18,16 @@ wire between the channels passes. The routed and filled layout is in runs/route-
 ## Status
 
 The block is routed, and the full sign-off has run on it in both modes at the slow,
-typical and fast corners, with power and static IR drop. It is not signed off: the
-verdict of signoff-02 is SIGNOFF OPEN, with every miss listed in signoff/pending. The
-misses are setup in the add-compare-select loop of u_viterbi_b (-0.605 ns), one scan-input
-hold path (-0.09 ns), slew on 31 pins of the same decoder, 172 ports without a buffer, 23
-antenna violations and one clock pin 4 ps over the slew limit at the typical corner.
-LVS, equivalence, the RTL comparison, crossings, the bench on the final netlist, power and
-IR drop pass. The records in runs/ give the causes.
+typical and fast corners, with power and static IR drop. It is not signed off. Run
+signoff-01 judged the routed layout before the ECO stage and completed every check, DRC
+included. Run signoff-02 judged the layout of the committed flow, after the ECO stage, and
+completed every check but DRC, which was still running when this file was written. Its
+verdict on those checks is open: every miss is listed in signoff/pending. The misses are
+setup in the add-compare-select loop of u_viterbi_b (-0.605 ns), one scan-input hold path
+(-0.09 ns), slew on 31 pins of the same decoder, 172 ports without a buffer, 23 antenna
+violations and one clock pin 4 ps over the slew limit at the typical corner. DRC, LVS,
+routing, equivalence, the RTL comparison, crossings, the bench on the final netlist, power
+and IR drop pass. The records in runs/ give the causes.
 
 The RTL is frozen at commit e8b1cbe. Any later RTL change needs a reason from a report, a
 review or a failing test.
@@ -56,7 +59,7 @@ extracted parasitics with 12% more or less capacitance at the slow and fast corn
 | Pin sides | AHB-Lite and scan north, rx west, tx east | met | signoff-02 (flow/checks/utilization.py) |
 | Static IR drop | 3% | 0.12% VDD, 0.20% VSS | signoff-01 |
 | Power at typical, workload | under 150 mW planned | 94.7 mW | signoff-01 |
-| DRC, LVS | clean | LVS passes; DRC see signoff-02 record | signoff-02 |
+| DRC, LVS, routing | clean | DRC passes (signoff-01, not finished in signoff-02); LVS and routing pass | signoff-01, signoff-02 |
 | Antenna | no violation | 23 nets | signoff-02 |
 | Scan shift through all 8 chains | passes | passes | signoff-02 (flow/checks/scan_shift.py) |
 | No unknown control output after reset | passes | passes | signoff-02 (flow/checks/reset_outputs.py) |
@@ -113,4 +116,5 @@ Other targets:
 
 Figures in this file come from the runs named in the table. Run signoff-02 judged the layout
 of the committed flow, whose ECO stage ran with 4 router threads where the flow's default is
-8. Run signoff-01 judged the same routed layout before the ECO stage.
+8. Run signoff-01 judged the same routed layout before the ECO stage, and runs/signoff.csv
+holds its figures.
