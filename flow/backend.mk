@@ -1,6 +1,7 @@
 # STITCH
 STITCH_BAND = 30
 STITCH_OUTPUT_BUFFER = sg13g2_buf_4
+STITCH_PORT_BUFFER = sg13g2_buf_4
 
 # CLOCK TREE
 # IHP's fanout limit of 8 holds on clock nets too, so no cluster may be larger.
@@ -23,13 +24,15 @@ CTS_SRAM_BUFFER_DELAY = 0.13
 CTS_SRAM_WIRE_FACTOR = 0.2
 
 # REPAIR AFTER THE TREE
-CTS_REPAIR_SETUP_MARGIN = 0.05
+CTS_REPAIR_SETUP_MARGIN = 0.15
 CTS_REPAIR_HOLD_MARGIN = 0.04
 CTS_REPAIR_HOLD_BUFFER_PERCENT = 8
 
 # ROUTING
 ROUTE_LAYERS = Metal2-Metal5
 ROUTE_ADJUSTMENTS = Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15
+# Setup margin of the repair on global-route parasitics, for the detours of detailed routing.
+ROUTE_SETUP_MARGIN = 0.1
 ROUTE_DIODE = sg13g2_antennanp
 ROUTE_ANTENNA_ITERATIONS = 5
 ROUTE_ANTENNA_MARGIN = 10
@@ -41,6 +44,15 @@ ROUTE_ITERATIONS = 40
 # extracted routed design. The margins cover the sign-off's minimum and maximum RC corners.
 ECO_SETUP_MARGIN = 0.05
 ECO_HOLD_MARGIN = 0.05
+# Slew and capacitance repair on the routed parasitics, with this margin in percent.
+ECO_REPAIR_DESIGN = 1
+ECO_SLEW_MARGIN = 10
+# The clock slew limit of 150 ps at the typical corner reads about 205 ps at the slow one (signoff-02,
+# u_queue_e1.rd_data_valid: 154 ps typical, 209 ps slow); a pin over 0.18 ns at the slow corner gets a buffer.
+ECO_CLOCK_SLEW = 0.18
+ECO_CLOCK_BUFFER = sg13g2_buf_8
+# Rounds of antenna repair and routing after the ECO's detailed route.
+ECO_ANTENNA_ROUNDS = 2
 # The finish takes the ECO's database. FINISH_FROM = 11_route skips the ECO.
 FINISH_FROM ?= 11_eco
 
@@ -50,6 +62,7 @@ FINISH_GDS = $(KIT_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(SRAM_MACROS),$(
 FINISH_KLAYOUT_TECH = $(KIT_DIR)/sg13g2.lyt
 
 export $(filter STITCH_% CTS_% ROUTE_% ECO_% FINISH_%,$(.VARIABLES))
+export EXTRACT_FROM EXTRACT_TO
 
 BACKEND_SCRIPTS = $(FLOW_SCRIPTS) flow/scripts/backend.tcl
 
@@ -70,10 +83,10 @@ $(FLOW_DIR)/stamps/route.hash: $(FLOW_DIR)/stamps/groute.hash flow/scripts/detai
 	$(call flow_stamp,$< flow/scripts/detail_route.tcl $(BACKEND_SCRIPTS),ROUTE_%)
 
 $(FLOW_DIR)/stamps/eco.hash: $(FLOW_DIR)/stamps/route.hash flow/scripts/extract.tcl flow/scripts/eco.tcl FORCE
-	$(call flow_stamp,$< flow/scripts/extract.tcl flow/scripts/eco.tcl $(BACKEND_SCRIPTS),ECO_% ROUTE_% CTS_REPAIR_HOLD_BUFFER_PERCENT)
+	$(call flow_stamp,$< flow/scripts/extract.tcl flow/scripts/eco.tcl $(BACKEND_SCRIPTS),ECO_% ROUTE_% RC_% CTS_REPAIR_HOLD_BUFFER_PERCENT)
 
-$(FLOW_DIR)/stamps/finish.hash: $(FLOW_DIR)/stamps/$(if $(filter 11_eco,$(FINISH_FROM)),eco,route).hash flow/scripts/finish.tcl FORCE
-	$(call flow_stamp,$< flow/scripts/finish.tcl $(BACKEND_SCRIPTS),FINISH_%)
+$(FLOW_DIR)/stamps/finish.hash: $(FLOW_DIR)/stamps/$(if $(filter 11_eco,$(FINISH_FROM)),eco,route).hash flow/scripts/finish.tcl flow/scripts/extract.tcl flow/scripts/final_report.tcl FORCE
+	$(call flow_stamp,$< flow/scripts/finish.tcl flow/scripts/extract.tcl flow/scripts/final_report.tcl $(BACKEND_SCRIPTS),FINISH_% RC_%)
 
 $(FLOW_DIR)/stamps/gds.hash: $(FLOW_DIR)/stamps/finish.hash flow/scripts/gds.py FORCE
 	$(call flow_stamp,$< flow/scripts/gds.py,FINISH_%)
@@ -94,12 +107,18 @@ $(FLOW_DIR)/10_groute.odb: $(FLOW_DIR)/stamps/groute.hash | $(FLOW_DIR)/9_cts_re
 $(FLOW_DIR)/11_route.odb: $(FLOW_DIR)/stamps/route.hash | $(FLOW_DIR)/10_groute.odb
 	$(call flow_openroad,11_route,detail_route)
 
+$(FLOW_DIR)/11_eco.odb: EXTRACT_FROM = 11_route
+$(FLOW_DIR)/11_eco.odb: EXTRACT_TO = 11_route
 $(FLOW_DIR)/11_eco.odb: $(FLOW_DIR)/stamps/eco.hash | $(FLOW_DIR)/11_route.odb
 	$(call flow_openroad,11_extract,extract)
 	$(call flow_openroad,11_eco,eco)
 
+$(FLOW_DIR)/12_final.odb: EXTRACT_FROM = 12_final
+$(FLOW_DIR)/12_final.odb: EXTRACT_TO = 12_final
 $(FLOW_DIR)/12_final.odb: $(FLOW_DIR)/stamps/finish.hash | $(FLOW_DIR)/$(FINISH_FROM).odb
 	$(call flow_openroad,12_final,finish)
+	$(call flow_openroad,12_extract,extract)
+	$(call flow_openroad,12_report,final_report)
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/stamps/gds.hash | $(FLOW_DIR)/12_final.odb
 	@mkdir -p $(FLOW_DIR)/logs
@@ -155,6 +174,6 @@ flow-gds: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
 flow-backend-checks: $(foreach check,$(BACKEND_CHECKS),$(FLOW_DIR)/checks/$(check).txt)
 
 flow-backend-times:
-	@for stage in 7_stitch 8_cts 9_cts_repair 10_groute 11_route 11_eco 12_final 13_gds; do \
+	@for stage in 7_stitch 8_cts 9_cts_repair 10_groute 11_route 11_extract 11_eco 12_final 12_extract 12_report 13_gds; do \
 	  test -f $(FLOW_DIR)/logs/$$stage.time && printf '%-14s %8s s\n' $$stage "$$(tail -1 $(FLOW_DIR)/logs/$$stage.time)"; \
 	done; true

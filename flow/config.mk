@@ -7,6 +7,11 @@ KIT_LIB_FAST = $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 KIT_RC = $(KIT_DIR)/setRC.tcl
 KIT_SITE = CoreSite
 
+# PARASITICS
+# Capacitance scale of each corner, as the sign-off's corner set gives it (maximum RC at the slow corner,
+# minimum at the fast), for estimates and for the routed SPEFs.
+RC_CAP_SCALE = slow:1.12 fast:0.88
+
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 SRAM_LEF = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
@@ -32,6 +37,9 @@ FLOORPLAN_UTILIZATION = 0.52
 FLOORPLAN_ASPECT = 2.0
 # Scan flops, the clock tree and repair come after sizing, so the synthesized area is grown by this factor.
 FLOORPLAN_CELL_GROWTH = 1.18
+# At RTL freeze the core is sized from the standard-cell area after routing, without fill
+# (1,140,868 um2 in signoff-02), in place of the grown netlist area.
+FLOORPLAN_CELL_AREA = 1140868
 FLOORPLAN_MARGIN = 10.08
 FLOORPLAN_TX_CHANNEL = 250
 FLOORPLAN_MIDDLE_GAP = 100

@@ -11,10 +11,11 @@ RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 endif
 
 SDC_FILES = $(wildcard constraints/*.sdc)
-FLOW_SCRIPTS = flow/scripts/libraries.tcl flow/scripts/constraints.tcl flow/scripts/partition.tcl
+FLOW_SCRIPTS = flow/scripts/libraries.tcl flow/scripts/constraints.tcl flow/scripts/partition.tcl \
+  flow/scripts/cuts.tcl flow/scripts/rc.tcl flow/scripts/parasitics.tcl
 
 export FLOW_DIR TOP RTL_FILES SURVIVOR_DEPTH
-export $(filter KIT_% SRAM_% CONSTRAINTS_% SYNTH_% FLOORPLAN_% SCAN_% GRID_% PLACE_% REPAIR_%,$(.VARIABLES))
+export $(filter KIT_% RC_% SRAM_% CONSTRAINTS_% SYNTH_% FLOORPLAN_% SCAN_% GRID_% PLACE_% REPAIR_%,$(.VARIABLES))
 export YOSYS_MAX_THREADS = 1
 
 # STAMPS

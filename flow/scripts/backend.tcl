@@ -87,3 +87,37 @@ proc report_timing_summary {label {file_name ""}} {
     close $out
   }
 }
+
+# Number of nets that break an antenna rule, from check_antennas; its report goes to file_name.
+# Stops when the checker's count line is missing.
+proc antenna_violations {file_name} {
+  set text [captured check_antennas -report_file $file_name]
+  puts -nonewline $text
+  if {![regexp {ANT-0002\] Found ([0-9]+) net violations} $text -> count]} {
+    error "ANTENNAS: no count of net violations in the checker's output"
+  }
+  return $count
+}
+
+# A register clock pin whose slew at the slow corner exceeds the limit (ns) is far from its leaf
+# buffer: a buffer beside it takes it off the long wire.
+proc buffer_far_clock_pins {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set name [get_full_name $pin]
+    set net [get_nets -of_objects $pin]
+    incr count
+    insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -net $net -load_pins [list $pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_clock_buffer_$count -net_name eco_clock_net_$count
+    puts [format "ECO: clock pin %s at %.3f ns gets a buffer" $name $slew]
+  }
+  return $count
+}

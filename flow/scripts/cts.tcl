@@ -2,7 +2,7 @@ read_db $::env(FLOW_DIR)/7_stitch.odb
 source flow/scripts/libraries.tcl
 source flow/scripts/constraints.tcl
 source flow/scripts/backend.tcl
-source $::env(KIT_RC)
+source flow/scripts/rc.tcl
 read_constraints
 
 set block [ord::get_db_block]

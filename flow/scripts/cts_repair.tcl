@@ -2,7 +2,7 @@ read_db $::env(FLOW_DIR)/8_cts.odb
 source flow/scripts/libraries.tcl
 source flow/scripts/constraints.tcl
 source flow/scripts/backend.tcl
-source $::env(KIT_RC)
+source flow/scripts/rc.tcl
 
 # The SDC is read again with the tree built, so that clocks are propagated and port budgets count
 # from the mean arrival at the registers.

@@ -1,7 +1,7 @@
 read_db $::env(FLOW_DIR)/10_groute.odb
 source flow/scripts/libraries.tcl
 source flow/scripts/backend.tcl
-source $::env(KIT_RC)
+source flow/scripts/rc.tcl
 set_thread_count $::env(ROUTE_THREADS)
 
 # DETAILED ROUTE

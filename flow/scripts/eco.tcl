@@ -2,7 +2,8 @@ read_db $::env(FLOW_DIR)/11_route.odb
 source flow/scripts/libraries.tcl
 source flow/scripts/constraints.tcl
 source flow/scripts/backend.tcl
-source $::env(KIT_RC)
+source flow/scripts/rc.tcl
+source flow/scripts/parasitics.tcl
 set ::clock_tree_built 1
 read_constraints
 unset_case_analysis [get_ports scan_en]
@@ -10,6 +11,55 @@ set_false_path -from [get_ports scan_en]
 set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_LAYERS)
 set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2}]
 set_thread_count $::env(ROUTE_THREADS)
+
+# Each cell's master and location, by name.
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $states
+}
+
+# Cells added, resized or moved since the states were taken lose the wires of their nets, which are
+# then routed again. Returns {added changed nets}.
+proc unroute_changed_cells {before} {
+  set touched [dict create]
+  set added 0
+  set changed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      if {[dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+      incr changed
+    } else {
+      incr added
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return [list $added $changed [dict size $touched]]
+}
+
+# The incremental global route gives guides to the nets without wires, and the detailed router keeps
+# the wires that stand and routes those nets.
+proc route_again {} {
+  check_placement -verbose
+  global_connect
+  global_route -end_incremental
+  detailed_route -output_drc $::env(FLOW_DIR)/11_eco_drc.rpt \
+    -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+}
 
 # GLOBAL ROUTE
 # Every edit of the netlist calls the global router, which crashes (signal 11 in addDirtyNet) unless it
@@ -23,67 +73,77 @@ global_route -congestion_iterations 50
 global_route -start_incremental
 
 # ROUTED TIMING
-# Hold after the tree was judged on estimated clock wires, so the routed wires' parasitics are read.
-read_spef $::env(FLOW_DIR)/11_route.spef
-report_timing_summary "routed"
+# Hold after the tree was judged on estimated clock wires, so the routed wires' parasitics are read,
+# one SPEF for each corner.
+read_routed_parasitics 11_route
+report_timing_summary "routed" $::env(FLOW_DIR)/11_route_timing.txt
 
 # STARTING POINT
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set before [cell_states]
 
 # REPAIR
-# The margins cover the difference between this extraction and the sign-off's corners. Setup repair
-# only sizes cells and swaps pins. Hold buffers may cost setup, because the misses sit on scan inputs whose drivers also start
-# failing setup paths of the add-compare-select loop, where a buffer on the scan branch costs little.
+# Slew and capacitance first, on the routed parasitics: long nets that the estimates read short get
+# buffers or larger drivers. Setup repair then only sizes cells and swaps pins, since its buffering
+# stops this OpenROAD with signal 11 on a routed database.
+if {$::env(ECO_REPAIR_DESIGN)} {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
   -skip_gate_cloning -skip_buffering -skip_buffer_removal
+
+# CLOCK SLEW
+# A flop's clock pin over ECO_CLOCK_SLEW at the slow corner lies far from its leaf buffer, and gets a
+# buffer of its own beside it. SRAM clock pins are left as the tree built them, early by the SRAM hold
+# plan; their slew limit is the macro's own.
+proc buffer_far_flop_clock_pins {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} continue
+    lassign [$inst getLocation] x y
+    incr count
+    insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_clock_buffer_$count -net_name eco_clock_net_$count
+    puts [format "ECO: clock pin %s at %.3f ns gets a buffer" [get_full_name $pin] $slew]
+  }
+  return $count
+}
+buffer_far_flop_clock_pins $::env(ECO_CLOCK_SLEW)
+
+# HOLD
+# Hold buffers may cost setup, because the misses sit on scan inputs whose drivers also start
+# failing setup paths of the add-compare-select loop, where a buffer on the scan branch costs little.
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations \
   -max_buffer_percent $::env(CTS_REPAIR_HOLD_BUFFER_PERCENT)
 legalize
 
 # Nets whose pins were added, resized or moved lose their wires and are routed again.
-set touched [dict create]
-set added 0
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    if {[dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    incr changed
-  } else {
-    incr added
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO: $added cells added, $changed resized or moved, [dict size $touched] nets to route again"
-
-check_placement -verbose
-global_connect
-
-# GUIDES
-# The detailed router keeps the wires that stand and routes the nets without wires along new guides.
-global_route -end_incremental
+lassign [unroute_changed_cells $before] added changed nets
+puts "ECO: $added cells added, $changed resized or moved, $nets nets to route again"
 
 # ROUTING OF THE CHANGED NETS
-detailed_route -output_drc $::env(FLOW_DIR)/11_eco_drc.rpt \
-  -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-check_antennas -report_file $::env(FLOW_DIR)/11_eco_antennas.rpt
+route_again
+
+# ANTENNAS
+# Rerouted nets can break the antenna rule again. Each round puts diodes on the nets that break it,
+# takes those nets' wires away and routes them again.
+for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
+  set violations [antenna_violations $::env(FLOW_DIR)/11_eco_antennas.rpt]
+  puts "ECO: antenna round $round, $violations nets"
+  if {$violations == 0} break
+  set before [cell_states]
+  global_route -start_incremental
+  repair_antennas $::env(ROUTE_DIODE) -iterations 1 -ratio_margin $::env(ROUTE_ANTENNA_MARGIN)
+  lassign [unroute_changed_cells $before] added changed nets
+  puts "ECO: $added diodes added, $nets nets to route again"
+  route_again
+}
+antenna_violations $::env(FLOW_DIR)/11_eco_antennas.rpt
 
 write_db $::env(FLOW_DIR)/11_eco.odb
-
-extract_parasitics -ext_model_file $::env(KIT_DIR)/IHP_rcx_patterns.rules
-report_timing_summary "after eco" $::env(FLOW_DIR)/11_eco_timing.txt

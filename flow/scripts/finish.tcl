@@ -2,7 +2,7 @@ read_db $::env(FLOW_DIR)/$::env(FINISH_FROM).odb
 source flow/scripts/libraries.tcl
 source flow/scripts/constraints.tcl
 source flow/scripts/backend.tcl
-source $::env(KIT_RC)
+source flow/scripts/rc.tcl
 set ::clock_tree_built 1
 read_constraints
 unset_case_analysis [get_ports scan_en]
@@ -22,13 +22,3 @@ write_db $::env(FLOW_DIR)/12_final.odb
 write_db $::env(FLOW_DIR)/final.odb
 write_def $::env(FLOW_DIR)/final.def
 write_verilog $::env(FLOW_DIR)/final.v
-
-# REPORTS
-# The views are written first, as extract_parasitics drops the router's patches from the database.
-extract_parasitics -ext_model_file $::env(KIT_DIR)/IHP_rcx_patterns.rules
-report_timing_summary "routed" $::env(FLOW_DIR)/12_final_timing.txt
-write_clock_pins $::env(FLOW_DIR)/12_final_clock_pins.txt
-report_checks -path_delay max -corner slow -group_path_count 1 -fields {slew cap fanout} -digits 3 \
-  > $::env(FLOW_DIR)/12_final_paths.rpt
-report_checks -path_delay min -corner fast -group_path_count 1 -digits 3 >> $::env(FLOW_DIR)/12_final_paths.rpt
-report_design_area

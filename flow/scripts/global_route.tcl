@@ -2,7 +2,7 @@ read_db $::env(FLOW_DIR)/9_cts_repair.odb
 source flow/scripts/libraries.tcl
 source flow/scripts/constraints.tcl
 source flow/scripts/backend.tcl
-source $::env(KIT_RC)
+source flow/scripts/rc.tcl
 set ::clock_tree_built 1
 read_constraints
 unset_case_analysis [get_ports scan_en]
@@ -35,7 +35,7 @@ global_route -end_incremental
 # Hold is not repaired here. With global-route parasitics it legalized after every few buffers and ran
 # past an hour, so hold is closed after the tree, where its margin must cover the routed clock.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100
 global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/10_groute_congestion_repair.rpt

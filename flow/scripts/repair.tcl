@@ -2,7 +2,7 @@ read_db $::env(FLOW_DIR)/5_place.odb
 source flow/scripts/libraries.tcl
 source flow/scripts/constraints.tcl
 source flow/scripts/partition.tcl
-source $::env(KIT_RC)
+source flow/scripts/rc.tcl
 read_constraints
 
 # Shift paths get timed with scan_en left free, as func and shift share one placement. The enable

@@ -1,7 +1,7 @@
 read_db $::env(FLOW_DIR)/2_floorplan.odb
 source flow/scripts/libraries.tcl
 source flow/scripts/constraints.tcl
-source $::env(KIT_RC)
+source flow/scripts/rc.tcl
 read_constraints
 
 # SCAN REPLACEMENT

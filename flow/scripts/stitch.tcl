@@ -1,7 +1,7 @@
 read_db $::env(FLOW_DIR)/6_repair.odb
 source flow/scripts/libraries.tcl
 source flow/scripts/constraints.tcl
-source $::env(KIT_RC)
+source flow/scripts/rc.tcl
 source flow/scripts/backend.tcl
 read_constraints
 
@@ -145,13 +145,57 @@ foreach chain [lsort -integer [dict keys $chains]] {
 }
 close $trace
 
+# PORT BUFFERS
+# Every input and output port meets a buffer first, placed at the port, so that the block's ports see
+# one known pin and the long wires inside are driven from the core. buffer_ports leaves out the clock
+# ports and inputs under case analysis, and some others, so any input still bare gets one here. The clock ports
+# drive their trunks' first buffer.
+unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs -buffer_cell $::env(STITCH_PORT_BUFFER)
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_buffers 0
+set port_buffer_master [[ord::get_db] findMaster $::env(STITCH_PORT_BUFFER)]
+foreach port [get_ports -filter "direction == input"] {
+  set name [get_full_name $port]
+  if {$name in $clock_ports} continue
+  set bterm [$block findBTerm $name]
+  set port_net [$bterm getNet]
+  if {$port_net eq "NULL"} continue
+  set bare 0
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::env(STITCH_PORT_BUFFER)} {
+      set bare 1
+    }
+  }
+  if {!$bare} continue
+  set box [$bterm getBBox]
+  set buffer [odb::dbInst_create $block $port_buffer_master "port_buffer_$port_buffers"]
+  set inner [odb::dbNet_create $block "port_buffer_net_$port_buffers"]
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::env(STITCH_PORT_BUFFER)} {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $inner
+  $buffer setLocation [$box xCenter] [$box yCenter]
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+  puts "STITCH: $name gets a port buffer"
+}
+
 # LEGALIZATION
 legalize
 check_placement -verbose
 global_connect
 
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 report_worst_slack -max
 report_worst_slack -min
