@@ -53,8 +53,15 @@ ECO_CLOCK_SLEW = 0.18
 ECO_CLOCK_BUFFER = sg13g2_buf_8
 # Rounds of antenna repair and routing after the ECO's detailed route.
 ECO_ANTENNA_ROUNDS = 2
-# The finish takes the ECO's database. FINISH_FROM = 11_route skips the ECO.
-FINISH_FROM ?= 11_eco
+# Fanout limit for clock buffers in each ECO round (0: the tree is left alone). The first round's result
+# showed a root of a gated branch over the limit, which the second round splits.
+ECO_ROUND1_CLOCK_FANOUT = 0
+ECO_ROUND2_CLOCK_FANOUT = 8
+# The finish takes the second ECO round's database. The first round's repairs and hold buffers move
+# setup a little once routed (-0.07 ns at 3 endpoints in route-02), which a second round of sizing on
+# its extraction takes back. FINISH_FROM = 11_eco skips that round, 11_route the ECO.
+FINISH_FROM ?= 11_eco2
+FINISH_STAMP = $(patsubst 11_%,%,$(FINISH_FROM))
 
 # FINISH
 FINISH_FILL = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
@@ -62,7 +69,6 @@ FINISH_GDS = $(KIT_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(SRAM_MACROS),$(
 FINISH_KLAYOUT_TECH = $(KIT_DIR)/sg13g2.lyt
 
 export $(filter STITCH_% CTS_% ROUTE_% ECO_% FINISH_%,$(.VARIABLES))
-export EXTRACT_FROM EXTRACT_TO
 
 BACKEND_SCRIPTS = $(FLOW_SCRIPTS) flow/scripts/backend.tcl
 
@@ -85,7 +91,10 @@ $(FLOW_DIR)/stamps/route.hash: $(FLOW_DIR)/stamps/groute.hash flow/scripts/detai
 $(FLOW_DIR)/stamps/eco.hash: $(FLOW_DIR)/stamps/route.hash flow/scripts/extract.tcl flow/scripts/eco.tcl FORCE
 	$(call flow_stamp,$< flow/scripts/extract.tcl flow/scripts/eco.tcl $(BACKEND_SCRIPTS),ECO_% ROUTE_% RC_% CTS_REPAIR_HOLD_BUFFER_PERCENT)
 
-$(FLOW_DIR)/stamps/finish.hash: $(FLOW_DIR)/stamps/$(if $(filter 11_eco,$(FINISH_FROM)),eco,route).hash flow/scripts/finish.tcl flow/scripts/extract.tcl flow/scripts/final_report.tcl FORCE
+$(FLOW_DIR)/stamps/eco2.hash: $(FLOW_DIR)/stamps/eco.hash flow/scripts/extract.tcl flow/scripts/eco.tcl FORCE
+	$(call flow_stamp,$< flow/scripts/extract.tcl flow/scripts/eco.tcl $(BACKEND_SCRIPTS),ECO_% ROUTE_% RC_% CTS_REPAIR_HOLD_BUFFER_PERCENT)
+
+$(FLOW_DIR)/stamps/finish.hash: $(FLOW_DIR)/stamps/$(FINISH_STAMP).hash flow/scripts/finish.tcl flow/scripts/extract.tcl flow/scripts/final_report.tcl FORCE
 	$(call flow_stamp,$< flow/scripts/finish.tcl flow/scripts/extract.tcl flow/scripts/final_report.tcl $(BACKEND_SCRIPTS),FINISH_% RC_%)
 
 $(FLOW_DIR)/stamps/gds.hash: $(FLOW_DIR)/stamps/finish.hash flow/scripts/gds.py FORCE
@@ -107,17 +116,19 @@ $(FLOW_DIR)/10_groute.odb: $(FLOW_DIR)/stamps/groute.hash | $(FLOW_DIR)/9_cts_re
 $(FLOW_DIR)/11_route.odb: $(FLOW_DIR)/stamps/route.hash | $(FLOW_DIR)/10_groute.odb
 	$(call flow_openroad,11_route,detail_route)
 
-$(FLOW_DIR)/11_eco.odb: EXTRACT_FROM = 11_route
-$(FLOW_DIR)/11_eco.odb: EXTRACT_TO = 11_route
+# The stages' own settings go to them as environment variables, not as target-specific variables,
+# which make would pass on to the stamps and so make them depend on the order of the build.
 $(FLOW_DIR)/11_eco.odb: $(FLOW_DIR)/stamps/eco.hash | $(FLOW_DIR)/11_route.odb
-	$(call flow_openroad,11_extract,extract)
-	$(call flow_openroad,11_eco,eco)
+	$(call flow_openroad,11_extract,extract,EXTRACT_FROM=11_route EXTRACT_TO=11_route)
+	$(call flow_openroad,11_eco,eco,ECO_FROM=11_route ECO_TO=11_eco ECO_CLOCK_FANOUT=$(ECO_ROUND1_CLOCK_FANOUT))
 
-$(FLOW_DIR)/12_final.odb: EXTRACT_FROM = 12_final
-$(FLOW_DIR)/12_final.odb: EXTRACT_TO = 12_final
+$(FLOW_DIR)/11_eco2.odb: $(FLOW_DIR)/stamps/eco2.hash | $(FLOW_DIR)/11_eco.odb
+	$(call flow_openroad,11_extract2,extract,EXTRACT_FROM=11_eco EXTRACT_TO=11_eco)
+	$(call flow_openroad,11_eco2,eco,ECO_FROM=11_eco ECO_TO=11_eco2 ECO_CLOCK_FANOUT=$(ECO_ROUND2_CLOCK_FANOUT))
+
 $(FLOW_DIR)/12_final.odb: $(FLOW_DIR)/stamps/finish.hash | $(FLOW_DIR)/$(FINISH_FROM).odb
 	$(call flow_openroad,12_final,finish)
-	$(call flow_openroad,12_extract,extract)
+	$(call flow_openroad,12_extract,extract,EXTRACT_FROM=12_final EXTRACT_TO=12_final)
 	$(call flow_openroad,12_report,final_report)
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/stamps/gds.hash | $(FLOW_DIR)/12_final.odb
@@ -163,7 +174,7 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/12_final.odb flow/scripts/picture.py
 	$(OPENROAD) -no_init -no_splash -exit -python flow/scripts/picture.py $< $@ > $(FLOW_DIR)/logs/final_picture.log 2>&1
 	convert $@ -resize 800x -colors 64 $@
 
-flow-eco: $(FLOW_DIR)/11_eco.odb
+flow-eco: $(FLOW_DIR)/$(FINISH_FROM).odb
 
 .PHONY: flow-stitch flow-cts flow-route flow-eco flow-finish flow-gds flow-backend-checks flow-backend-times
 flow-stitch: $(FLOW_DIR)/7_stitch.odb
@@ -174,6 +185,6 @@ flow-gds: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
 flow-backend-checks: $(foreach check,$(BACKEND_CHECKS),$(FLOW_DIR)/checks/$(check).txt)
 
 flow-backend-times:
-	@for stage in 7_stitch 8_cts 9_cts_repair 10_groute 11_route 11_extract 11_eco 12_final 12_extract 12_report 13_gds; do \
+	@for stage in 7_stitch 8_cts 9_cts_repair 10_groute 11_route 11_extract 11_eco 11_extract2 11_eco2 12_final 12_extract 12_report 13_gds; do \
 	  test -f $(FLOW_DIR)/logs/$$stage.time && printf '%-14s %8s s\n' $$stage "$$(tail -1 $(FLOW_DIR)/logs/$$stage.time)"; \
 	done; true

@@ -29,9 +29,10 @@ define flow_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
+# Runs flow/scripts/$(2).tcl with its log as $(1); $(3) sets environment variables of that stage alone.
 define flow_openroad
 	@mkdir -p $(FLOW_DIR)/logs
-	/usr/bin/time -f '%e' -o $(FLOW_DIR)/logs/$(1).time \
+	$(3) /usr/bin/time -f '%e' -o $(FLOW_DIR)/logs/$(1).time \
 	  $(OPENROAD) -no_init -no_splash -exit flow/scripts/$(2).tcl \
 	  > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 endef

@@ -1,4 +1,5 @@
-read_db $::env(FLOW_DIR)/11_route.odb
+# A round of repair on a routed database: ECO_FROM names the database and its SPEFs, ECO_TO the result.
+read_db $::env(FLOW_DIR)/$::env(ECO_FROM).odb
 source flow/scripts/libraries.tcl
 source flow/scripts/constraints.tcl
 source flow/scripts/backend.tcl
@@ -57,7 +58,7 @@ proc route_again {} {
   check_placement -verbose
   global_connect
   global_route -end_incremental
-  detailed_route -output_drc $::env(FLOW_DIR)/11_eco_drc.rpt \
+  detailed_route -output_drc $::env(FLOW_DIR)/$::env(ECO_TO)_drc.rpt \
     -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 }
 
@@ -75,8 +76,8 @@ global_route -start_incremental
 # ROUTED TIMING
 # Hold after the tree was judged on estimated clock wires, so the routed wires' parasitics are read,
 # one SPEF for each corner.
-read_routed_parasitics 11_route
-report_timing_summary "routed" $::env(FLOW_DIR)/11_route_timing.txt
+read_routed_parasitics $::env(ECO_FROM)
+report_timing_summary "routed" $::env(FLOW_DIR)/$::env(ECO_FROM)_timing.txt
 
 # STARTING POINT
 set before [cell_states]
@@ -116,6 +117,61 @@ proc buffer_far_flop_clock_pins {limit} {
 }
 buffer_far_flop_clock_pins $::env(ECO_CLOCK_SLEW)
 
+# CLOCK FANOUT
+# The tree builder can leave a buffer of a gated branch driving more sinks than the library's fanout
+# limit of 8 (16 at the root of u_rs_decoder.u_key_equation.syndrome_clock in route-02). Such a buffer
+# gets a twin of the same size on the same input, which takes the half of its sinks that lies east, so
+# that both halves keep nearly the tree's delay. ECO_CLOCK_FANOUT is the limit; 0 leaves the tree alone
+# (the first round, whose result showed the miss).
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {$driver eq "" || [llength $sinks] <= $limit} continue
+    set master [$driver getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} {
+      error "ECO: clock net [$net getName] has [llength $sinks] sinks on [$driver getName] ([$master getName])"
+    }
+    set input [[$driver findITerm A] getNet]
+    set order [lsort -real -index 0 [lmap sink $sinks {list [lindex [[$sink getInst] getLocation] 0] $sink}]]
+    set moved [lmap entry [lrange $order [expr {[llength $order] / 2}] end] {lindex $entry 1}]
+    incr count
+    set twin [odb::dbInst_create $block $master "eco_clock_twin_$count"]
+    set twin_net [odb::dbNet_create $block "eco_clock_twin_net_$count"]
+    $twin_net setSigType CLOCK
+    foreach sink $moved {
+      $sink disconnect
+      $sink connect $twin_net
+    }
+    [$twin findITerm A] connect $input
+    [$twin findITerm X] connect $twin_net
+    set x 0
+    set y 0
+    foreach sink $moved {
+      lassign [[$sink getInst] getLocation] sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+    }
+    $twin setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+    $twin setPlacementStatus PLACED
+    puts "ECO: [$driver getName] drove [llength $sinks] clock sinks; [llength $moved] move to [$twin getName]"
+  }
+  return $count
+}
+if {$::env(ECO_CLOCK_FANOUT) > 0} {
+  split_clock_fanout $::env(ECO_CLOCK_FANOUT)
+}
+
 # HOLD
 # Hold buffers may cost setup, because the misses sit on scan inputs whose drivers also start
 # failing setup paths of the add-compare-select loop, where a buffer on the scan branch costs little.
@@ -134,7 +190,7 @@ route_again
 # Rerouted nets can break the antenna rule again. Each round puts diodes on the nets that break it,
 # takes those nets' wires away and routes them again.
 for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
-  set violations [antenna_violations $::env(FLOW_DIR)/11_eco_antennas.rpt]
+  set violations [antenna_violations $::env(FLOW_DIR)/$::env(ECO_TO)_antennas.rpt]
   puts "ECO: antenna round $round, $violations nets"
   if {$violations == 0} break
   set before [cell_states]
@@ -144,6 +200,6 @@ for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
   puts "ECO: $added diodes added, $nets nets to route again"
   route_again
 }
-antenna_violations $::env(FLOW_DIR)/11_eco_antennas.rpt
+antenna_violations $::env(FLOW_DIR)/$::env(ECO_TO)_antennas.rpt
 
-write_db $::env(FLOW_DIR)/11_eco.odb
+write_db $::env(FLOW_DIR)/$::env(ECO_TO).odb
