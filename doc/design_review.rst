@@ -186,8 +186,8 @@ the design now has and the test or run that covers it.
      - Every DOUT in use is captured directly by a flop (kr_cell_queue,
        kr_deinterleaver, kr_rs_decoder, kr_interleaver), and the floorplan
        check of flow-06-depth24 found each of these flops placed at its pin.
-       In the full sign-off (signoff-02) no SRAM output path fails setup. The
-       setup misses are all in the add-compare-select loop of u_viterbi_b.
+       In the full sign-off (signoff-03) no SRAM output path fails setup. The
+       two setup misses are in the add-compare-select loop of u_viterbi_b.
    * - R15
      - The survivor-depth rule and its cost were stated loosely.
      - minor
@@ -303,14 +303,14 @@ The statuses come from these runs of the committed sources:
   SURVIVOR_DEPTH 24, 32 and 48.
 * The lock, design and bench groups of signoff. All eleven bench runs pass at
   12 line bits per cycle.
-* The coverage and mutant groups of signoff, with 99.78% of lines and 98.50%
-  of branches covered and 26 of 30 mutants caught (15 of 20 in control
-  logic), in signoff-02.
+* The coverage and mutant groups of signoff, with 99.78% of lines and 98.50% of branches covered and
+  26 of 30 mutants (15 of 20 in control logic) caught, in signoff-03.
 * The flow through repair at SURVIVOR_DEPTH 24 (flow-06-depth24) with its
   floorplan check, and signoff --early on its repaired placement.
-* The clock trees of backend-05-channels, and the full sign-off of the routed
-  layout (signoff-01 before the ECO stage, signoff-02 after it).
+* The clock trees of backend-05-channels and route-02, and the full sign-off
+  of the routed layouts (signoff-01 before the ECO stage, signoff-02 after
+  it, signoff-03 on route-02 with the floorplan sized to the area at freeze).
 
-The flow now reaches a routed layout with its GDS, and the full sign-off has
-run on it (runs signoff-01 and signoff-02). Its open items are in
-signoff/pending and in the record of signoff-02.
+The flow reaches a routed layout with its GDS, and the full sign-off has run
+on it (runs signoff-01 to signoff-03). Its open items are in signoff/pending
+and in the record of signoff-03.

@@ -16,10 +16,12 @@ Outline and pins
 ----------------
 
 The outline is a 2:1 rectangle, sized at RTL freeze so that standard cells
-(after repair, without fill) and the eleven SRAMs fill 52% of the core. Until
-then we plan a core of 4.12 to 4.60 mm2 (2,869 x 1,435 um
-to 3,032 x 1,516 um) for 0.60 to 0.85 mm2 of standard cells, as the
-specification derives in its Floorplan section.
+(after repair, without fill) and the eleven SRAMs fill 52% of the core. The
+plan expected a core of 4.12 to 4.60 mm2 (2,869 x 1,435 um to 3,032 x 1,516
+um) for 0.60 to 0.85 mm2 of standard cells, as the specification derives in
+its Floorplan section. At freeze the standard cells took 1.141 mm2 after
+routing (run signoff-02), so the core is 3,213.12 x 1,606.50 um (5.16 mm2)
+and the die 3,233.28 x 1,629.18 um (5.27 mm2), from run route-02 on.
 
 The die adds a margin of about 10 um to the core on each side. The pins sit on
 three edges, grouped by the channel that uses them, and the south edge has no
@@ -75,8 +77,8 @@ The static IR-drop limit of 3% per rail is the block's own share. It is
 counted from the TopMetal1 pins to the cells. The drop in the chip's grid up
 to those pins adds to it and must fit within the chip's own share. The plan expects under 150 mW at the
 typical corner, most of it in the SRAMs and the decoders. The sign-off's power
-check on the workload gave 94.7 mW at the typical corner, and its static drop
-0.12% on VDD and 0.20% on VSS with the feed points above (run signoff-01).
+check on the workload gave 96.0 mW at the typical corner, and its static drop
+0.14% on VDD and 0.18% on VSS with the feed points above (run signoff-03).
 
 Clocks
 ------

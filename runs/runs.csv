@@ -11,3 +11,5 @@ backend-05-channels,RTL 52525 cells (depth 24),clock tree and repair,-0.17,-0.17
 route-01,RTL 52525 cells (depth 24),detailed route and GDS,-0.03,-0.05,-0.19,0,0,1138521
 signoff-01,RTL 52525 cells (depth 24),sign-off before ECO,-0.778,-43.33,-0.096,0,pass,1138521
 signoff-02,RTL 52525 cells (depth 24),sign-off after ECO,-0.605,-32.98,-0.088,0,,1140868
+route-02,RTL 52525 cells (depth 24),detailed route and GDS with two ECO rounds,-0.04,-0.05,0.05,0,0,1153606
+signoff-03,RTL 52525 cells (depth 24),sign-off of route-02,-0.043,-0.057,0.053,0,pass,1154350

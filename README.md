@@ -8,35 +8,38 @@ that cross from rx_clk to tx_clk, and encodes them again onto the east port at f
 register stages. An AHB-Lite slave on hclk holds control, status and counters. The block is
 built flat with the kit's standard cells and eleven two-port SRAMs.
 
-![Placed design](runs/backend-05-channels.png)
+![Routed layout](runs/route-02.png)
 
-The picture shows the repaired placement of run backend-05-channels, which signoff-02
-judges once routed: the three SRAM strips, the decoders (orange) at the west end of the
-rx channel, the tx channel under the north strip, and the middle gap through which every
-wire between the channels passes. The routed and filled layout is in runs/route-01.png.
+The picture shows the routed and filled layout of run route-02, which signoff-03 judges:
+the three SRAM strips, the decoders (orange) at the west end of the rx channel, the tx
+channel under the north strip, and the middle gap through which every wire between the
+channels passes. The placement of run backend-05-channels is in runs/backend-05-channels.png.
 
 ## Status
 
-The block is routed, and the full sign-off has run on it in both modes at the slow,
-typical and fast corners, with power and static IR drop. It is not signed off. Run
-signoff-01 judged the routed layout before the ECO stage and completed every check, DRC
-included. Run signoff-02 judged the layout of the committed flow, after the ECO stage, and
-completed every check but DRC, which was still running when this file was written. Its
-verdict on those checks is open: every miss is listed in signoff/pending. The misses are
-setup in the add-compare-select loop of u_viterbi_b (-0.605 ns), one scan-input hold path
-(-0.09 ns), slew on 31 pins of the same decoder, 172 ports without a buffer, 23 antenna
-violations and one clock pin 4 ps over the slew limit at the typical corner. DRC, LVS,
-routing, equivalence, the RTL comparison, crossings, the bench on the final netlist, power
-and IR drop pass. The records in runs/ give the causes.
+The block is routed on a core sized to the area at freeze, and the full sign-off has run
+on it (signoff-03) in both modes at the slow, typical and fast corners, with power and
+static IR drop. It is not signed off. Its verdict is SIGNOFF OPEN: 28 checks pass, DRC,
+LVS, routing, antennas, slew, fanout, port buffers, hold and clock slew among them, and
+one item is open: setup in the add-compare-select loop of u_viterbi_b misses by 0.043 ns
+at 2 endpoints, which signoff/pending lists. The own check of routed skew fails for rx_clk
+(0.720 ns against 0.6 ns), and that spread is also what costs the loop its last
+picoseconds (records route-02 and signoff-03).
+
+The flow now reads routed parasitics as sign-off does. Until route-01 its timing after
+routing came from extraction handed straight to the timer in the same session, which read
+about a third of the capacitance, and from cut resistances of 2 ohms where the kit's LEF
+gives 20; it read +0.65 ns where sign-off read -0.78 ns. Run route-02 gives the causes and
+the changes. Its own report of the finished layout reads setup -0.04 ns, as sign-off does.
 
 The RTL is frozen at commit e8b1cbe. Any later RTL change needs a reason from a report, a
-review or a failing test.
+review or a failing test. No RTL has changed since.
 
 The design came out larger than planned: 52,525 cells after synthesis against about
-33,000, and 1.141 mm2 of standard cells after routing (without fill) against 0.6 to 0.85
-mm2. At 52% utilization a 2:1 core for that area is 3,213.12 x 1,606.50 um, and the die
-3,233.28 x 1,629.18 um (5.27 mm2). The layout of signoff-02 still has the core that the
-flow derived from the synthesized netlist, 3,198.24 x 1,598.94 um, at 52.4%.
+33,000, and 1.141 mm2 of standard cells after routing (without fill, signoff-02) against
+0.6 to 0.85 mm2. The floorplan is sized from that area at 52% utilization in a 2:1 core:
+3,213.12 x 1,606.50 um, die 3,233.28 x 1,629.18 um (5.27 mm2). With the port buffers and
+the repairs of route-02 the cells take 1.154 mm2, 52.19% of the core.
 
 ## Targets
 
@@ -46,27 +49,29 @@ extracted parasitics with 12% more or less capacitance at the slow and fast corn
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 12 bits per rx_clk cycle | 12.0 | signoff-02 (bench) |
-| Setup, func, slow corner | met | -0.605 ns, 181 endpoints, all in the add-compare-select loop | signoff-02 |
-| Hold, both modes, all corners | met | -0.09 ns, 1 to 3 endpoints (scan_in[0] to one scan input) | signoff-02 |
-| Transition | 1.5 ns | 1.85 ns on 31 pins in u_viterbi_b | signoff-02 |
-| Clock-pin slew at typical | 150 ps | 154 ps on one pin | signoff-02 |
-| Skew within each domain | 0.6 ns | rx_clk 0.49, tx_clk 0.48, hclk 0.44 ns after the tree; rx_clk 0.63 ns routed (flow's extraction) | backend-05-channels, signoff-02 |
-| Port registers near the mean clock arrival | 500 ps | met | signoff-02 (clocks) |
-| Hold buffers | under 8% of cell area | 1.37% | signoff-02 (flow/checks/hold_area.py) |
-| Utilization | 52% | 52.44% | signoff-02 (flow/checks/utilization.py) |
-| Outline | 2:1 | core 3,198.24 x 1,598.94 um | signoff-02 |
-| Pin sides | AHB-Lite and scan north, rx west, tx east | met | signoff-02 (flow/checks/utilization.py) |
-| Static IR drop | 3% | 0.12% VDD, 0.20% VSS | signoff-01 |
-| Power at typical, workload | under 150 mW planned | 94.7 mW | signoff-01 |
-| DRC, LVS, routing | clean | DRC passes (signoff-01, not finished in signoff-02); LVS and routing pass | signoff-01, signoff-02 |
-| Antenna | no violation | 23 nets | signoff-02 |
-| Scan shift through all 8 chains | passes | passes | signoff-02 (flow/checks/scan_shift.py) |
-| No unknown control output after reset | passes | passes | signoff-02 (flow/checks/reset_outputs.py) |
-| Cells after synthesis | about 33,000 | 52,525 at SURVIVOR_DEPTH 24 | signoff-02 |
-| Standard-cell area after routing | 0.6 to 0.85 mm2 planned | 1.141 mm2 | signoff-02 |
-| Line and branch coverage | 90% | 99.8% and 98.5% | signoff-02 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 15 of 20 | signoff-02 |
+| Throughput | 12 bits per rx_clk cycle | 12.0 | signoff-03 (bench) |
+| Setup, func, slow corner | met | -0.043 ns, 2 endpoints, in the add-compare-select loop | signoff-03 |
+| Hold, both modes, all corners | met | met, worst +0.053 ns | signoff-03 |
+| Transition | 1.5 ns | met | signoff-03 |
+| Fanout | 8 | met | signoff-03 |
+| Clock-pin slew at typical | 150 ps | met | signoff-03 |
+| Skew within each domain | 0.6 ns | after the tree rx_clk 0.52, tx_clk 0.54, hclk 0.42 ns; routed rx_clk 0.72 (miss), tx_clk 0.54, hclk 0.37 ns | route-02 (flow/checks/clock_skew.py) |
+| Port registers near the mean clock arrival | 500 ps | met | signoff-03 (clocks) |
+| Ports behind a buffer | every port | met | signoff-03 (electrical) |
+| Hold buffers | under 8% of cell area | 1.16% | route-02 (flow/checks/hold_area.py) |
+| Utilization | 52% | 52.19% | route-02 (flow/checks/utilization.py) |
+| Outline | 2:1 | core 3,213.12 x 1,606.50 um, aspect 2.000 | route-02 |
+| Pin sides | AHB-Lite and scan north, rx west, tx east | met | route-02 (flow/checks/utilization.py) |
+| Static IR drop | 3% | 0.14% on VDD and 0.18% on VSS | signoff-03 |
+| Power at typical, workload | under 150 mW planned | 96.0 mW | signoff-03 |
+| DRC, LVS, routing | clean | pass (DRC 6,961 s) | signoff-03 |
+| Antenna | no violation | met | signoff-03 |
+| Scan shift through all 8 chains | passes | passes, 7,732 flops | route-02 (flow/checks/scan_shift.py) |
+| No unknown control output after reset | passes | passes, 68 samples of 7 outputs | route-02 (flow/checks/reset_outputs.py) |
+| Cells after synthesis | about 33,000 | 52,525 at SURVIVOR_DEPTH 24 | signoff-03 |
+| Standard-cell area after routing | 0.6 to 0.85 mm2 planned | 1.154 mm2 | route-02 |
+| Line and branch coverage | 90% | 99.78% of lines and 98.50% of branches | signoff-03 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 mutants (15 of 20 in control logic) | signoff-03 |
 
 ## Tools
 
@@ -94,7 +99,7 @@ Other targets:
 | `make bench`, `make mutants` | the sign-off command's bench, and its mutant and coverage checks |
 | `make flow-repair`, `make flow-check` | the flow through repair and its floorplan check |
 | `make early` | `signoff run --early` on the repaired database |
-| `make flow-gds` | every stage to the routed, repaired and filled layout and its GDS |
+| `make flow-gds` | every stage to the routed, repaired and filled layout and its GDS, with two ECO rounds on the routed database |
 | `make flow-backend-checks` | the flow's own checks of skew, hold-buffer area, utilization, outline and pin sides, scan shift and four-state reset |
 | `make signoff` | rebuilds every stage to the GDS, then runs the full sign-off and the own checks (hours, outside CI) |
 | `make power-sources` | writes the IR-drop feed points of signoff/kerrera_rdp.power.toml from the final database |
@@ -114,7 +119,8 @@ Other targets:
 | doc/ | specification, interface, design review table, integration notes |
 | runs/ | run table and records |
 
-Figures in this file come from the runs named in the table. Run signoff-02 judged the layout
-of the committed flow, whose ECO stage ran with 4 router threads where the flow's default is
-8. Run signoff-01 judged the same routed layout before the ECO stage, and runs/signoff.csv
-holds its figures.
+Figures in this file come from the runs named in the table. Run signoff-03 judged the layout
+of route-02, built by the committed flow at its default thread counts, and runs/signoff.csv
+holds its figures. The build folder's ECO stamps of that run predate the last edit of the
+ECO script, a rename of its settings (record route-02), so the next `make` runs both ECO
+rounds again.
