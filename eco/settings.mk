@@ -14,6 +14,9 @@ REVB_DIODE_RESERVE = 150
 # and a miss that the hold repair leaves gets a delay cell where the setup slack (ns) has the room.
 # The setup repair only sizes cells and swaps pins.
 REVB_SLEW_BUFFER = sg13g2_buf_4
+# Nets with a pin over this transition (ns) at the start get the slew buffer too, as their rerouted
+# neighbours add coupling (0.79 to 0.98 ns at the start for the 42 pins that went over in revb-02).
+REVB_SLEW_TARGET = 0.75
 REVB_SLEW_HOLD_ROOM = 0.3
 REVB_HOLD_MARGIN = 0.02
 REVB_HOLD_CELL = sg13g2_dlygate4sd3_1

@@ -63,10 +63,21 @@ ECO_ROUND2_CLOCK_FANOUT = 8
 # CTS_TRIM_STEP.
 ECO_ROUND1_CLOCK_TRIM_SKEW = 0.35
 ECO_ROUND2_CLOCK_TRIM_SKEW = 0.35
-# The finish takes the second ECO round's database. The first round's repairs and hold buffers move
-# setup a little once routed (-0.07 ns at 3 endpoints in route-02), which a second round of sizing on
-# its extraction takes back. FINISH_FROM = 11_eco skips that round, 11_route the ECO.
-FINISH_FROM ?= 11_eco2
+
+# SRAM CLOCK ALIGNMENT
+# After the second round, SRAMs whose routed clock arrives early are delayed to the tree builder's
+# target (sram_clock.tcl): ALIGN_BUFFER cells one at a time, up to ALIGN_MAX_BUFFERS, until the pin is
+# within ALIGN_TOLERANCE (ns) of the target. Setup is sized only where it falls under ALIGN_SETUP_MARGIN.
+ALIGN_BUFFER = sg13g2_buf_4
+ALIGN_MAX_BUFFERS = 4
+ALIGN_TOLERANCE = 0.05
+ALIGN_SETUP_MARGIN = 0.05
+
+# The finish takes the database of the SRAM clock stage (11_eco3). The first round's repairs and hold
+# buffers move setup a little once routed (-0.07 ns at 3 endpoints in route-02), which a second round
+# of sizing on its extraction takes back. FINISH_FROM = 11_eco2 skips the SRAM clock stage, 11_eco the
+# second round, 11_route the ECO.
+FINISH_FROM ?= 11_eco3
 FINISH_STAMP = $(patsubst 11_%,%,$(FINISH_FROM))
 
 # FINISH
@@ -74,7 +85,7 @@ FINISH_FILL = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 FINISH_GDS = $(KIT_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 FINISH_KLAYOUT_TECH = $(KIT_DIR)/sg13g2.lyt
 
-export $(filter STITCH_% CTS_% ROUTE_% ECO_% FINISH_%,$(.VARIABLES))
+export $(filter STITCH_% CTS_% ROUTE_% ECO_% ALIGN_% FINISH_%,$(.VARIABLES))
 
 BACKEND_SCRIPTS = $(FLOW_SCRIPTS) flow/scripts/backend.tcl
 
@@ -99,6 +110,9 @@ $(FLOW_DIR)/stamps/eco.hash: $(FLOW_DIR)/stamps/route.hash flow/scripts/extract.
 
 $(FLOW_DIR)/stamps/eco2.hash: $(FLOW_DIR)/stamps/eco.hash flow/scripts/extract.tcl flow/scripts/eco.tcl FORCE
 	$(call flow_stamp,$< flow/scripts/extract.tcl flow/scripts/eco.tcl $(BACKEND_SCRIPTS),ECO_% ROUTE_% RC_% CTS_REPAIR_HOLD_BUFFER_PERCENT CTS_TRIM_%)
+
+$(FLOW_DIR)/stamps/eco3.hash: $(FLOW_DIR)/stamps/eco2.hash flow/scripts/extract.tcl flow/scripts/sram_clock.tcl flow/scripts/eco_edit.tcl flow/scripts/eco_route.tcl FORCE
+	$(call flow_stamp,$< flow/scripts/extract.tcl flow/scripts/sram_clock.tcl flow/scripts/eco_edit.tcl flow/scripts/eco_route.tcl $(BACKEND_SCRIPTS),ALIGN_% ECO_HOLD_MARGIN ECO_ANTENNA_ROUNDS ROUTE_% RC_% CTS_SRAM_SKEW CTS_REPAIR_HOLD_BUFFER_PERCENT)
 
 $(FLOW_DIR)/stamps/finish.hash: $(FLOW_DIR)/stamps/$(FINISH_STAMP).hash flow/scripts/finish.tcl flow/scripts/extract.tcl flow/scripts/final_report.tcl FORCE
 	$(call flow_stamp,$< flow/scripts/finish.tcl flow/scripts/extract.tcl flow/scripts/final_report.tcl $(BACKEND_SCRIPTS),FINISH_% RC_%)
@@ -131,6 +145,11 @@ $(FLOW_DIR)/11_eco.odb: $(FLOW_DIR)/stamps/eco.hash | $(FLOW_DIR)/11_route.odb
 $(FLOW_DIR)/11_eco2.odb: $(FLOW_DIR)/stamps/eco2.hash | $(FLOW_DIR)/11_eco.odb
 	$(call flow_openroad,11_extract2,extract,EXTRACT_FROM=11_eco EXTRACT_TO=11_eco)
 	$(call flow_openroad,11_eco2,eco,ECO_FROM=11_eco ECO_TO=11_eco2 ECO_CLOCK_FANOUT=$(ECO_ROUND2_CLOCK_FANOUT) ECO_CLOCK_TRIM_SKEW=$(ECO_ROUND2_CLOCK_TRIM_SKEW))
+
+$(FLOW_DIR)/11_eco3.odb: $(FLOW_DIR)/stamps/eco3.hash | $(FLOW_DIR)/11_eco2.odb
+	$(call flow_openroad,11_extract3,extract,EXTRACT_FROM=11_eco2 EXTRACT_TO=11_eco2)
+	$(call flow_openroad,11_sram_clock,sram_clock,ALIGN_FROM=11_eco2 ALIGN_TO=11_sram_clock)
+	$(call flow_openroad,11_eco3,eco_route,EDIT_FROM=11_sram_clock EDIT_TO=11_eco3 EDIT_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS))
 
 $(FLOW_DIR)/12_final.odb: $(FLOW_DIR)/stamps/finish.hash | $(FLOW_DIR)/$(FINISH_FROM).odb
 	$(call flow_openroad,12_final,finish)
@@ -191,6 +210,6 @@ flow-gds: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
 flow-backend-checks: $(foreach check,$(BACKEND_CHECKS),$(FLOW_DIR)/checks/$(check).txt)
 
 flow-backend-times:
-	@for stage in 7_stitch 8_cts 9_cts_repair 10_groute 11_route 11_extract 11_eco 11_extract2 11_eco2 12_final 12_extract 12_report 13_gds; do \
+	@for stage in 7_stitch 8_cts 9_cts_repair 10_groute 11_route 11_extract 11_eco 11_extract2 11_eco2 11_extract3 11_sram_clock 11_eco3 12_final 12_extract 12_report 13_gds; do \
 	  test -f $(FLOW_DIR)/logs/$$stage.time && printf '%-14s %8s s\n' $$stage "$$(tail -1 $(FLOW_DIR)/logs/$$stage.time)"; \
 	done; true

@@ -7,7 +7,7 @@ REVA_DIR ?= $(FLOW_DIR)
 REVA_ODB = $(REVA_DIR)/final.odb
 REVB_DIR ?= build/revb
 REVB_SDC = $(REVB_SDC_FUNC) $(REVB_SDC_SHIFT)
-REVB_SCRIPTS = $(BACKEND_SCRIPTS) flow/scripts/revb.tcl
+REVB_SCRIPTS = $(BACKEND_SCRIPTS) flow/scripts/eco_edit.tcl
 REVB_CONFIG = signoff/kerrera_rdp_eco.toml
 REVB_SIGNOFF_VARS = -D reva=$(REVA_DIR) -D revb=$(REVB_DIR)
 
@@ -15,7 +15,7 @@ ifeq ($(abspath $(REVA_DIR)),$(abspath $(FLOW_DIR)))
 REVA_BUILD = $(FLOW_DIR)/12_final.odb
 endif
 
-export REVB_CHANGE_LIMIT REVB_DIODE_RESERVE REVB_NEIGHBOUR_MOVE REVB_SLEW_BUFFER REVB_SLEW_HOLD_ROOM REVB_HOLD_MARGIN REVB_HOLD_CELL REVB_HOLD_SETUP_ROOM REVB_SETUP_MARGIN REVB_THREADS REVB_ANTENNA_ROUNDS
+export REVB_CHANGE_LIMIT REVB_DIODE_RESERVE REVB_NEIGHBOUR_MOVE REVB_SLEW_BUFFER REVB_SLEW_TARGET REVB_SLEW_HOLD_ROOM REVB_HOLD_MARGIN REVB_HOLD_CELL REVB_HOLD_SETUP_ROOM REVB_SETUP_MARGIN REVB_THREADS REVB_ANTENNA_ROUNDS
 
 # Runs flow/scripts/$(2).tcl in REVB_DIR with the functional SDC of revision B, its log as $(1).
 define revb_openroad
@@ -53,16 +53,16 @@ $(REVB_DIR)/stamps/start_report.hash: $(REVB_DIR)/stamps/start.hash flow/scripts
 	$(call flow_stamp,$< flow/scripts/revb_report.tcl $(REVB_SCRIPTS) $(REVB_SDC) $(SDC_FILES),RC_%)
 
 $(REVB_DIR)/stamps/repair.hash: $(REVB_DIR)/stamps/start.hash flow/scripts/revb_repair.tcl FORCE
-	$(call flow_stamp,$< flow/scripts/revb_repair.tcl $(REVB_SCRIPTS) $(REVB_SDC) $(SDC_FILES),REVB_CHANGE_LIMIT REVB_DIODE_RESERVE REVB_NEIGHBOUR_MOVE REVB_SLEW_BUFFER REVB_SLEW_HOLD_ROOM REVB_HOLD_MARGIN REVB_HOLD_CELL REVB_HOLD_SETUP_ROOM REVB_SETUP_MARGIN ROUTE_%)
+	$(call flow_stamp,$< flow/scripts/revb_repair.tcl $(REVB_SCRIPTS) $(REVB_SDC) $(SDC_FILES),REVB_CHANGE_LIMIT REVB_DIODE_RESERVE REVB_NEIGHBOUR_MOVE REVB_SLEW_BUFFER REVB_SLEW_TARGET REVB_SLEW_HOLD_ROOM REVB_HOLD_MARGIN REVB_HOLD_CELL REVB_HOLD_SETUP_ROOM REVB_SETUP_MARGIN ROUTE_%)
 
-$(REVB_DIR)/stamps/route.hash: $(REVB_DIR)/stamps/repair.hash flow/scripts/revb_route.tcl FORCE
-	$(call flow_stamp,$< flow/scripts/revb_route.tcl $(REVB_SCRIPTS),REVB_ANTENNA_ROUNDS ROUTE_%)
+$(REVB_DIR)/stamps/route.hash: $(REVB_DIR)/stamps/repair.hash flow/scripts/eco_route.tcl FORCE
+	$(call flow_stamp,$< flow/scripts/eco_route.tcl $(REVB_SCRIPTS),REVB_ANTENNA_ROUNDS ROUTE_%)
 
 $(REVB_DIR)/stamps/repair2.hash: $(REVB_DIR)/stamps/route.hash flow/scripts/extract.tcl flow/scripts/revb_repair.tcl FORCE
-	$(call flow_stamp,$< flow/scripts/extract.tcl flow/scripts/revb_repair.tcl $(REVB_SCRIPTS) $(REVB_SDC) $(SDC_FILES),REVB_CHANGE_LIMIT REVB_DIODE_RESERVE REVB_NEIGHBOUR_MOVE REVB_SLEW_BUFFER REVB_SLEW_HOLD_ROOM REVB_HOLD_MARGIN REVB_HOLD_CELL REVB_HOLD_SETUP_ROOM REVB_SETUP_MARGIN ROUTE_% RC_%)
+	$(call flow_stamp,$< flow/scripts/extract.tcl flow/scripts/revb_repair.tcl $(REVB_SCRIPTS) $(REVB_SDC) $(SDC_FILES),REVB_CHANGE_LIMIT REVB_DIODE_RESERVE REVB_NEIGHBOUR_MOVE REVB_SLEW_BUFFER REVB_SLEW_TARGET REVB_SLEW_HOLD_ROOM REVB_HOLD_MARGIN REVB_HOLD_CELL REVB_HOLD_SETUP_ROOM REVB_SETUP_MARGIN ROUTE_% RC_%)
 
-$(REVB_DIR)/stamps/route2.hash: $(REVB_DIR)/stamps/repair2.hash flow/scripts/revb_route.tcl FORCE
-	$(call flow_stamp,$< flow/scripts/revb_route.tcl $(REVB_SCRIPTS),REVB_ANTENNA_ROUNDS ROUTE_%)
+$(REVB_DIR)/stamps/route2.hash: $(REVB_DIR)/stamps/repair2.hash flow/scripts/eco_route.tcl FORCE
+	$(call flow_stamp,$< flow/scripts/eco_route.tcl $(REVB_SCRIPTS),REVB_ANTENNA_ROUNDS ROUTE_%)
 
 $(REVB_DIR)/stamps/finish.hash: $(REVB_DIR)/stamps/route2.hash flow/scripts/finish.tcl flow/scripts/final_report.tcl flow/scripts/revb_report.tcl FORCE
 	$(call flow_stamp,$< flow/scripts/finish.tcl flow/scripts/extract.tcl flow/scripts/final_report.tcl flow/scripts/revb_report.tcl $(REVB_SCRIPTS) $(REVB_SDC) $(SDC_FILES),FINISH_FILL RC_%)
@@ -84,7 +84,7 @@ $(REVB_DIR)/11_repair.odb: $(REVB_DIR)/stamps/repair.hash | $(REVB_DIR)/11_start
 	$(call revb_openroad,11_repair,revb_repair)
 
 $(REVB_DIR)/11_route.odb: $(REVB_DIR)/stamps/route.hash | $(REVB_DIR)/11_repair.odb
-	$(call revb_openroad,11_route,revb_route)
+	$(call revb_openroad,11_route,eco_route,EDIT_FROM=11_repair EDIT_TO=11_route EDIT_ANTENNA_ROUNDS=$(REVB_ANTENNA_ROUNDS))
 
 # A second round repairs what the first round's routing put over the limits, on that routing's own
 # extraction. A rerouted net beside an untouched long one adds to its coupling capacitance, which
@@ -94,7 +94,7 @@ $(REVB_DIR)/11_repair2.odb: $(REVB_DIR)/stamps/repair2.hash | $(REVB_DIR)/11_rou
 	$(call revb_openroad,11_repair2,revb_repair,REVB_FROM=11_route REVB_TO=11_repair2)
 
 $(REVB_DIR)/11_route2.odb: $(REVB_DIR)/stamps/route2.hash | $(REVB_DIR)/11_repair2.odb
-	$(call revb_openroad,11_route2,revb_route,REVB_FROM=11_repair2 REVB_TO=11_route2)
+	$(call revb_openroad,11_route2,eco_route,EDIT_FROM=11_repair2 EDIT_TO=11_route2 EDIT_ANTENNA_ROUNDS=$(REVB_ANTENNA_ROUNDS))
 
 $(REVB_DIR)/12_final.odb: $(REVB_DIR)/stamps/finish.hash | $(REVB_DIR)/11_route2.odb
 	$(call revb_openroad,12_final,finish,FINISH_FROM=11_route2)
@@ -174,7 +174,7 @@ signoff-b-run: $(REVB_DIR)/final.gds
 signoff-b-checks: $(foreach check,$(REVB_CHECKS),$(REVB_DIR)/checks/$(check).txt) $(REVB_DIR)/11_start_func.txt
 
 release-b: $(REVB_DIR)/final.gds
-	signoff run $(REVB_CONFIG) -j $(SIGNOFF_JOBS) $(REVB_SIGNOFF_VARS) --release --out build/signoff/revb_release
+	signoff run $(REVB_CONFIG) -j $(SIGNOFF_JOBS) $(REVB_SIGNOFF_VARS) --release $(RELEASE_RECORD) --out build/signoff/revb_release
 
 .PHONY: revb revb-start revb-repair revb-route revb-round2 revb-finish revb-picture revb-check-cases revb-times \
   signoff-b signoff-b-run signoff-b-checks release-b

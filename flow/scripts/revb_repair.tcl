@@ -7,7 +7,7 @@ source flow/scripts/constraints.tcl
 source flow/scripts/backend.tcl
 source flow/scripts/rc.tcl
 source flow/scripts/parasitics.tcl
-source flow/scripts/revb.tcl
+source flow/scripts/eco_edit.tcl
 set ::clock_tree_built 1
 read_constraints
 unset_case_analysis [get_ports scan_en]
@@ -96,18 +96,33 @@ proc changes {before} {
 # parasitics, and repair_design, which sizes its repair by its own wire estimates, left 145 such pins
 # (revb-01, trial 1). Each net with a pin over its slew limit on the start's parasitics therefore
 # gets one buffer beside its driver that takes all its loads. Nets that the ECO does not touch keep
-# their wires, and so their slew. Clock nets and nets driven from a port are left alone. Capacitance
-# and fanout meet their limits in revision A.
+# their wires, and so their slew, but not their neighbours: the rerouted nets of the first round
+# added coupling that took 42 pins from 0.79 to 0.98 ns over the limit (revb-02), and a second round
+# left 10 (revb-03). So every net with an input pin over REVB_SLEW_TARGET (ns, below the limit) at the
+# start gets the buffer too. Clock nets and nets driven from a port are left alone. Capacitance and
+# fanout meet their limits in revision A.
+proc add_slew_net {nets net} {
+  set db_net [sta::sta_to_db_net $net]
+  if {[$db_net getSigType] eq "CLOCK" || [$db_net isDoNotTouch] || [$db_net getFirstOutput] eq "NULL"} {
+    return $nets
+  }
+  dict set nets [$db_net getName] $net
+  return $nets
+}
 set slew_nets [dict create]
 foreach corner {slow fast} {
   set text [captured report_check_types -max_slew -violators -corner $corner]
   foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $text] {
-    set net [get_nets -of_objects [sta::find_pin $name]]
-    set db_net [sta::sta_to_db_net $net]
-    if {[$db_net getSigType] eq "CLOCK" || [$db_net isDoNotTouch] || [$db_net getFirstOutput] eq "NULL"} continue
-    dict set slew_nets [$db_net getName] $net
+    set slew_nets [add_slew_net $slew_nets [get_nets -of_objects [sta::find_pin $name]]]
   }
 }
+set over_limit [dict size $slew_nets]
+foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $::env(REVB_SLEW_TARGET)} continue
+  set slew_nets [add_slew_net $slew_nets [get_nets -of_objects $pin]]
+}
+puts "REVB: $over_limit nets over the slew limit, [dict size $slew_nets] with a pin over $::env(REVB_SLEW_TARGET) ns"
 
 # Centre of a pin's shapes in um, where a buffer next to it goes.
 proc pin_place {iterm} {

@@ -4,7 +4,7 @@ read_db $::env(FLOW_DIR)/$::env(REVB_REPORT).odb
 source flow/scripts/libraries.tcl
 source flow/scripts/backend.tcl
 source flow/scripts/parasitics.tcl
-source flow/scripts/revb.tcl
+source flow/scripts/eco_edit.tcl
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 read_routed_parasitics $::env(REVB_REPORT)

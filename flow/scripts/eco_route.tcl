@@ -1,9 +1,12 @@
-set from [expr {[info exists ::env(REVB_FROM)] ? $::env(REVB_FROM) : "11_repair"}]
-set to [expr {[info exists ::env(REVB_TO)] ? $::env(REVB_TO) : "11_route"}]
+# Routing of an ECO's edits on a routed database: EDIT_FROM names the edited database, whose changed
+# nets have no wires, EDIT_TO the result, and EDIT_ANTENNA_ROUNDS the rounds of antenna repair after it.
+# Revision B's rounds and revision A's SRAM clock stage run it.
+set from $::env(EDIT_FROM)
+set to $::env(EDIT_TO)
 read_db $::env(FLOW_DIR)/$from.odb
 source flow/scripts/libraries.tcl
 source flow/scripts/backend.tcl
-source flow/scripts/revb.tcl
+source flow/scripts/eco_edit.tcl
 set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_LAYERS)
 set_thread_count $::env(ROUTE_THREADS)
 
@@ -23,23 +26,23 @@ proc route_again {} {
     if {!$failed} return
     set pins [lsort -unique [lmap {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {set pin}]]
     if {![llength $pins]} {
-      error "REVB: detailed route stopped: $message"
+      error "ROUTE: detailed route stopped: $message"
     }
     foreach pin $pins {
       set split [string last / $pin]
       set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
       if {$inst eq "NULL"} {
-        error "REVB: no instance for pin $pin"
+        error "ROUTE: no instance for pin $pin"
       }
       set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
       if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-        error "REVB: DRT-1231 on $pin, whose net has no wires to take away"
+        error "ROUTE: DRT-1231 on $pin, whose net has no wires to take away"
       }
       odb::dbWire_destroy [$net getWire]
-      puts "REVB: DRT-1231 on $pin, net [$net getName] loses its wires (attempt $attempt)"
+      puts "ROUTE: DRT-1231 on $pin, net [$net getName] loses its wires (attempt $attempt)"
     }
   }
-  error "REVB: detailed route still stops with DRT-1231 after 3 attempts"
+  error "ROUTE: detailed route still stops with DRT-1231 after 3 attempts"
 }
 
 # DETAILED ROUTE
@@ -47,22 +50,22 @@ route_global
 route_again
 
 # ANTENNAS
-for {set round 1} {$round <= $::env(REVB_ANTENNA_ROUNDS)} {incr round} {
+for {set round 1} {$round <= $::env(EDIT_ANTENNA_ROUNDS)} {incr round} {
   set violations [antenna_violations $::env(FLOW_DIR)/${to}_antennas.rpt]
-  puts "REVB: antenna round $round, $violations nets"
+  puts "ROUTE: antenna round $round, $violations nets"
   if {$violations == 0} break
   set before [cell_states]
   global_route -start_incremental
   repair_antennas $::env(ROUTE_DIODE) -iterations 1 -ratio_margin $::env(ROUTE_ANTENNA_MARGIN)
   set nets [unroute_changed_cells $before]
-  puts "REVB: [llength [lindex [changed_cells $before] 0]] diodes added, $nets nets to route again"
+  puts "ROUTE: [llength [lindex [changed_cells $before] 0]] diodes added, $nets nets to route again"
   check_placement -verbose
   global_connect
   global_route -end_incremental
   route_again
 }
 if {[antenna_violations $::env(FLOW_DIR)/${to}_antennas.rpt] > 0} {
-  puts "REVB: antenna violations remain after $::env(REVB_ANTENNA_ROUNDS) rounds"
+  puts "ROUTE: antenna violations remain after $::env(EDIT_ANTENNA_ROUNDS) rounds"
 }
 
 write_db $::env(FLOW_DIR)/$to.odb

@@ -1,3 +1,6 @@
+# Procedures of the ECO stages that edit a routed database: revision A's SRAM clock stage and
+# revision B's rounds.
+
 # Each cell's master and location, by name. Fill is left out.
 proc cell_states {} {
   set states [dict create]
