@@ -1,12 +1,12 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/kerrera_rdp.toml
+# Set here as well as in flow/flow.mk, because targets below name it before that file is included.
+FLOW_DIR ?= build/flow
 SIGNOFF_JOBS ?= 8
-# --record renews runs/signoff.csv from a closing run: make signoff SIGNOFF_RECORD=--record, or from
-# the release runs alone: make release RELEASE_RECORD=--record (a release run makes every check of a
-# plain run, with the release bars on top).
+# --record renews runs/signoff.csv from a closing run: make signoff SIGNOFF_RECORD=--record. A release
+# run compares its figures with that record and cannot write it, so it runs after the recorded runs.
 SIGNOFF_RECORD ?=
-RELEASE_RECORD ?=
 UNIT_BENCHES = $(sort $(dir $(wildcard tests/unit/*/Makefile)))
 
 .PHONY: all model model-check murphi cases check-cases unit bench mutants coverage early power-sources ci \
@@ -80,7 +80,7 @@ signoff-a-run: flow-gds
 signoff-a-checks: flow-backend-checks $(FLOW_DIR)/checks/power_sources.txt
 
 release-a: flow-gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D flow=$(FLOW_DIR) --release $(RELEASE_RECORD) --out build/signoff/release
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D flow=$(FLOW_DIR) --release --out build/signoff/release
 
 $(FLOW_DIR)/checks/power_sources.txt: $(FLOW_DIR)/12_final.odb flow/scripts/power_sources.py signoff/kerrera_rdp.power.toml
 	@mkdir -p $(@D)

@@ -174,7 +174,7 @@ signoff-b-run: $(REVB_DIR)/final.gds
 signoff-b-checks: $(foreach check,$(REVB_CHECKS),$(REVB_DIR)/checks/$(check).txt) $(REVB_DIR)/11_start_func.txt
 
 release-b: $(REVB_DIR)/final.gds
-	signoff run $(REVB_CONFIG) -j $(SIGNOFF_JOBS) $(REVB_SIGNOFF_VARS) --release $(RELEASE_RECORD) --out build/signoff/revb_release
+	signoff run $(REVB_CONFIG) -j $(SIGNOFF_JOBS) $(REVB_SIGNOFF_VARS) --release --out build/signoff/revb_release
 
 .PHONY: revb revb-start revb-repair revb-route revb-round2 revb-finish revb-picture revb-check-cases revb-times \
   signoff-b signoff-b-run signoff-b-checks release-b
