@@ -16,3 +16,5 @@ signoff-03,RTL 52525 cells (depth 24),sign-off of route-02,-0.043,-0.057,0.053,0
 route-03,RTL 52525 cells (depth 24),2:1 die; detailed route and GDS with two ECO rounds,0.11,0.00,0.05,0,0,1151137
 revb-02,route-03 final,revision B ECO (0.06 ns hold uncertainty; 1.0 ns transition),0.17,0.00,0.03,0,0,1153120
 signoff-04,RTL 52525 cells (depth 24),sign-off of route-03 (SIGNOFF PASS),0.106,0.000,0.049,0,pass,1151883
+route-04,RTL 52525 cells (depth 24),route-03 with the SRAM clock stage after the ECO rounds; GDS,0.11,0.00,0.03,0,0,1151271
+revb-04,route-04 final,revision B ECO with two repair rounds (0.06 ns hold uncertainty; 1.0 ns transition; 0 pins over),0.12,0.00,0.02,0,0,1160920
