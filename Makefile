@@ -54,25 +54,25 @@ early: build/flow/5_place.odb
 # SIGN-OFF
 # Both revisions are rebuilt to their GDS, revision A by the flow and revision B by the ECO on revision
 # A's finished database. Each is judged by its sign-off run, the flow's own checks and the release run,
-# each with its own output folder. Every part runs to its end before the target fails. Under make -j,
-# revision A's runs go beside revision B's ECO, which starts once revision A is finished. It takes hours
-# and stays out of CI. The feed points in signoff/kerrera_rdp.power.toml follow the routed grid, so they
+# each with its own output folder. With make -k every part runs to its end before the target fails.
+# Under make -j, revision A's runs go beside revision B's ECO, which starts once revision A is finished.
+# It takes hours and stays out of CI. The feed points in signoff/kerrera_rdp.power.toml follow the routed grid, so they
 # are written again and must match the committed file.
 SIGNOFF_A = signoff-a-run signoff-a-checks
 SIGNOFF_B = signoff-b-run signoff-b-checks
 SIGNOFF_RELEASE = release-a release-b
 
-signoff:
-	@$(MAKE) --no-print-directory -k $(SIGNOFF_A) $(SIGNOFF_B) $(SIGNOFF_RELEASE)
+# These are plain prerequisites in one make, not sub-makes: two makes in one build folder can both
+# rewrite a stage's stamp when they check its inputs at the same time, and the stage then runs again
+# (seen this way with two sub-makes). Give -k to go on past a failing check. A release run compares
+# its figures with runs/signoff.csv, so with -j, run make release after the recorded runs.
+signoff: $(SIGNOFF_A) $(SIGNOFF_B) $(SIGNOFF_RELEASE)
 
-signoff-a:
-	@$(MAKE) --no-print-directory -k $(SIGNOFF_A)
+signoff-a: $(SIGNOFF_A)
 
-signoff-b:
-	@$(MAKE) --no-print-directory -k $(SIGNOFF_B)
+signoff-b: $(SIGNOFF_B)
 
-release:
-	@$(MAKE) --no-print-directory -k $(SIGNOFF_RELEASE)
+release: $(SIGNOFF_RELEASE)
 
 signoff-a-run: flow-gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D flow=$(FLOW_DIR) $(SIGNOFF_RECORD) --out build/signoff/full

@@ -18,3 +18,4 @@ revb-02,route-03 final,revision B ECO (0.06 ns hold uncertainty; 1.0 ns transiti
 signoff-04,RTL 52525 cells (depth 24),sign-off of route-03 (SIGNOFF PASS),0.106,0.000,0.049,0,pass,1151883
 route-04,RTL 52525 cells (depth 24),route-03 with the SRAM clock stage after the ECO rounds; GDS,0.11,0.00,0.03,0,0,1151271
 revb-04,route-04 final,revision B ECO with two repair rounds (0.06 ns hold uncertainty; 1.0 ns transition; 0 pins over),0.12,0.00,0.02,0,0,1160920
+signoff-05,RTL 52525 cells (depth 24),sign-off of route-04 (SIGNOFF PASS),0.106,0.000,0.033,0,pass,1152030

@@ -1,16 +1,16 @@
 name,figure,value
 kerrera_rdp,bench_cycles,36437
 kerrera_rdp,bench_line_bits_per_cycle,12
-kerrera_rdp,cell_area_um2,1.15188e+06
+kerrera_rdp,cell_area_um2,1.15203e+06
 kerrera_rdp,core_area_um2,5.17743e+06
 kerrera_rdp,die_area_um2,5.28385e+06
 kerrera_rdp,excepted_endpoints,11058
 kerrera_rdp,exceptions,10
-kerrera_rdp,hold_slack_ns,0.049162
+kerrera_rdp,hold_slack_ns,0.033489
 kerrera_rdp,max_delays_ns,48.331
 kerrera_rdp,period_ns,8.331
-kerrera_rdp,power_mw,96.1959
-kerrera_rdp,setup_slack_ns,0.105823
+kerrera_rdp,power_mw,96.2338
+kerrera_rdp,setup_slack_ns,0.106096
 kerrera_rdp,synth_cells,52514
 kerrera_rdp,timed_endpoints,40256
-kerrera_rdp,wire_length_um,4.80921e+06
+kerrera_rdp,wire_length_um,4.80964e+06
