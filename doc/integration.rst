@@ -18,13 +18,17 @@ routed layout for tighter hold and transition limits. It keeps revision A's
 outline, pins, clock trees, flops and SRAMs, so everything below holds for
 both unless the section on revisions says otherwise.
 
-Revision A's figures come from run route-03, the layout that ``make`` built
-from a clean checkout and an empty build folder at commit c89f9f1, with its
-finish stage run again at commit 459e579, from its database and final report,
-and from the views that ``make views-a`` built from it (run views-a on
-route-03). Figures of other runs name their run.
+Revision A's figures come from run route-04, from its database and final
+report, and from the views that ``make views-a`` built from it (run views-a
+on route-04). route-04 is route-03, the layout that ``make`` built from a
+clean checkout and an empty build folder at commit c89f9f1, with one stage
+added after its ECO rounds at commit 509f0fe: 7 buffers that delay early
+SRAM clocks, 2 hold buffers and 3 antenna diodes, and the nets around them
+routed again. Outline, pins, grid, feed points and the placement of
+everything else are route-03's, and tables that name route-03 hold for
+route-04 unchanged. Figures of other runs name their run.
 
-Revision B's figures come from run revb-02, its ECO on route-03, and from
+Revision B's figures come from run revb-04, its ECO on route-04, and from
 run views-b on it.
 
 Outline
@@ -193,8 +197,8 @@ crossings. flow/scripts/power_sources.py writes them from the routed
 database into signoff/kerrera_rdp.power.toml, and ``make signoff`` stops when
 the file that it writes differs from the committed one.
 
-On route-03 the script gives exactly the committed file, 231 VDD and 220
-VSS feed points.
+On route-03, route-04 and revb-04 the script gives exactly the committed
+file, 231 VDD and 220 VSS feed points.
 
 A chip grid with another pitch or offset gives other feed points. Its
 values then go into power_sources.py, and the drop below must be measured
@@ -211,8 +215,6 @@ grid's drop at the crossing above it plus ours, so the chip must hold its
 own drop at every crossing to its budget less our 3%. The block has no
 hardened partition of its own, so the 3% is not divided further.
 
-.. renew: IR drop and power from signoff-04
-
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
@@ -221,17 +223,22 @@ hardened partition of its own, so the 3% is not divided further.
      - VDD
      - VSS
      - Run
-   * - Static drop, typical corner, workload
-     - 0.14%
-     - 0.18%
-     - signoff-03 (route-02)
-   * - Power, typical corner, workload
-     - 96.0 mW
+   * - Static drop, typical corner, workload, revision A
+     - 0.18% (2.17 mV)
+     - 0.29% (3.44 mV)
+     - signoff-05 (route-04)
+   * - Power, typical corner, workload, revision A
+     - 96.23 mW
      -
-     - signoff-03 (route-02)
-
-Route-02 had the same grid and feed pattern on a die 17.5 um narrower and
-3.8 um taller.
+     - signoff-05 (route-04)
+   * - Static drop, typical corner, workload, revision B
+     - 0.18%
+     - 0.28% (3.36 mV)
+     - release-b-01 (revb-04)
+   * - Power, typical corner, workload, revision B
+     - 96.52 mW
+     -
+     - release-b-01 (revb-04)
 
 Clocks
 ------
@@ -251,7 +258,7 @@ The mean arrival is the mean clock latency from the pin to our registers
 pin, extracted parasitics and the 5% derates. The hand-off SDCs carry these
 values. The Liberty models see the bare pin without the driving cell, which
 gives the smaller figure in brackets. The table gives run views-a on
-route-03.
+route-04.
 
 .. list-table::
    :header-rows: 1
@@ -272,9 +279,9 @@ route-03.
    * - tx_clk
      - east
      - 8.331 ns
-     - 2.884 (2.768) ns
-     - 1.841 (1.776) ns
-     - 1.271 (1.236) ns
+     - 2.885 (2.769) ns
+     - 1.841 (1.777) ns
+     - 1.272 (1.236) ns
    * - hclk
      - north
      - 16.666 ns
@@ -287,9 +294,11 @@ corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
 -40 C, with the SRAMs' fast view at -55 C).
 
 The project's skew check (flow/checks/clock_skew.py) on the final report of
-route-03 reads the spread of register clock arrivals below. tx_clk misses
-the 0.6 ns at the slow corner. The SRAM clocks arrive earlier than the
-register mean, as planned.
+route-04 reads the spread of register and SRAM clock arrivals below. Every
+clock is within the 0.6 ns at both corners. The SRAM clocks arrive earlier
+than the register mean, as planned. On route-03, without the SRAM clock
+stage, routing had left five tx_clk SRAMs before the earliest register and
+the tx_clk spread at 0.693 ns (record route-04).
 
 .. list-table::
    :header-rows: 1
@@ -303,16 +312,16 @@ register mean, as planned.
      - SRAM clocks
    * - rx_clk
      - 4,496
-     - 2.840 to 3.407 ns
-     - 0.567 ns
-     - 0.241 ns
-     - 0.117 to 0.303 ns early
+     - 2.883 to 3.407 ns
+     - 0.523 ns
+     - 0.223 ns
+     - 0.117 to 0.260 ns early
    * - tx_clk
      - 2,036
-     - 2.659 to 3.352 ns
-     - 0.693 ns
-     - 0.278 ns
-     - 0.076 to 0.369 ns early
+     - 2.836 to 3.352 ns
+     - 0.517 ns
+     - 0.216 ns
+     - 0.012 to 0.194 ns early
    * - hclk
      - 1,200
      - 1.039 to 1.450 ns
@@ -381,7 +390,7 @@ the group's pins, and clock to output is the latest and the earliest.
    :header-rows: 1
    :widths: 34 22 14 14 14
 
-   * - Ports (views-a on route-03)
+   * - Ports (views-a on route-04)
      - Figure
      - Slow
      - Typical
@@ -403,19 +412,19 @@ the group's pins, and clock to output is the latest and the earliest.
      - 1.999, 0.205 ns
    * - tx_symbols, tx_valid, tx_frame
      - clock to output
-     - 3.247 to 3.652 ns
-     - 2.074 to 2.306 ns
-     - 1.438 to 1.574 ns
+     - 3.246 to 3.652 ns
+     - 2.073 to 2.305 ns
+     - 1.437 to 1.573 ns
    * - bc_out_data, bc_out_valid, bc_out_last
      - clock to output
-     - 3.520 to 4.634 ns
-     - 2.240 to 2.908 ns
-     - 1.533 to 1.971 ns
+     - 3.520 to 4.635 ns
+     - 2.239 to 2.908 ns
+     - 1.533 to 1.970 ns
    * - hrdata, hreadyout, hresp, irq
      - clock to output
-     - 1.435 to 1.615 ns
-     - 0.919 to 1.022 ns
-     - 0.637 to 0.700 ns
+     - 1.435 to 1.614 ns
+     - 0.918 to 1.022 ns
+     - 0.636 to 0.699 ns
 
 A negative setup means that data may reach the pin after the clock edge
 reaches the clock pin, because the tree delays the capturing registers.
@@ -600,35 +609,36 @@ several corners in one session the fast model takes the slow corner's clock
 to output, which hides hold misses at the chip level. ``make views-cases``
 shows each read-back check failing on a bad input.
 
-Run views-a on route-03 (4 threads, 16 min 22 s in all) gave the results
-below. It ran on route-03's final database after the finish stage had
-renamed the 57 clock-trim buffers of the ECO rounds and their nets, whose
-names began with a digit (see Open items).
+Run views-a on route-04 (4 threads at a lower priority, beside two sign-off
+runs and revision B's ECO, 31 min 39 s in all) gave the results below. The
+finish stage renames the ECO rounds' clock-trim buffers and their nets,
+whose names began with a digit, before the netlists are written (see Open
+items).
 
 .. list-table::
    :header-rows: 1
    :widths: 30 18 52
 
-   * - Step (views-a on route-03)
+   * - Step (views-a on route-04)
      - Time
      - Result
    * - abstract and netlists
-     - 27.3 s
-     - written, 70,319 instances in the logical netlist
+     - 25.4 s
+     - written, 70,328 instances in the logical netlist
    * - Liberty models and arrivals
-     - 161.8, 163.1, 134.7 s
+     - 115.0, 411.0, 183.2 s
      - written at slow, typical and fast, each in a session of its own
    * - GDS
-     - 5.8 s
+     - 7.4 s
      - top cell kerrera_rdp, 423 signal and 2 supply pins, 0 problems
    * - abstract and model in the harness
-     - 1.1 to 1.7 s a corner
+     - 1.0 to 7.4 s a corner
      - linked as one instance, 423 signal pins agree, 780 figures
    * - logical netlist under the harness
-     - 5.1 s
-     - 70,319 instances of 50 cells linked, no physical cell
+     - 4.8 s
+     - 70,328 instances of 50 cells linked, no physical cell
    * - SPEF annotation and flat timing
-     - 59.5, 54.1, 53.6 s
+     - 139.1, 235.3, 195.2 s
      - every net with a load annotated at each corner (311 drivers reach
        no load)
    * - Liberty against flat timing
@@ -636,10 +646,11 @@ names began with a digit (see Open items).
      - 201 input and 189 output arcs at each corner, largest difference
        2 ps against the tolerance of 5 ps
    * - hand-off SDCs
-     - 44 to 56 s each
+     - 39 to 345 s each
      - read back for func and shift at each corner, mean arrivals as
-       written (rx_clk 2.994, tx_clk 2.884, hclk 1.240 ns at slow), worst
-       slack +0.106 ns setup and +0.117 ns hold at slow in func
+       written (rx_clk 2.994, tx_clk 2.885, hclk 1.240 ns at slow), worst
+       slack +0.106 ns setup and +0.042 ns hold at slow in func, +0.033 ns
+       hold at fast
 
 Each Liberty model holds one cell, kerrera_rdp, with the setup and hold of
 every input, the clock to output of every output as a table over load, and
@@ -656,8 +667,8 @@ the latest and earliest latency of each clock tree. Its limits are these:
   them.
 * It has no supply pins, so a chip-level power flow takes VDD and VSS from
   the LEF.
-* Its area is the sum of the instances' areas with fill, 4,686,003.5 um2 in
-  views-a on route-03, not the outline. The LEF gives the outline.
+* Its area is the sum of the instances' areas with fill, 4,686,003 um2 in
+  views-a on route-04, not the outline. The LEF gives the outline.
 
 Revisions
 ---------
@@ -695,7 +706,8 @@ for both.
      - build/revb
 
 Revision B is made by an ECO script on revision A's routed database
-(flow/scripts/revb*.tcl, with its settings in eco/settings.mk). It adds or
+(flow/scripts/revb*.tcl with eco_edit.tcl and eco_route.tcl, and its
+settings in eco/settings.mk). It adds or
 resizes at most 1,500 instances, antenna diodes included, and moves no other
 cell by more than 7 um in x or in y, which keeps every move under the 10 um
 that the ECO may displace a cell. Flops, clock gates, SRAMs and clock
@@ -708,24 +720,27 @@ models, SPEFs and netlists differ from revision A's in the added delay cells
 and buffers. Its port figures and mean clock arrivals must be taken from its
 own views, since a repaired net near a port or a clock pin can move them.
 
-Revision B was built from route-03 in run revb-02. Its ECO added 135
-buffers and 10 antenna diodes and resized 5 cells (150 changes), moved no
-other cell, and left every register, SRAM and clock cell as it was. It
-meets setup (+0.17 ns) and hold at 0.06 ns (+0.10 ns slow, +0.03 ns fast),
-but 42 pins remain over 1.0 ns (worst 1.30 ns), which revision B's sign-off
-fails. Its own checks give hold buffers 1.11%, utilization 52.03% and skew
-0.571, 0.699 and 0.412 ns (rx_clk, tx_clk, hclk), with the same tx_clk miss
-as revision A.
+Revision B was built from route-04 in run revb-04, in two repair rounds,
+each on the extraction of the layout before it. Its ECO added 602 buffers,
+54 delay cells and 62 antenna diodes and resized 6 cells (724 changes),
+moved no other cell, and left every register, SRAM and clock cell as it
+was. Each net with a pin over 0.75 ns at a round's start got a buffer
+beside its driver, so that the nets rerouted beside it could not take it
+over 1.0 ns. It meets setup (+0.12 ns) and hold at 0.06 ns (func +0.08 ns
+slow, +0.02 ns fast; shift +0.12 and +0.02 ns), and no pin exceeds 1.0 ns
+at either corner. Its own checks give hold buffers 1.18%, utilization
+52.18% and skew 0.530, 0.516 and 0.408 ns (rx_clk, tx_clk, hclk).
 
-Run views-b on revb-02 (4 threads, 17 min 58 s) passed every read-back:
-the GDS with 423 signal and 2 supply pins, 70,454 instances linked under the
-harness, every loaded net annotated, the Liberty models within 2.1 ps of the
-flat timing at each corner, and the hand-off SDCs with mean arrivals of
-2.993 ns (rx_clk), 2.887 ns (tx_clk) and 1.240 ns (hclk) at the slow corner.
-Their worst func slacks are +0.165 ns setup and +0.102 ns hold at slow, and
-+0.029 ns hold at fast with the 0.06 ns uncertainty.
+Run views-b on revb-04 (4 threads at a lower priority, beside two sign-off
+runs, 15 min) passed every read-back: the GDS with 423 signal and 2 supply
+pins, 70,984 instances linked under the harness, every loaded net annotated
+at each corner, the Liberty models within 2 ps of the flat timing at each
+corner, and the hand-off SDCs with mean arrivals of 2.997 ns (rx_clk),
+2.893 ns (tx_clk) and 1.239 ns (hclk) at the slow corner. Their worst func
+slacks are +0.124 ns setup and +0.077 ns hold at slow, and +0.024 ns hold at
+fast with the 0.06 ns uncertainty.
 
-The final report of route-03 counts what the ECO must mend. At the slow
+The final report of route-04 counts what the ECO must mend. At the slow
 corner 473 pins exceed 1.0 ns of transition, and no endpoint at either
 corner has less than +0.020 ns of hold slack.
 
@@ -756,10 +771,21 @@ Both revisions build from a clean checkout with the installed tools.
    * - ``make release``
      - ``signoff run --release`` on both revisions
    * - ``make signoff``
-     - all of the above, from an empty build folder if need be (hours);
-       with ``make -j3`` revision A's sign-off runs beside revision B's ECO
+     - all of the above, from an empty build folder if need be. It does
+       not fit one six-hour window on this machine (see below)
    * - ``make views``
      - the hand-off views of both revisions, each read back
+
+From an empty build folder, revision A's flow takes about 3 h 45 min
+(route-03's stages, 3 h 5 min, and route-04's SRAM clock stage and finish,
+about 35 min) and revision B's ECO 1 h 49 min (revb-04); a sign-off run takes
+2 h 6 min (signoff-05), most of it DRC. So ``make signoff`` is run in three
+steps, each within six hours: ``make flow-gds revb``, then ``make -k -j4
+signoff-a signoff-b SIGNOFF_RECORD=--record``, then ``make -k -j2
+release`` (a release run compares its figures with the record that the
+second step writes). Run only one make at a time in a build folder: two
+makes that check the same stage's inputs at once can both rewrite its
+stamp, and the stage then runs again.
 
 Revision A's folder can be given to ``make views-a`` with FLOW_DIR, and
 revision B's to ``make views-b`` with REVB_DIR. Give either as a path
@@ -770,18 +796,16 @@ folder.
 Open items
 ----------
 
-Revision A passes its sign-off (signoff-04) but misses the tx_clk skew
-target. Revision B is not signed off.
+* Release 1.0 has not been named. Revision A's release run (release-a-01)
+  gives SIGNOFF PASS; revision B's (release-b-01) passed every check but
+  record, which then had no figures of revision B to compare with.
+* Revision B's plain sign-off run, signoff-06, was cut off during DRC, and its
+  report was lost with the machine that ran it. Its figures in
+  runs/signoff.csv were written by its ``--record``; every check up to LVS
+  had passed.
+* No single ``make signoff`` has run from an empty build folder; it does not
+  fit six hours (see Rebuilding).
 
-.. renew: open items from signoff-04 and route-03's own checks
-
-* The sign-off of route-03 (signoff-04) gives SIGNOFF PASS, with a static
-  drop of 0.29% (3.44 mV) and 96.2 mW at the typical corner. The drop and
-  power tables above still give signoff-03's figures on route-02.
-* The project's skew check fails for tx_clk on route-03, 0.693 ns at the
-  slow corner against 0.6 ns (see Clocks).
-* Revision B (revb-02) fails its transition limit at 42 pins, and its
-  sign-off had not finished when these notes were written.
 * route-03's finish stage ran a second time, at commit 459e579, after its
   first netlist was found to hold 114 cell and net names that begin with a
   digit (the ECO rounds' clock trim), which no Verilog reader accepts. The
@@ -794,3 +818,7 @@ target. Revision B is not signed off.
   (scan_en low with test_mode high) are not a mode of their own.
 * The static drop was measured with the feed points of an assumed chip
   grid (see Supply). Another chip grid needs its own run.
+* Revision B's sign-off configuration cannot bind hclk's hold uncertainty
+  of 0.06 ns, since the locked limits' own hclk entry is the first that
+  matches hclk; a short own check of the revision B SDCs
+  (flow/checks/revb_sdc.py) holds it instead (signoff/pending).

@@ -19,3 +19,6 @@ signoff-04,RTL 52525 cells (depth 24),sign-off of route-03 (SIGNOFF PASS),0.106,
 route-04,RTL 52525 cells (depth 24),route-03 with the SRAM clock stage after the ECO rounds; GDS,0.11,0.00,0.03,0,0,1151271
 revb-04,route-04 final,revision B ECO with two repair rounds (0.06 ns hold uncertainty; 1.0 ns transition; 0 pins over),0.12,0.00,0.02,0,0,1160920
 signoff-05,RTL 52525 cells (depth 24),sign-off of route-04 (SIGNOFF PASS),0.106,0.000,0.033,0,pass,1152030
+release-a-01,RTL 52525 cells (depth 24),release run of route-04 (SIGNOFF PASS; figures within 2% of the record),,,,,pass,
+release-b-01,route-04 final,release run of revb-04 (every check but record passes; record had no revision B rows),0.124,0.000,0.024,,pass,
+signoff-06,route-04 final,sign-off of revb-04 with --record (cut off during DRC; verdict lost; rows recorded),0.124,0.000,0.024,,,1162020

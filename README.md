@@ -8,9 +8,9 @@ that cross from rx_clk to tx_clk, and encodes them again onto the east port at f
 register stages. An AHB-Lite slave on hclk holds control, status and counters. The block is
 built flat with the kit's standard cells and eleven two-port SRAMs.
 
-![Routed layout](runs/route-03.png)
+![Routed layout](runs/route-04.png)
 
-The picture shows revision A as routed in run route-03, without its fill: the three SRAM
+The picture shows revision A as routed in run route-04, without its fill: the three SRAM
 strips, the decoders (orange) at the west end of the rx channel, the tx channel under the
 north strip, and the middle gap through which every wire between the channels passes.
 
@@ -26,69 +26,60 @@ Two revisions are delivered, and either fits the same place in the chip.
 
 ## Status
 
-Revision A was rebuilt in run route-03 by `make` from a clean checkout and an empty build
-folder at commit c89f9f1, with its finish stage run again at commit 459e579 (see the record).
-Its flow closes timing on the extracted layout: setup +0.11 ns at the slow corner, the
-add-compare-select loops +0.29 ns (u_viterbi_a) and +0.16 ns (u_viterbi_b), hold +0.12 ns
-(slow) and +0.05 ns (fast). Its sign-off run, signoff-04, gives SIGNOFF PASS: 30 checks
-pass, DRC (9,065 s) and LVS among them, with setup +0.106 ns and hold +0.049 ns at the worst
-corners, and runs/signoff.csv is recorded from it.
+Revision A is run route-04: the layout that `make` built in run route-03 from a clean
+checkout and an empty build folder (commit c89f9f1), with one stage added after its ECO
+rounds at commit 509f0fe that delays early SRAM clocks. make found every earlier stage's
+inputs unchanged and ran only that stage, the finish and the GDS (records route-03 and
+route-04). Its flow closes timing on the extracted layout: setup +0.11 ns at the slow
+corner, the add-compare-select loops +0.29 ns (u_viterbi_a) and +0.16 ns (u_viterbi_b),
+hold +0.04 ns (slow) and +0.03 ns (fast). Its sign-off run, signoff-05, gives SIGNOFF PASS
+with 30 checks passing, DRC (7,484 s) and LVS among them, and runs/signoff.csv is recorded
+from it. Every own check passes, the skew of each domain among them (rx_clk 0.523, tx_clk
+0.517, hclk 0.411 ns).
 
-Every own check of revision A passes except the skew of tx_clk: 0.693 ns against 0.6 ns,
-counted from the SRAM clock pins, which routing left up to 0.24 ns before the earliest
-register (the registers alone span 0.450 ns). rx_clk reads 0.567 ns and hclk 0.411 ns. So
-revision A passes the sign-off command but misses this one target of its own checks. The fix, a trim of early SRAM clocks on the extracted tree in
-the ECO rounds, is described in the record route-03 and needs the ECO rounds and sign-off to
-run again.
+Revision B is run revb-04, `make revb` on route-04 at commit 509f0fe. Its two repair rounds
+added 718 cells and resized 6 (724 changes), moved no other cell, and touched no register,
+SRAM or clock cell. It meets setup (+0.12 ns), hold at 0.06 ns uncertainty (+0.08 and
++0.02 ns) and the 1.0 ns transition limit (0 pins over at either corner), and every own
+check passes. Its release run, release-b-01 (`signoff run --release` at commit 509f0fe), passed 31 checks, DRC and LVS among them, and failed only record, because runs/signoff.csv then held no figures of revision B. The plain sign-off run signoff-06, which wrote those figures with `--record`, was cut off while DRC was running, after every check up to LVS had passed, and its report was lost with the machine that ran it, so its verdict is not known (records signoff-06 and release-1.0).
 
-Revision B was built by `make revb` on route-03's final database in run revb-02, with one
-repair round. It added 135 buffers and 10 antenna diodes and resized 5 cells (150 changes,
-no other cell moved, no register, SRAM or clock cell touched), and meets setup (+0.17 ns) and
-hold at 0.06 ns uncertainty (+0.10 and +0.03 ns). Its sign-off run passed every check that had
-ended when this file was written, equivalence and LVS among them, but failed transitions: 42
-pins over 1.0 ns (worst 1.297 ns), none of which was over the limit before the ECO. Their nets
-picked up coupling from the first round's rerouted buffer nets. The committed stage now has a
-second repair round on its own routed extraction, which in run revb-03 left 10 pins on 3 nets
-(worst 1.30 ns), so revision B is not signed off either.
-
-Release 1.0 has not been cut: its `signoff run --release` of both revisions has not run, and
-the tx_clk skew and revision B's transitions are open.
+Release 1.0 has not been named. Revision A's release run, release-a-01, gives SIGNOFF PASS with 31 checks, record among them; revision B's release run has not yet passed record. Both release runs are to run again on a rebuild of this commit from an empty build folder (runs/release-1.0.rst).
 
 ## Targets
 
-Figures are from the runs named in the table (records in runs/). Revision A is route-03 at
-commit 459e579 (stages to the ECO rounds from c89f9f1, see the record), judged by signoff-04.
-Revision B is revb-02, the ECO on route-03. Sign-off timing uses extracted parasitics with 12%
-more or less capacitance at the slow and fast corners, and 5% OCV.
+Figures are from the runs named in the table (records in runs/). Revision A is route-04,
+judged by signoff-05; revision B is revb-04, the ECO on route-04, judged by release-b-01. Both
+layouts come from commit 509f0fe. Sign-off timing uses extracted parasitics with 12% more or
+less capacitance at the slow and fast corners, and 5% OCV.
 
 | Target | Specification | Revision A | Revision B | Runs |
 |---|---|---|---|---|
-| Throughput | 12 bits per rx_clk cycle | 12.0 | passes (bench check) | signoff-04, revb-02 (bench) |
-| Setup, both modes, every corner | met | +0.106 ns | +0.17 ns; slack check passes | signoff-04, revb-02 |
-| Hold, both modes, every corner | met with 0.04 ns (A), 0.06 ns (B) uncertainty | +0.049 ns (fast corner) | +0.10 / +0.03 ns (slow / fast); slack check passes | signoff-04, revb-02 |
-| Add-compare-select loops | met | +0.29 / +0.16 ns | +0.29 / +0.25 ns | route-03, revb-02 (flow's reports) |
-| Transition | 1.5 ns (A), 1.0 ns (B) | passes | 42 pins over 1.0 ns, up to 1.297 ns (miss); 10 pins in revb-03 | signoff-04, revb-02 |
-| Fanout, capacitance, clock-pin slew at typical | 8, Liberty, 150 ps | passes | passes (clocks) | signoff-04, revb-02 |
-| Skew within each domain | 0.6 ns | rx_clk 0.567, tx_clk 0.693 (miss), hclk 0.411 ns | rx_clk 0.571, tx_clk 0.699 (miss), hclk 0.412 ns | route-03, revb-02 (flow/checks/clock_skew.py) |
-| Port registers near the mean clock arrival | 500 ps | passes | passes (clocks) | signoff-04, revb-02 |
-| Hold buffers | under 8% of cell area | 1.11% | 1.11% | route-03, revb-02 (flow/checks/hold_area.py) |
-| Utilization | 52% | 51.99% | 52.03% | route-03, revb-02 (flow/checks/utilization.py) |
-| Outline | 2:1 die, 5.16 to 5.30 mm2 | 3,250.80 x 1,625.40 um, aspect 2.0000, 5.284 mm2 | same | route-03 |
-| Pin sides | AHB-Lite and scan north, rx west, tx east | met | met | route-03, revb-02 |
-| Static IR drop | 3% on each rail | 0.29% (3.44 mV) | passes | signoff-04, revb-02 |
-| Power at typical, workload | under 150 mW planned | 96.2 mW | power check passes | signoff-04, revb-02 |
-| DRC, LVS, routing, antennas | clean | pass (DRC 9,065 s) | routing, antennas and LVS pass; DRC not ended | signoff-04, revb-02 |
-| Equivalence with the synthesized netlist | proved | proved | proved | signoff-04, revb-02 |
-| Scan shift through all 8 chains | passes | 7,732 flops, 0 bits wrong | not run (same flops and chains) | route-03 (flow/checks/scan_shift.py) |
-| No unknown control output after reset | passes | 68 samples of 7 outputs | not run (same logic) | route-03 (flow/checks/reset_outputs.py) |
-| ECO size | at most 1,500 cells added or resized, no other cell moved over 10 um | | 150 changes (135 buffers, 10 diodes, 5 resized); largest move of another cell 0 um; 165 in revb-03 | revb-02 (flow/checks/revb_changes.py) |
+| Throughput | 12 bits per rx_clk cycle | 12.0 | 12.0 | signoff-05, release-b-01 (bench) |
+| Setup, both modes, every corner | met | +0.106 ns | +0.124 ns | signoff-05, release-b-01 |
+| Hold, both modes, every corner | met with 0.04 ns (A), 0.06 ns (B) uncertainty | +0.033 ns (fast corner) | +0.024 ns (fast corner) | signoff-05, release-b-01 |
+| Add-compare-select loops | met | +0.29 / +0.16 ns | +0.28 / +0.23 ns | route-04, revb-04 (flow's reports) |
+| Transition | 1.5 ns (A), 1.0 ns (B) | 0 pins over, worst 1.343 ns | pass; 0 pins over 1.0 ns at either corner (revb-04) | signoff-05, release-b-01 |
+| Fanout, capacitance, clock-pin slew at typical | 8, Liberty, 150 ps | pass, clock pins 141 ps | pass, clock pins 136 ps | signoff-05, release-b-01 |
+| Skew within each domain | 0.6 ns | rx_clk 0.523, tx_clk 0.517, hclk 0.411 ns | rx_clk 0.530, tx_clk 0.516, hclk 0.408 ns | route-04, revb-04 (flow/checks/clock_skew.py) |
+| Port registers near the mean clock arrival | 500 ps | worst 0.175 ns | worst 0.189 ns | signoff-05, release-b-01 |
+| Hold buffers | under 8% of cell area | 1.12% | 1.18% | route-04, revb-04 (flow/checks/hold_area.py) |
+| Utilization | 52% | 51.99% | 52.18% | route-04, revb-04 (flow/checks/utilization.py) |
+| Outline | 2:1 die, 5.16 to 5.30 mm2 | 3,250.80 x 1,625.40 um, aspect 2.0000, 5.284 mm2 | same | route-04, revb-04 |
+| Pin sides | AHB-Lite and scan north, rx west, tx east | met | met | route-04, revb-04 |
+| Static IR drop | 3% on each rail | VDD 0.18%, VSS 0.29% (3.44 mV) | VDD 0.18%, VSS 0.28% (3.36 mV) | signoff-05, release-b-01 |
+| Power at typical, workload | under 150 mW planned | 96.23 mW | 96.52 mW | signoff-05, release-b-01 |
+| DRC, LVS, routing, antennas | clean | pass (DRC 7,484 s, LVS 1,979 s) | pass (DRC 2,062 s, LVS 1,902 s) | signoff-05, release-b-01 |
+| Equivalence with the synthesized netlist | proved | proved | proved | signoff-05, release-b-01 |
+| Scan shift through all 8 chains | passes | 7,732 flops, 0 bits wrong | not run (same flops and chains) | route-04 (flow/checks/scan_shift.py) |
+| No unknown control output after reset | passes | 68 samples of 7 outputs | not run (same logic) | route-04 (flow/checks/reset_outputs.py) |
+| ECO size | at most 1,500 cells added or resized, no other cell moved over 10 um | | 724 changes (602 buffers, 54 delay cells, 62 diodes, 6 resized); largest move of another cell 0 um | revb-04 (flow/checks/revb_changes.py) |
 | Cells after synthesis | about 33,000 planned | 52,525 | same netlist | route-03 |
-| Line and branch coverage | 90% | 99.78% of lines, 98.50% of branches | same RTL | signoff-04 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 86.7% of 30, 75% of 20 | same RTL | signoff-04 |
+| Line and branch coverage | 90% | 99.78% of lines, 98.50% of branches | same RTL | signoff-05 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 86.7% of 30, 75% of 20 | same RTL | signoff-05 |
 
 ## Surviving mutants
 
-The mutant check of signoff-03 (and again of signoff-04) catches 26 of the 30 mutants drawn over the whole design and
+The mutant check of signoff-03 (and again of signoff-04 and signoff-05) catches 26 of the 30 mutants drawn over the whole design and
 15 of the 20 in control logic, and a repeat of the check on the same sources leaves the same
 nine. Its proof decided none of them. Each changes either nothing that a port shows or only a
 timing that the interface document leaves free, so we found no test, written from the
@@ -146,9 +137,9 @@ Other targets:
 | `make flow-gds` | revision A: every stage to the routed, repaired and filled layout and its GDS, with two ECO rounds on the routed database |
 | `make flow-backend-checks` | revision A's own checks of skew, hold-buffer area, utilization, outline and pin sides, scan shift and four-state reset |
 | `make revb` | revision B: the ECO on revision A's finished database, to its GDS |
-| `make signoff-a`, `make signoff-b` | one revision's sign-off run and own checks (hours, outside CI) |
+| `make signoff-a`, `make signoff-b` | one revision's sign-off run and own checks (hours, outside CI); `make -k -j4 signoff-a signoff-b` runs both in one make |
 | `make release` | `signoff run --release` on both revisions |
-| `make signoff` | both revisions to their GDS, both sign-off runs, every own check and both release runs; `make -j3 signoff` runs revision A's sign-off beside revision B's ECO |
+| `make signoff` | both revisions to their GDS, both sign-off runs, every own check and both release runs. It does not fit six hours; doc/integration.rst, section Rebuilding, gives the three steps that do |
 | `make views` | the hand-off views of both revisions (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC), each read back |
 | `make power-sources` | writes the IR-drop feed points of signoff/kerrera_rdp.power.toml from the final database |
 
