@@ -165,7 +165,9 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/stamps/gds.hash | $(FLOW_DIR)/12_final.odb
 # CHECKS
 BACKEND_CHECKS = clock_skew hold_area utilization scan_shift reset_outputs
 
-$(FLOW_DIR)/checks/clock_skew.txt: $(FLOW_DIR)/9_cts_repair.odb flow/checks/clock_skew.py
+# It reads the clock pins after the tree and after the finish, so it waits for the finish (under
+# make -j it once ran before the finish and failed on the missing file).
+$(FLOW_DIR)/checks/clock_skew.txt: $(FLOW_DIR)/9_cts_repair.odb $(FLOW_DIR)/12_final.odb flow/checks/clock_skew.py
 	@mkdir -p $(@D)
 	$(PYTHON) flow/checks/clock_skew.py $(FLOW_DIR)/9_cts_repair_clock_pins.txt $(FLOW_DIR)/12_final_clock_pins.txt > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	@mv -f $@.new $@

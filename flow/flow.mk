@@ -37,8 +37,8 @@ define flow_openroad
 	  > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 endef
 
-$(FLOW_DIR)/stamps/synth.hash: $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/abc.script FORCE
-	$(call flow_stamp,$(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/abc.script,KIT_% SRAM_% SYNTH_% SURVIVOR_DEPTH TOP)
+$(FLOW_DIR)/stamps/synth.hash: $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/abc.script flow/scripts/sort_rtlil.py FORCE
+	$(call flow_stamp,$(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/abc.script flow/scripts/sort_rtlil.py,KIT_% SRAM_% SYNTH_% SURVIVOR_DEPTH TOP)
 
 $(FLOW_DIR)/stamps/floorplan.hash: $(FLOW_DIR)/stamps/synth.hash flow/scripts/floorplan.tcl $(FLOW_SCRIPTS) FORCE
 	$(call flow_stamp,$< flow/scripts/floorplan.tcl $(FLOW_SCRIPTS),KIT_% SRAM_% FLOORPLAN_% PLACE_PADDING)

@@ -3,6 +3,20 @@ yosys -import
 set stdcell_lib $::env(KIT_LIB_SLOW)
 set out $::env(FLOW_DIR)
 
+# ORDER
+# splitnets adds the new wires in the order of their old wires' memory addresses, which differ from
+# run to run, and every later pass, ABC among them, follows that order. Each splitnets is therefore
+# followed by a round trip through RTLIL with every module's wires and cells sorted by name, so that
+# two runs on the same inputs write the same netlist.
+proc sorted_splitnets {out} {
+  splitnets
+  write_rtlil $out/1_synth_split.il
+  exec python3 flow/scripts/sort_rtlil.py $out/1_synth_split.il
+  design -reset
+  read_rtlil $out/1_synth_split.il
+  file delete $out/1_synth_split.il
+}
+
 # LIBRARIES
 read_liberty -lib $stdcell_lib
 foreach lib $::env(SRAM_LIB_SLOW) {
@@ -32,7 +46,7 @@ synth -top $::env(TOP) -run fine:check -noabc -extra-map +/choices/kogge-stone.v
 
 # REGISTER NAMES
 # Each flop is named after the bit it drives, so that the SDC, equivalence and scan can find it.
-splitnets
+sorted_splitnets $out
 yosys rename -wire {t:$_*DFF*_}
 opt_clean -purge
 
@@ -56,7 +70,7 @@ opt_clean -purge
 yosys rename -enumerate
 setattr -mod -unset keep_hierarchy
 flatten
-splitnets
+sorted_splitnets $out
 opt_clean -purge
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 setundef -zero

@@ -53,11 +53,14 @@ proc unroute_changed_cells {before} {
 }
 
 # The incremental global route gives guides to the nets without wires, and the detailed router keeps
-# the wires that stand and routes those nets.
+# the wires that stand and routes those nets. The incremental routes of every ECO stage allow
+# congestion: the global router counts the standing wires against the nets it routes again, and in
+# route-05 it stopped round 1 with GRT-0232 on 2,155 changed nets, whose detailed routing with the flag
+# then ended at 0 violations. The detailed router's result is what the stage and sign-off judge.
 proc route_again {} {
   check_placement -verbose
   global_connect
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   detailed_route -output_drc $::env(FLOW_DIR)/$::env(ECO_TO)_drc.rpt \
     -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 }
@@ -71,7 +74,7 @@ foreach adjustment $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $value
 }
 global_route -congestion_iterations 50
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 
 # ROUTED TIMING
 # Hold after the tree was judged on estimated clock wires, so the routed wires' parasitics are read,
@@ -204,7 +207,7 @@ for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
   puts "ECO: antenna round $round, $violations nets"
   if {$violations == 0} break
   set before [cell_states]
-  global_route -start_incremental
+  global_route -start_incremental -allow_congestion
   repair_antennas $::env(ROUTE_DIODE) -iterations 1 -ratio_margin $::env(ROUTE_ANTENNA_MARGIN)
   lassign [unroute_changed_cells $before] added changed nets
   puts "ECO: $added diodes added, $nets nets to route again"

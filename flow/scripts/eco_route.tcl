@@ -55,13 +55,13 @@ for {set round 1} {$round <= $::env(EDIT_ANTENNA_ROUNDS)} {incr round} {
   puts "ROUTE: antenna round $round, $violations nets"
   if {$violations == 0} break
   set before [cell_states]
-  global_route -start_incremental
+  global_route -start_incremental -allow_congestion
   repair_antennas $::env(ROUTE_DIODE) -iterations 1 -ratio_margin $::env(ROUTE_ANTENNA_MARGIN)
   set nets [unroute_changed_cells $before]
   puts "ROUTE: [llength [lindex [changed_cells $before] 0]] diodes added, $nets nets to route again"
   check_placement -verbose
   global_connect
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   route_again
 }
 if {[antenna_violations $::env(FLOW_DIR)/${to}_antennas.rpt] > 0} {

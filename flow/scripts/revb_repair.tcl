@@ -20,7 +20,7 @@ set block [ord::get_db_block]
 # GLOBAL ROUTE
 # Edits of the netlist call the global router, which needs routes to hold (see eco.tcl).
 route_global
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 
 # TIMING BEFORE THE ROUND
 # The repair times on the extracted parasitics of the stage it starts from alone. Nets that it
@@ -283,5 +283,5 @@ foreach name $added {
 puts "REVB: [llength $added] cells added ($masters), [llength $changed] resized or moved, $nets nets to route again"
 
 global_connect
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 write_db $::env(FLOW_DIR)/$to.odb

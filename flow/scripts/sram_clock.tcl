@@ -28,7 +28,7 @@ set block [ord::get_db_block]
 # GLOBAL ROUTE
 # Edits of the netlist call the global router, which needs routes to hold (see eco.tcl).
 route_global
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 
 # ROUTED TIMING
 read_routed_parasitics $::env(ALIGN_FROM)
@@ -115,5 +115,5 @@ lassign [changed_cells $before] new changed
 set nets [unroute_changed_cells $before]
 puts "ALIGN: [llength $new] cells added, [llength $changed] resized or moved, $nets nets to route again"
 global_connect
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 write_db $::env(FLOW_DIR)/$::env(ALIGN_TO).odb
