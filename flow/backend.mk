@@ -63,6 +63,9 @@ ECO_ROUND2_CLOCK_FANOUT = 8
 # CTS_TRIM_STEP.
 ECO_ROUND1_CLOCK_TRIM_SKEW = 0.35
 ECO_ROUND2_CLOCK_TRIM_SKEW = 0.35
+# The third round follows the SRAM clock stage and leaves the tree as that stage made it.
+ECO_ROUND3_CLOCK_FANOUT = 8
+ECO_ROUND3_CLOCK_TRIM_SKEW = 0
 
 # SRAM CLOCK ALIGNMENT
 # After the second round, SRAMs whose routed clock arrives early are delayed to the tree builder's
@@ -73,11 +76,15 @@ ALIGN_MAX_BUFFERS = 4
 ALIGN_TOLERANCE = 0.05
 ALIGN_SETUP_MARGIN = 0.05
 
-# The finish takes the database of the SRAM clock stage (11_eco3). The first round's repairs and hold
+# The finish takes the database of the third ECO round (11_eco4). The first round's repairs and hold
 # buffers move setup a little once routed (-0.07 ns at 3 endpoints in route-02), which a second round
-# of sizing on its extraction takes back. FINISH_FROM = 11_eco2 skips the SRAM clock stage, 11_eco the
-# second round, 11_route the ECO.
-FINISH_FROM ?= 11_eco3
+# of sizing on its extraction takes back. The SRAM clock stage repairs hold at the delayed SRAMs on
+# estimated wires for its new nets, and routed they read later: in a build at commit a269a32 an SRAM
+# data input at the fast corner went from +0.05 ns on the estimate to -0.027 ns on the extraction
+# (record route-06). The third round repairs on the extraction of the SRAM clock stage. FINISH_FROM =
+# 11_eco3 skips the third round, 11_eco2 the SRAM clock stage as well, 11_eco the second round,
+# 11_route the ECO.
+FINISH_FROM ?= 11_eco4
 FINISH_STAMP = $(patsubst 11_%,%,$(FINISH_FROM))
 
 # FINISH
@@ -113,6 +120,9 @@ $(FLOW_DIR)/stamps/eco2.hash: $(FLOW_DIR)/stamps/eco.hash flow/scripts/extract.t
 
 $(FLOW_DIR)/stamps/eco3.hash: $(FLOW_DIR)/stamps/eco2.hash flow/scripts/extract.tcl flow/scripts/sram_clock.tcl flow/scripts/eco_edit.tcl flow/scripts/eco_route.tcl FORCE
 	$(call flow_stamp,$< flow/scripts/extract.tcl flow/scripts/sram_clock.tcl flow/scripts/eco_edit.tcl flow/scripts/eco_route.tcl $(BACKEND_SCRIPTS),ALIGN_% ECO_HOLD_MARGIN ECO_ANTENNA_ROUNDS ROUTE_% RC_% CTS_SRAM_SKEW CTS_REPAIR_HOLD_BUFFER_PERCENT)
+
+$(FLOW_DIR)/stamps/eco4.hash: $(FLOW_DIR)/stamps/eco3.hash flow/scripts/extract.tcl flow/scripts/eco.tcl FORCE
+	$(call flow_stamp,$< flow/scripts/extract.tcl flow/scripts/eco.tcl $(BACKEND_SCRIPTS),ECO_% ROUTE_% RC_% CTS_REPAIR_HOLD_BUFFER_PERCENT CTS_TRIM_%)
 
 $(FLOW_DIR)/stamps/finish.hash: $(FLOW_DIR)/stamps/$(FINISH_STAMP).hash flow/scripts/finish.tcl flow/scripts/extract.tcl flow/scripts/final_report.tcl FORCE
 	$(call flow_stamp,$< flow/scripts/finish.tcl flow/scripts/extract.tcl flow/scripts/final_report.tcl $(BACKEND_SCRIPTS),FINISH_% RC_%)
@@ -150,6 +160,10 @@ $(FLOW_DIR)/11_eco3.odb: $(FLOW_DIR)/stamps/eco3.hash | $(FLOW_DIR)/11_eco2.odb
 	$(call flow_openroad,11_extract3,extract,EXTRACT_FROM=11_eco2 EXTRACT_TO=11_eco2)
 	$(call flow_openroad,11_sram_clock,sram_clock,ALIGN_FROM=11_eco2 ALIGN_TO=11_sram_clock)
 	$(call flow_openroad,11_eco3,eco_route,EDIT_FROM=11_sram_clock EDIT_TO=11_eco3 EDIT_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS))
+
+$(FLOW_DIR)/11_eco4.odb: $(FLOW_DIR)/stamps/eco4.hash | $(FLOW_DIR)/11_eco3.odb
+	$(call flow_openroad,11_extract4,extract,EXTRACT_FROM=11_eco3 EXTRACT_TO=11_eco3)
+	$(call flow_openroad,11_eco4,eco,ECO_FROM=11_eco3 ECO_TO=11_eco4 ECO_CLOCK_FANOUT=$(ECO_ROUND3_CLOCK_FANOUT) ECO_CLOCK_TRIM_SKEW=$(ECO_ROUND3_CLOCK_TRIM_SKEW))
 
 $(FLOW_DIR)/12_final.odb: $(FLOW_DIR)/stamps/finish.hash | $(FLOW_DIR)/$(FINISH_FROM).odb
 	$(call flow_openroad,12_final,finish)
@@ -212,6 +226,6 @@ flow-gds: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
 flow-backend-checks: $(foreach check,$(BACKEND_CHECKS),$(FLOW_DIR)/checks/$(check).txt)
 
 flow-backend-times:
-	@for stage in 7_stitch 8_cts 9_cts_repair 10_groute 11_route 11_extract 11_eco 11_extract2 11_eco2 11_extract3 11_sram_clock 11_eco3 12_final 12_extract 12_report 13_gds; do \
+	@for stage in 7_stitch 8_cts 9_cts_repair 10_groute 11_route 11_extract 11_eco 11_extract2 11_eco2 11_extract3 11_sram_clock 11_eco3 11_extract4 11_eco4 12_final 12_extract 12_report 13_gds; do \
 	  test -f $(FLOW_DIR)/logs/$$stage.time && printf '%-14s %8s s\n' $$stage "$$(tail -1 $(FLOW_DIR)/logs/$$stage.time)"; \
 	done; true
