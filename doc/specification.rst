@@ -472,9 +472,13 @@ the first estimate.
    * - Figure
      - As built
      - Run
-   * - Cells after synthesis
+   * - Cells after synthesis, at freeze
      - 52,525
      - signoff-03
+   * - Cells after synthesis, with the netlist order made reproducible
+       (same RTL, 7,732 flops, 128 clock gates, 11 SRAMs)
+     - 53,347
+     - route-06, route-07
    * - Standard-cell area after routing, without fill
      - 1,140,868 um2
      - signoff-02

@@ -26,6 +26,13 @@ Two revisions are delivered, and either fits the same place in the chip.
 
 ## Status
 
+The flow changed after the runs below: synthesis now writes the same netlist in every run
+(commit a269a32, record flow-07-reproducible-synthesis), and a third ECO round repairs the
+SRAM clock stage's layout on its extraction (commit 4388a98, record route-06). The netlist
+that the new synthesis writes differs from route-04's, so route-04 and revb-04 below are no
+longer what `make` builds from this commit. The rebuild of route-05 at commit 8668d20 stopped
+in its first ECO round and did not close (record route-05).
+
 Revision A is run route-04: the layout that `make` built in run route-03 from a clean
 checkout and an empty build folder (commit c89f9f1), with one stage added after its ECO
 rounds at commit 509f0fe that delays early SRAM clocks. make found every earlier stage's
