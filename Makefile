@@ -64,9 +64,17 @@ SIGNOFF_RELEASE = release-a release-b
 
 # These are plain prerequisites in one make, not sub-makes: two makes in one build folder can both
 # rewrite a stage's stamp when they check its inputs at the same time, and the stage then runs again
-# (seen this way with two sub-makes). Give -k to go on past a failing check. A release run compares
-# its figures with runs/signoff.csv, so with -j, run make release after the recorded runs.
+# (seen this way with two sub-makes). Give -k to go on past a failing check.
 signoff: $(SIGNOFF_A) $(SIGNOFF_B) $(SIGNOFF_RELEASE)
+
+# A release run compares its figures with runs/signoff.csv. When the sign-off runs record
+# (SIGNOFF_RECORD=--record), each release run waits for its revision's recorded run, since under
+# make -j the release runs of commit 4388a98 started beside the recording runs and compared the new
+# layouts with the record of the old ones.
+ifneq ($(SIGNOFF_RECORD),)
+release-a: signoff-a-run
+release-b: signoff-b-run
+endif
 
 signoff-a: $(SIGNOFF_A)
 

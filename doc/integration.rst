@@ -18,18 +18,20 @@ routed layout for tighter hold and transition limits. It keeps revision A's
 outline, pins, clock trees, flops and SRAMs, so everything below holds for
 both unless the section on revisions says otherwise.
 
-Revision A's figures come from run route-04, from its database and final
-report, and from the views that ``make views-a`` built from it (run views-a
-on route-04). route-04 is route-03, the layout that ``make`` built from a
-clean checkout and an empty build folder at commit c89f9f1, with one stage
-added after its ECO rounds at commit 509f0fe: 7 buffers that delay early
-SRAM clocks, 2 hold buffers and 3 antenna diodes, and the nets around them
-routed again. Outline, pins, grid, feed points and the placement of
-everything else are route-03's, and tables that name route-03 hold for
-route-04 unchanged. Figures of other runs name their run.
+Revision A's figures come from run route-07, the layout that ``make
+signoff`` built from a clean checkout of commit 4388a98 and an empty build
+folder, from its database and final report, from its sign-off runs, and from
+run views-a on route-07. Revision B's figures come from run revb-07, its ECO
+on route-07 in the same make, and from run views-b on it. The views were
+built in a second checkout of the same commit, whose build is equal to
+route-07's (final.odb and final.def by md5, the GDS by KLayout's
+``strmcmp``) and to revb-07's (see Revisions).
 
-Revision B's figures come from run revb-04, its ECO on route-04, and from
-run views-b on it.
+Tables that name route-03 give the outline, pins, grid and scan chains,
+which the floorplan and scan stages build from the same scripts and
+settings since; they were not measured again on route-07, whose own checks
+of outline, pin sides, feed points and scan shift pass. Figures of other
+runs name their run.
 
 Outline
 -------
@@ -197,8 +199,8 @@ crossings. flow/scripts/power_sources.py writes them from the routed
 database into signoff/kerrera_rdp.power.toml, and ``make signoff`` stops when
 the file that it writes differs from the committed one.
 
-On route-03, route-04 and revb-04 the script gives exactly the committed
-file, 231 VDD and 220 VSS feed points.
+On route-03, route-04, revb-04, route-07 and revb-07 the script gives
+exactly the committed file, 231 VDD and 220 VSS feed points.
 
 A chip grid with another pitch or offset gives other feed points. Its
 values then go into power_sources.py, and the drop below must be measured
@@ -224,13 +226,13 @@ hardened partition of its own, so the 3% is not divided further.
      - VSS
      - Run
    * - Static drop, typical corner, workload, revision A
-     - 0.18% (2.17 mV)
-     - 0.29% (3.44 mV)
-     - signoff-05 (route-04)
+     - 0.175% (2.10 mV)
+     - 0.202% (2.42 mV)
+     - release-a-02 (route-07)
    * - Power, typical corner, workload, revision A
-     - 96.23 mW
+     - 96.03 mW
      -
-     - signoff-05 (route-04)
+     - release-a-02 (route-07)
    * - Static drop, typical corner, workload, revision B
      - 0.18%
      - 0.28% (3.36 mV)
@@ -258,7 +260,7 @@ The mean arrival is the mean clock latency from the pin to our registers
 pin, extracted parasitics and the 5% derates. The hand-off SDCs carry these
 values. The Liberty models see the bare pin without the driving cell, which
 gives the smaller figure in brackets. The table gives run views-a on
-route-04.
+route-07.
 
 .. list-table::
    :header-rows: 1
@@ -273,32 +275,33 @@ route-04.
    * - rx_clk
      - west
      - 8.331 ns
-     - 2.994 (2.852) ns
-     - 1.915 (1.835) ns
-     - 1.319 (1.276) ns
+     - 2.970 (2.805) ns
+     - 1.895 (1.801) ns
+     - 1.302 (1.252) ns
    * - tx_clk
      - east
      - 8.331 ns
-     - 2.885 (2.769) ns
-     - 1.841 (1.777) ns
-     - 1.272 (1.236) ns
+     - 2.756 (2.642) ns
+     - 1.761 (1.697) ns
+     - 1.218 (1.182) ns
    * - hclk
      - north
      - 16.666 ns
-     - 1.240 (1.046) ns
-     - 0.791 (0.680) ns
-     - 0.532 (0.470) ns
+     - 1.222 (1.040) ns
+     - 0.781 (0.676) ns
+     - 0.524 (0.466) ns
 
 Both link clocks are constrained at their fastest, 120 MHz plus 200 ppm. The
 corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
 -40 C, with the SRAMs' fast view at -55 C).
 
 The project's skew check (flow/checks/clock_skew.py) on the final report of
-route-04 reads the spread of register and SRAM clock arrivals below. Every
-clock is within the 0.6 ns at both corners. The SRAM clocks arrive earlier
-than the register mean, as planned. On route-03, without the SRAM clock
-stage, routing had left five tx_clk SRAMs before the earliest register and
-the tx_clk spread at 0.693 ns (record route-04).
+route-07 reads the spread of register and SRAM clock arrivals below. Every
+clock is within the 0.6 ns at both corners. The SRAM clocks arrive before
+the register mean, as planned, except one rx_clk SRAM pin 0.037 ns after
+it, within the spread. On route-03, without the SRAM clock stage, routing
+had left five tx_clk SRAMs before the earliest register and the tx_clk
+spread at 0.693 ns (record route-04).
 
 .. list-table::
    :header-rows: 1
@@ -312,21 +315,21 @@ the tx_clk spread at 0.693 ns (record route-04).
      - SRAM clocks
    * - rx_clk
      - 4,496
-     - 2.883 to 3.407 ns
-     - 0.523 ns
-     - 0.223 ns
-     - 0.117 to 0.260 ns early
+     - 2.906 to 3.373 ns
+     - 0.467 ns
+     - 0.205 ns
+     - 0.213 ns early to 0.037 ns late
    * - tx_clk
      - 2,036
-     - 2.836 to 3.352 ns
-     - 0.517 ns
-     - 0.216 ns
-     - 0.012 to 0.194 ns early
+     - 2.672 to 3.092 ns
+     - 0.419 ns
+     - 0.219 ns
+     - 0.071 to 0.222 ns early
    * - hclk
      - 1,200
-     - 1.039 to 1.450 ns
-     - 0.411 ns
-     - 0.167 ns
+     - 1.005 to 1.372 ns
+     - 0.367 ns
+     - 0.154 ns
      -
 
 Port timing
@@ -390,41 +393,41 @@ the group's pins, and clock to output is the latest and the earliest.
    :header-rows: 1
    :widths: 34 22 14 14 14
 
-   * - Ports (views-a on route-04)
+   * - Ports (views-a on route-07)
      - Figure
      - Slow
      - Typical
      - Fast
    * - rx_symbols, rx_valid, rx_frame
      - setup, hold
-     - -1.763, 2.059 ns
-     - -1.157, 1.335 ns
-     - -0.835, 0.949 ns
+     - -1.634, 2.037 ns
+     - -1.092, 1.317 ns
+     - -0.791, 0.935 ns
    * - bc_in_data, bc_in_valid, bc_in_last
      - setup, hold
-     - -1.150, 2.059 ns
-     - -0.712, 1.349 ns
-     - -0.481, 0.975 ns
+     - -1.018, 1.910 ns
+     - -0.633, 1.258 ns
+     - -0.437, 0.914 ns
    * - AHB-Lite inputs
      - setup, hold
-     - 5.952, 0.399 ns
-     - 3.369, 0.270 ns
-     - 1.999, 0.205 ns
+     - 5.930, 0.370 ns
+     - 3.392, 0.255 ns
+     - 1.980, 0.200 ns
    * - tx_symbols, tx_valid, tx_frame
      - clock to output
-     - 3.246 to 3.652 ns
-     - 2.073 to 2.305 ns
-     - 1.437 to 1.573 ns
+     - 3.129 to 3.488 ns
+     - 1.994 to 2.195 ns
+     - 1.378 to 1.494 ns
    * - bc_out_data, bc_out_valid, bc_out_last
      - clock to output
-     - 3.520 to 4.635 ns
-     - 2.239 to 2.908 ns
-     - 1.533 to 1.970 ns
+     - 3.341 to 4.305 ns
+     - 2.130 to 2.690 ns
+     - 1.465 to 1.827 ns
    * - hrdata, hreadyout, hresp, irq
      - clock to output
-     - 1.435 to 1.614 ns
-     - 0.918 to 1.022 ns
-     - 0.636 to 0.699 ns
+     - 1.430 to 1.586 ns
+     - 0.913 to 1.003 ns
+     - 0.633 to 0.686 ns
 
 A negative setup means that data may reach the pin after the clock edge
 reaches the clock pin, because the tree delays the capturing registers.
@@ -609,47 +612,47 @@ several corners in one session the fast model takes the slow corner's clock
 to output, which hides hold misses at the chip level. ``make views-cases``
 shows each read-back check failing on a bad input.
 
-Run views-a on route-04 (4 threads at a lower priority, beside two sign-off
-runs and revision B's ECO, 31 min 39 s in all) gave the results below. The
-finish stage renames the ECO rounds' clock-trim buffers and their nets,
-whose names began with a digit, before the netlists are written (see Open
-items).
+Run views-a on route-07 (``make views`` in the second checkout, 4 threads
+at a lower priority beside route-07's sign-off runs; both revisions took
+21 min 16 s) gave the results below. The finish stage renames the ECO
+rounds' clock-trim buffers and their nets, whose names began with a digit,
+before the netlists are written.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 18 52
 
-   * - Step (views-a on route-04)
+   * - Step (views-a on route-07)
      - Time
      - Result
    * - abstract and netlists
-     - 25.4 s
-     - written, 70,328 instances in the logical netlist
+     - 21.7 s
+     - written, 71,116 instances in the logical netlist
    * - Liberty models and arrivals
-     - 115.0, 411.0, 183.2 s
+     - 139.8, 171.1, 172.7 s
      - written at slow, typical and fast, each in a session of its own
    * - GDS
-     - 7.4 s
+     - 9.1 s
      - top cell kerrera_rdp, 423 signal and 2 supply pins, 0 problems
    * - abstract and model in the harness
-     - 1.0 to 7.4 s a corner
+     - 0.5 to 5.0 s a corner
      - linked as one instance, 423 signal pins agree, 780 figures
    * - logical netlist under the harness
-     - 4.8 s
-     - 70,328 instances of 50 cells linked, no physical cell
+     - 6.8 s
+     - 71,116 instances of 49 cells linked, no physical cell
    * - SPEF annotation and flat timing
-     - 139.1, 235.3, 195.2 s
-     - every net with a load annotated at each corner (311 drivers reach
+     - 92.2, 98.0, 42.4 s
+     - every net with a load annotated at each corner (310 drivers reach
        no load)
    * - Liberty against flat timing
      -
      - 201 input and 189 output arcs at each corner, largest difference
-       2 ps against the tolerance of 5 ps
+       2.2 ps against the tolerance of 5 ps
    * - hand-off SDCs
-     - 39 to 345 s each
+     - 20 to 34 s each
      - read back for func and shift at each corner, mean arrivals as
-       written (rx_clk 2.994, tx_clk 2.885, hclk 1.240 ns at slow), worst
-       slack +0.106 ns setup and +0.042 ns hold at slow in func, +0.033 ns
+       written (rx_clk 2.970, tx_clk 2.756, hclk 1.222 ns at slow), worst
+       func slack +0.080 ns setup and +0.125 ns hold at slow, +0.052 ns
        hold at fast
 
 Each Liberty model holds one cell, kerrera_rdp, with the setup and hold of
@@ -667,8 +670,8 @@ the latest and earliest latency of each clock tree. Its limits are these:
   them.
 * It has no supply pins, so a chip-level power flow takes VDD and VSS from
   the LEF.
-* Its area is the sum of the instances' areas with fill, 4,686,003 um2 in
-  views-a on route-04, not the outline. The LEF gives the outline.
+* Its area is the sum of the instances' areas with fill, 4,685,927 um2 in
+  views-a on route-07, not the outline. The LEF gives the outline.
 
 Revisions
 ---------
@@ -720,28 +723,29 @@ models, SPEFs and netlists differ from revision A's in the added delay cells
 and buffers. Its port figures and mean clock arrivals must be taken from its
 own views, since a repaired net near a port or a clock pin can move them.
 
-Revision B was built from route-04 in run revb-04, in two repair rounds,
-each on the extraction of the layout before it. Its ECO added 602 buffers,
-54 delay cells and 62 antenna diodes and resized 6 cells (724 changes),
-moved no other cell, and left every register, SRAM and clock cell as it
-was. Each net with a pin over 0.75 ns at a round's start got a buffer
-beside its driver, so that the nets rerouted beside it could not take it
-over 1.0 ns. It meets setup (+0.12 ns) and hold at 0.06 ns (func +0.08 ns
-slow, +0.02 ns fast; shift +0.12 and +0.02 ns), and no pin exceeds 1.0 ns
-at either corner. Its own checks give hold buffers 1.18%, utilization
-52.18% and skew 0.530, 0.516 and 0.408 ns (rx_clk, tx_clk, hclk).
+Revision B was built from route-07 in run revb-07, in two repair rounds,
+each on the extraction of the layout before it. Its ECO added 524 buffers,
+66 delay cells and 75 antenna diodes and resized none (665 changes), moved
+no other cell, and left every register, SRAM and clock cell as it was. Each
+net with a pin over 0.75 ns at a round's start got a buffer beside its
+driver, so that the nets rerouted beside it could not take it over 1.0 ns.
+It meets setup (+0.20 ns) and hold at 0.06 ns (func +0.09 ns slow, +0.03 ns
+fast; shift +0.13 and +0.03 ns), and no pin exceeds 1.0 ns at either corner.
+Its own checks give hold buffers 1.27%, utilization 52.31% and skew 0.468,
+0.421 and 0.370 ns (rx_clk, tx_clk, hclk).
 
-Run views-b on revb-04 (4 threads at a lower priority, beside two sign-off
-runs, 15 min) passed every read-back: the GDS with 423 signal and 2 supply
-pins, 70,984 instances linked under the harness, every loaded net annotated
-at each corner, the Liberty models within 2 ps of the flat timing at each
-corner, and the hand-off SDCs with mean arrivals of 2.997 ns (rx_clk),
-2.893 ns (tx_clk) and 1.239 ns (hclk) at the slow corner. Their worst func
-slacks are +0.124 ns setup and +0.077 ns hold at slow, and +0.024 ns hold at
-fast with the 0.06 ns uncertainty.
+Run views-b on revb-07 (in the second checkout, whose revision B equals
+revb-07 by md5 of its databases and by ``strmcmp`` of its GDS) passed every
+read-back: the GDS with 423 signal and 2 supply pins, 71,706 instances
+linked under the harness, every loaded net annotated at each corner, the
+Liberty models within 2.0 ps of the flat timing at each corner, and the
+hand-off SDCs with mean arrivals of 2.965 ns (rx_clk), 2.767 ns (tx_clk)
+and 1.223 ns (hclk) at the slow corner. Their worst func slacks are
++0.195 ns setup and +0.093 ns hold at slow, and +0.031 ns hold at fast with
+the 0.06 ns uncertainty. Its Liberty area is 4,686,565 um2.
 
-The final report of route-04 counts what the ECO must mend. At the slow
-corner 473 pins exceed 1.0 ns of transition, and no endpoint at either
+The final report of route-07 counts what the ECO must mend. At the slow
+corner 358 pins exceed 1.0 ns of transition, and no endpoint at either
 corner has less than +0.020 ns of hold slack.
 
 Rebuilding

@@ -22,3 +22,7 @@ signoff-05,RTL 52525 cells (depth 24),sign-off of route-04 (SIGNOFF PASS),0.106,
 release-a-01,RTL 52525 cells (depth 24),release run of route-04 (SIGNOFF PASS; figures within 2% of the record),,,,,pass,
 release-b-01,route-04 final,release run of revb-04 (every check but record passes; record had no revision B rows),0.124,0.000,0.024,,pass,
 signoff-06,route-04 final,sign-off of revb-04 with --record (cut off during DRC; verdict lost; rows recorded),0.124,0.000,0.024,,,1162020
+route-05,RTL 52525 cells (depth 24),rebuild of 8668d20 from empty: ECO round 1 stopped (GRT-0232); with the flag: final setup -0.10 ns,-0.10,-0.10,0.05,0,,
+route-06,RTL 53347 cells (sorted synthesis),a269a32 from empty; stopped in 11_eco3; scratch twin: SRAM input hold -0.027 ns fast,0.08,0.00,-0.03,0,,
+route-07,RTL 53347 cells (sorted synthesis),4388a98 from empty in make signoff; third ECO round; GDS,0.08,0.00,0.05,0,0,1158952
+revb-07,route-07 final,revision B ECO in make signoff (665 changes; 0 pins over 1.0 ns),0.20,0.00,0.03,0,0,1167635
