@@ -780,16 +780,16 @@ Both revisions build from a clean checkout with the installed tools.
    * - ``make views``
      - the hand-off views of both revisions, each read back
 
-From an empty build folder, revision A's flow takes about 3 h 45 min
-(route-03's stages, 3 h 5 min, and route-04's SRAM clock stage and finish,
-about 35 min) and revision B's ECO 1 h 49 min (revb-04); a sign-off run takes
-2 h 6 min (signoff-05), most of it DRC. So ``make signoff`` is run in three
-steps, each within six hours: ``make flow-gds revb``, then ``make -k -j4
-signoff-a signoff-b SIGNOFF_RECORD=--record``, then ``make -k -j2
-release`` (a release run compares its figures with the record that the
-second step writes). Run only one make at a time in a build folder: two
-makes that check the same stage's inputs at once can both rewrite its
-stamp, and the stage then runs again.
+From an empty build folder, ``make -k -j4 signoff SIGNOFF_RECORD=--record``
+at commit 4388a98 took 3 h 10 min (11,411 s) on this machine, within one six-hour
+window: revision A's flow 1 h 25 min (route-07), revision B's ECO 48 min
+(revb-07), revision A's sign-off run 1 h 0 min (signoff-07) beside the ECO,
+and revision B's sign-off run 57 min (signoff-08). With SIGNOFF_RECORD
+set, each release run now waits for its revision's recorded run, since a
+release run compares its figures with runs/signoff.csv (in that make the
+release runs still ran beside the recording runs; see Open items). Run only
+one make at a time in a build folder: two makes that check the same stage's
+inputs at once can both rewrite its stamp, and the stage then runs again.
 
 Revision A's folder can be given to ``make views-a`` with FLOW_DIR, and
 revision B's to ``make views-b`` with REVB_DIR. Give either as a path
@@ -800,15 +800,12 @@ folder.
 Open items
 ----------
 
-* Release 1.0 has not been named. Revision A's release run (release-a-01)
-  gives SIGNOFF PASS; revision B's (release-b-01) passed every check but
-  record, which then had no figures of revision B to compare with.
-* Revision B's plain sign-off run, signoff-06, was cut off during DRC, and its
-  report was lost with the machine that ran it. Its figures in
-  runs/signoff.csv were written by its ``--record``; every check up to LVS
-  had passed.
-* No single ``make signoff`` has run from an empty build folder; it does not
-  fit six hours (see Rebuilding).
+* Release 1.0 has not been named: revision B has no passing release run
+  yet. Its release run in the closing make failed only record, against
+  revb-04's figures (see Rebuilding), and its repeat after the record was
+  killed by the out-of-memory killer (record release-1.0).
+* No make signoff has yet run with the release runs ordered after the
+  recording runs from an empty build folder.
 
 * route-03's finish stage ran a second time, at commit 459e579, after its
   first netlist was found to hold 114 cell and net names that begin with a

@@ -1,11 +1,86 @@
-Release runs
-============
+Release 1.0
+===========
 
 Release 1.0 is named only when ``signoff run --release`` gives SIGNOFF PASS for both
-kerrera_rdp and kerrera_rdp_eco on layouts that one commit rebuilds. It has not been named.
+kerrera_rdp and kerrera_rdp_eco on layouts that one commit rebuilds. It has not been named: revision A's release run passes (release-a-03), and revision B's
+has not yet passed.
 
-release-a-01: revision A
-------------------------
+The make of commit 4388a98
+--------------------------
+
+``make -k -j4 signoff SIGNOFF_RECORD=--record`` in a clean checkout of commit 4388a98 with an
+empty build folder (a link to a folder under /var/cache), started at 02:37:52 on 2026-12-22,
+pinned at 4 threads to global route, 8 for routing and the ECO, 4 for revision B's repair and
+8 sign-off jobs. Other runs shared the machine: the stopped build of commit a269a32
+(route-06) until 02:58, and in a second checkout a third ECO round, revision B's ECO and the
+views until 04:33. Times by stage:
+
+====================================  ==================  ===========
+Step                                  From, to            Time
+====================================  ==================  ===========
+Revision A's flow (route-07)          02:37:52, 04:02:46  1 h 25 min
+Revision B's SDC check                02:37:53            beside
+Revision A's own checks               04:02:35, 04:03:50  beside
+Revision A's sign-off (signoff-07)    04:04:03, 05:03:48  59 min 45 s
+Revision A's release (release-a-02)   04:04, 04:25:45     about 22 min
+Revision B's ECO (revb-07)            04:02:53, 04:50:43  47 min 50 s
+Revision B's own checks               04:50:35, 04:50:47  beside
+Revision B's sign-off (signoff-08)    04:50:45, 05:47:57  57 min 12 s
+Revision B's release (release-b-02)   04:51, 05:07:18     about 16 min
+The whole make                        02:37:52, 05:48:03  3 h 10 min (11,411 s)
+====================================  ==================  ===========
+
+Stage times of the flow and the ECO are in records route-07 and revb-07.
+
+Verdicts in the make:
+
+- signoff-07 (revision A, records): SIGNOFF PASS, 30 passed (record signoff-07).
+- signoff-08 (revision B, records): SIGNOFF PASS, 31 passed (record signoff-08).
+- Own checks of both revisions: all pass (records route-07 and revb-07).
+- release-a-02: SIGNOFF FAIL, 30 passed, record failed::
+
+     fail excepted_endpoints: 11052, recorded as 11058 (within 0.02)
+
+- release-b-02: SIGNOFF FAIL, 31 passed, record failed::
+
+     fail excepted_endpoints: 11078, recorded as 11060 (within 0.02)
+
+Both release runs started as soon as their layouts were built, beside the recording runs,
+and so compared the new layouts with runs/signoff.csv as committed, the figures of route-04
+(signoff-05) and revb-04 (signoff-06). The new netlist has 6 fewer excepted endpoints in
+revision A and 18 more in revision B. Every other figure was within the record's bounds.
+The Makefile orders each release run after its revision's recorded run since (with
+``SIGNOFF_RECORD`` set); the make of 4388a98 did not have that order.
+
+Release runs after the record
+-----------------------------
+
+On the same build folder, after each recording run had written runs/signoff.csv, the same
+release command was run again by hand (not by make), with an output folder of its own:
+
+- release-a-03: ``signoff run signoff/kerrera_rdp.toml -j 8 -D flow=build/flow --release
+  --out build/signoff/release_again``, 05:04:17 to 05:19:15 (898 s): SIGNOFF PASS,
+  31 passed, record 17 of 17.
+- release-b-03: ``signoff run signoff/kerrera_rdp_eco.toml -j 8 -D reva=build/flow -D revb=build/revb
+  --release --out build/signoff/revb_release_again``, from 05:48:19: killed by the kernel's
+  out-of-memory killer after 984 s (``Out of memory: Killed process ... (python3) ...
+  anon-rss:7484044kB``), while two sign-off runs of a second make (below) shared the 47 GB
+  of the machine. No verdict; every check that had ended had passed.
+
+A second make on the same build
+-------------------------------
+
+At 05:51 the same ``make -k -j4 signoff SIGNOFF_RECORD=--record`` was started again in the
+same checkout, updated to commit c1825ca, whose only change to a make input is the order of
+the release runs after the recorded runs. make found every stage of both layouts up to date
+and started only the two sign-off runs, each release run to follow its revision's. Its
+results were not in when this record was written.
+
+History
+-------
+
+release-a-01: revision A of route-04
+------------------------------------
 
 ``signoff run signoff/kerrera_rdp.toml -j 8 -D flow=build/flow --release --out
 build/signoff/release`` (the command of ``make release-a``) on route-04, in the clean
@@ -14,8 +89,8 @@ and signoff-06. Its verdict was SIGNOFF PASS with 31 checks passed, record among
 (17 of 17 figures within 2% of runs/signoff.csv as it stood then, signoff-04's figures of
 route-03). DRC took 2,569 s and LVS 2,391 s.
 
-release-b-01: revision B
-------------------------
+release-b-01: revision B of revb-04
+-----------------------------------
 
 ``signoff run signoff/kerrera_rdp_eco.toml -j 8 -D reva=build/flow -D revb=build/revb
 --release --out build/signoff/revb_release`` (the command of ``make release-b``) on revb-04,
@@ -42,8 +117,8 @@ Record                                 fail, no rows to compare
 The figures of kerrera_rdp_eco were then written by signoff-06's ``--record`` (record
 signoff-06).
 
-What these runs do not give
----------------------------
+What the runs of route-04 do not give
+-------------------------------------
 
 - The logs and report.json of both runs were lost with the machine that ran them; the
   figures above are those read from their output while they ran.

@@ -26,3 +26,8 @@ route-05,RTL 52525 cells (depth 24),rebuild of 8668d20 from empty: ECO round 1 s
 route-06,RTL 53347 cells (sorted synthesis),a269a32 from empty; stopped in 11_eco3; scratch twin: SRAM input hold -0.027 ns fast,0.08,0.00,-0.03,0,,
 route-07,RTL 53347 cells (sorted synthesis),4388a98 from empty in make signoff; third ECO round; GDS,0.08,0.00,0.05,0,0,1158952
 revb-07,route-07 final,revision B ECO in make signoff (665 changes; 0 pins over 1.0 ns),0.20,0.00,0.03,0,0,1167635
+signoff-07,RTL 53347 cells (sorted synthesis),sign-off of route-07 with --record in make signoff (SIGNOFF PASS),0.080,0.000,0.052,0,pass,1159458
+signoff-08,route-07 final,sign-off of revb-07 with --record in make signoff (SIGNOFF PASS),0.195,0.000,0.031,0,pass,1168550
+release-a-02,RTL 53347 cells (sorted synthesis),release run of route-07 in make signoff (FAIL: record against route-04's figures),0.080,0.000,0.052,0,pass,1159458
+release-b-02,route-07 final,release run of revb-07 in make signoff (FAIL: record against revb-04's figures),0.195,0.000,0.031,0,pass,1168550
+release-a-03,RTL 53347 cells (sorted synthesis),release run of route-07 after the record (SIGNOFF PASS),0.080,0.000,0.052,0,pass,1159458

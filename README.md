@@ -8,9 +8,9 @@ that cross from rx_clk to tx_clk, and encodes them again onto the east port at f
 register stages. An AHB-Lite slave on hclk holds control, status and counters. The block is
 built flat with the kit's standard cells and eleven two-port SRAMs.
 
-![Routed layout](runs/route-04.png)
+![Routed layout](runs/route-07.png)
 
-The picture shows revision A as routed in run route-04, without its fill: the three SRAM
+The picture shows revision A as routed in run route-07, without its fill: the three SRAM
 strips, the decoders (orange) at the west end of the rx channel, the tx channel under the
 north strip, and the middle gap through which every wire between the channels passes.
 
@@ -26,67 +26,74 @@ Two revisions are delivered, and either fits the same place in the chip.
 
 ## Status
 
-The flow changed after the runs below: synthesis now writes the same netlist in every run
-(commit a269a32, record flow-07-reproducible-synthesis), and a third ECO round repairs the
-SRAM clock stage's layout on its extraction (commit 4388a98, record route-06). The netlist
-that the new synthesis writes differs from route-04's, so route-04 and revb-04 below are no
-longer what `make` builds from this commit. The rebuild of route-05 at commit 8668d20 stopped
-in its first ECO round and did not close (record route-05).
+Both revisions were built and judged by one `make -k -j4 signoff SIGNOFF_RECORD=--record` in
+a clean checkout of commit 4388a98 with an empty build folder, started at 02:37:52 on
+2026-12-22: revision A is run route-07 and revision B run revb-07, the ECO on route-07.
+Synthesis writes the same netlist in every run since commit a269a32, and a second checkout of
+the same commit built the same databases, equal by md5 at every stage compared and in GDS by
+KLayout's `strmcmp` (records flow-07-reproducible-synthesis, route-07 and revb-07).
 
-Revision A is run route-04: the layout that `make` built in run route-03 from a clean
-checkout and an empty build folder (commit c89f9f1), with one stage added after its ECO
-rounds at commit 509f0fe that delays early SRAM clocks. make found every earlier stage's
-inputs unchanged and ran only that stage, the finish and the GDS (records route-03 and
-route-04). Its flow closes timing on the extracted layout: setup +0.11 ns at the slow
-corner, the add-compare-select loops +0.29 ns (u_viterbi_a) and +0.16 ns (u_viterbi_b),
-hold +0.04 ns (slow) and +0.03 ns (fast). Its sign-off run, signoff-05, gives SIGNOFF PASS
-with 30 checks passing, DRC (7,484 s) and LVS among them, and runs/signoff.csv is recorded
-from it. Every own check passes, the skew of each domain among them (rx_clk 0.523, tx_clk
-0.517, hclk 0.411 ns).
+- Revision A: its sign-off run signoff-07 gives SIGNOFF PASS (30 checks, DRC and LVS among
+  them) and recorded runs/signoff.csv. Every own check passes. Setup +0.080 ns, hold
+  +0.052 ns, add-compare-select loops +0.17 ns (u_viterbi_a) and +0.32 ns (u_viterbi_b).
+- Revision B: its ECO added 665 cells, resized none and moved no other cell, and every own
+  check passes. Its sign-off run signoff-08 gives SIGNOFF PASS (31 checks, DRC, LVS, equivalence
+  with revision A's netlist and the frozen table among them) and recorded runs/signoff.csv.
+  Setup +0.195 ns, hold +0.031 ns at 0.06 ns uncertainty, 0 pins over 1.0 ns.
+- Release runs: the make started each release run beside its revision's recording run, so
+  each compared the new layout with the record of route-04 and revb-04 and failed only
+  record, on the count of excepted endpoints (release-a-02: 11,052 against 11,058;
+  release-b-02: 11,078 against 11,060); every other check passed (30 in revision A's, 31 in revision B's), and the make ended with
+  an error for these two targets. The Makefile
+  now orders each release run after its revision's recording run. Run again on the same
+  build after the record, revision A's release run release-a-03 gives SIGNOFF PASS with 31
+  checks, record among them. Revision B's repeat, release-b-03, was killed by the kernel's out-of-memory killer
+  after 984 s, while three sign-off runs shared the machine's 47 GB, and gave no verdict.
 
-Revision B is run revb-04, `make revb` on route-04 at commit 509f0fe. Its two repair rounds
-added 718 cells and resized 6 (724 changes), moved no other cell, and touched no register,
-SRAM or clock cell. It meets setup (+0.12 ns), hold at 0.06 ns uncertainty (+0.08 and
-+0.02 ns) and the 1.0 ns transition limit (0 pins over at either corner), and every own
-check passes. Its release run, release-b-01 (`signoff run --release` at commit 509f0fe), passed 31 checks, DRC and LVS among them, and failed only record, because runs/signoff.csv then held no figures of revision B. The plain sign-off run signoff-06, which wrote those figures with `--record`, was cut off while DRC was running, after every check up to LVS had passed, and its report was lost with the machine that ran it, so its verdict is not known (records signoff-06 and release-1.0).
+Release 1.0 has not been named: revision B has no passing release run yet (record
+release-1.0).
 
-Release 1.0 has not been named. Revision A's release run, release-a-01, gives SIGNOFF PASS with 31 checks, record among them; revision B's release run has not yet passed record. Both release runs are to run again on a rebuild of this commit from an empty build folder (runs/release-1.0.rst).
+The make took 3 h 10 min (11,411 s) on this machine: revision A's flow 1 h 25 min, revision B's ECO
+48 min, and the sign-off runs beside them (record release-1.0).
 
 ## Targets
 
-Figures are from the runs named in the table (records in runs/). Revision A is route-04,
-judged by signoff-05; revision B is revb-04, the ECO on route-04, judged by release-b-01. Both
-layouts come from commit 509f0fe. Sign-off timing uses extracted parasitics with 12% more or
-less capacitance at the slow and fast corners, and 5% OCV.
+Figures are from the runs named in the table (records in runs/), all of commit 4388a98 and
+the make above: revision A is route-07, judged by signoff-07; revision B is revb-07, judged by
+signoff-08. Sign-off timing uses extracted parasitics with 12% more or less capacitance at the
+slow and fast corners, and 5% OCV.
 
 | Target | Specification | Revision A | Revision B | Runs |
 |---|---|---|---|---|
-| Throughput | 12 bits per rx_clk cycle | 12.0 | 12.0 | signoff-05, release-b-01 (bench) |
-| Setup, both modes, every corner | met | +0.106 ns | +0.124 ns | signoff-05, release-b-01 |
-| Hold, both modes, every corner | met with 0.04 ns (A), 0.06 ns (B) uncertainty | +0.033 ns (fast corner) | +0.024 ns (fast corner) | signoff-05, release-b-01 |
-| Add-compare-select loops | met | +0.29 / +0.16 ns | +0.28 / +0.23 ns | route-04, revb-04 (flow's reports) |
-| Transition | 1.5 ns (A), 1.0 ns (B) | 0 pins over, worst 1.343 ns | pass; 0 pins over 1.0 ns at either corner (revb-04) | signoff-05, release-b-01 |
-| Fanout, capacitance, clock-pin slew at typical | 8, Liberty, 150 ps | pass, clock pins 141 ps | pass, clock pins 136 ps | signoff-05, release-b-01 |
-| Skew within each domain | 0.6 ns | rx_clk 0.523, tx_clk 0.517, hclk 0.411 ns | rx_clk 0.530, tx_clk 0.516, hclk 0.408 ns | route-04, revb-04 (flow/checks/clock_skew.py) |
-| Port registers near the mean clock arrival | 500 ps | worst 0.175 ns | worst 0.189 ns | signoff-05, release-b-01 |
-| Hold buffers | under 8% of cell area | 1.12% | 1.18% | route-04, revb-04 (flow/checks/hold_area.py) |
-| Utilization | 52% | 51.99% | 52.18% | route-04, revb-04 (flow/checks/utilization.py) |
-| Outline | 2:1 die, 5.16 to 5.30 mm2 | 3,250.80 x 1,625.40 um, aspect 2.0000, 5.284 mm2 | same | route-04, revb-04 |
-| Pin sides | AHB-Lite and scan north, rx west, tx east | met | met | route-04, revb-04 |
-| Static IR drop | 3% on each rail | VDD 0.18%, VSS 0.29% (3.44 mV) | VDD 0.18%, VSS 0.28% (3.36 mV) | signoff-05, release-b-01 |
-| Power at typical, workload | under 150 mW planned | 96.23 mW | 96.52 mW | signoff-05, release-b-01 |
-| DRC, LVS, routing, antennas | clean | pass (DRC 7,484 s, LVS 1,979 s) | pass (DRC 2,062 s, LVS 1,902 s) | signoff-05, release-b-01 |
-| Equivalence with the synthesized netlist | proved | proved | proved | signoff-05, release-b-01 |
-| Scan shift through all 8 chains | passes | 7,732 flops, 0 bits wrong | not run (same flops and chains) | route-04 (flow/checks/scan_shift.py) |
-| No unknown control output after reset | passes | 68 samples of 7 outputs | not run (same logic) | route-04 (flow/checks/reset_outputs.py) |
-| ECO size | at most 1,500 cells added or resized, no other cell moved over 10 um | | 724 changes (602 buffers, 54 delay cells, 62 diodes, 6 resized); largest move of another cell 0 um | revb-04 (flow/checks/revb_changes.py) |
-| Cells after synthesis | about 33,000 planned | 52,525 | same netlist | route-03 |
-| Line and branch coverage | 90% | 99.78% of lines, 98.50% of branches | same RTL | signoff-05 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 86.7% of 30, 75% of 20 | same RTL | signoff-05 |
+| Throughput | 12 bits per rx_clk cycle | 12.0 | 12.0 | signoff-07, signoff-08 (bench) |
+| Setup, both modes, every corner | met | +0.080 ns | +0.195 ns | signoff-07, signoff-08 |
+| Hold, both modes, every corner | met with 0.04 ns (A), 0.06 ns (B) uncertainty | +0.052 ns (fast corner) | +0.031 ns (fast corner) | signoff-07, signoff-08 |
+| Add-compare-select loops | met | +0.17 / +0.32 ns | +0.29 / +0.47 ns | route-07, revb-07 (flow's reports) |
+| Transition | 1.5 ns (A), 1.0 ns (B) | 0 pins over, worst 0.424 ns | 0 pins over, worst 0.883 ns | signoff-07, signoff-08 |
+| Fanout, capacitance, clock-pin slew at typical | 8, Liberty, 150 ps | pass, clock pins 123 ps | pass, clock pins 118 ps | signoff-07, signoff-08 |
+| Skew within each domain | 0.6 ns | rx_clk 0.467, tx_clk 0.419, hclk 0.367 ns | rx_clk 0.468, tx_clk 0.421, hclk 0.370 ns | route-07, revb-07 (flow/checks/clock_skew.py) |
+| Port registers near the mean clock arrival | 500 ps | worst 0.185 ns | worst 0.184 ns | signoff-07, signoff-08 |
+| Hold buffers | under 8% of cell area | 1.19% | 1.27% | route-07, revb-07 (flow/checks/hold_area.py) |
+| Utilization | 52% | 52.14% | 52.31% | route-07, revb-07 (flow/checks/utilization.py) |
+| Outline | 2:1 die, 5.16 to 5.30 mm2 | 3,250.80 x 1,625.40 um, aspect 2.0000, 5.284 mm2 | same | route-07, revb-07 |
+| Pin sides | AHB-Lite and scan north, rx west, tx east | met | met | route-07, revb-07 |
+| Static IR drop | 3% on each rail | VDD 0.175%, VSS 0.202% (2.42 mV) | VDD 0.175%, VSS 0.197% (2.37 mV) | signoff-07, signoff-08 |
+| Power at typical, workload | under 150 mW planned | 96.03 mW | 96.28 mW | signoff-07, signoff-08 |
+| DRC, LVS, routing, antennas | clean | pass (DRC 3,568 s, LVS 1,100 s) | pass (DRC 3,428 s, LVS 980 s) | signoff-07, signoff-08 |
+| Equivalence with the synthesized netlist | proved | proved | proved | signoff-07, signoff-08 |
+| Scan shift through all 8 chains | passes | 7,732 flops, 0 bits wrong | not run (same flops and chains) | route-07 (flow/checks/scan_shift.py) |
+| No unknown control output after reset | passes | 68 samples of 7 outputs | not run (same logic) | route-07 (flow/checks/reset_outputs.py) |
+| ECO size | at most 1,500 cells added or resized, no other cell moved over 10 um | | 665 changes (524 buffers, 66 delay cells, 75 diodes); largest move of another cell 0 um | revb-07 (flow/checks/revb_changes.py) |
+| Cells after synthesis | about 33,000 planned | 53,347 (52,525 at freeze, before the netlist order was fixed) | same netlist | route-07, route-03 |
+| Line and branch coverage | 90% | 99.78% of lines, 98.50% of branches | same RTL | signoff-07 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 86.7% of 30, 75% of 20 | same RTL | signoff-07 |
+
+Earlier layouts, route-04 and revb-04 (commit 509f0fe, before the netlist order was fixed),
+passed sign-off in signoff-05 and release-a-01; their records stay in runs/.
 
 ## Surviving mutants
 
-The mutant check of signoff-03 (and again of signoff-04 and signoff-05) catches 26 of the 30 mutants drawn over the whole design and
+The mutant check of signoff-03 (and again of signoff-04, signoff-05 and signoff-07) catches 26 of the 30 mutants drawn over the whole design and
 15 of the 20 in control logic, and a repeat of the check on the same sources leaves the same
 nine. Its proof decided none of them. Each changes either nothing that a port shows or only a
 timing that the interface document leaves free, so we found no test, written from the
@@ -141,12 +148,12 @@ Other targets:
 | `make bench`, `make mutants` | the sign-off command's bench, and its mutant and coverage checks |
 | `make flow-place`, `make flow-check` | the flow to global placement and its floorplan check |
 | `make early` | `signoff run --early` on the placed database |
-| `make flow-gds` | revision A: every stage to the routed, repaired and filled layout and its GDS, with two ECO rounds on the routed database |
+| `make flow-gds` | revision A: every stage to the routed, repaired and filled layout and its GDS, with two ECO rounds on the routed database, the SRAM clock stage and a third ECO round |
 | `make flow-backend-checks` | revision A's own checks of skew, hold-buffer area, utilization, outline and pin sides, scan shift and four-state reset |
 | `make revb` | revision B: the ECO on revision A's finished database, to its GDS |
 | `make signoff-a`, `make signoff-b` | one revision's sign-off run and own checks (hours, outside CI); `make -k -j4 signoff-a signoff-b` runs both in one make |
 | `make release` | `signoff run --release` on both revisions |
-| `make signoff` | both revisions to their GDS, both sign-off runs, every own check and both release runs. It does not fit six hours; doc/integration.rst, section Rebuilding, gives the three steps that do |
+| `make signoff` | both revisions to their GDS, both sign-off runs, every own check and both release runs; `make -k -j4 signoff SIGNOFF_RECORD=--record` from an empty folder takes 3 h 10 min (11,411 s) (record release-1.0) |
 | `make views` | the hand-off views of both revisions (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC), each read back |
 | `make power-sources` | writes the IR-drop feed points of signoff/kerrera_rdp.power.toml from the final database |
 
