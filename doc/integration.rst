@@ -800,12 +800,10 @@ folder.
 Open items
 ----------
 
-* Release 1.0 has not been named: revision B has no passing release run
-  yet. Its release run in the closing make failed only record, against
-  revb-04's figures (see Rebuilding), and its repeat after the record was
-  killed by the out-of-memory killer (record release-1.0).
-* No make signoff has yet run with the release runs ordered after the
-  recording runs from an empty build folder.
+* Release 1.0 (commit c1825ca) passed ``signoff run --release`` for both
+  revisions in a second make on the build that the make of 4388a98 made
+  from an empty folder. No single make from an empty build folder has run
+  the release runs after the record (record release-1.0).
 
 * route-03's finish stage ran a second time, at commit 459e579, after its
   first netlist was found to hold 114 cell and net names that begin with a

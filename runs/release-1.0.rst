@@ -2,8 +2,10 @@ Release 1.0
 ===========
 
 Release 1.0 is named only when ``signoff run --release`` gives SIGNOFF PASS for both
-kerrera_rdp and kerrera_rdp_eco on layouts that one commit rebuilds. It has not been named: revision A's release run passes (release-a-03), and revision B's
-has not yet passed.
+kerrera_rdp and kerrera_rdp_eco on layouts that one commit rebuilds. Release 1.0 is commit c1825ca: the design and flow of commit 4388a98, whose make
+from an empty build folder built route-07 and revb-07, with the Makefile's release runs
+ordered after the recorded runs. release-a-04 and release-b-04 give SIGNOFF PASS with
+``--release`` for both revisions on those layouts, in a second make on the same build.
 
 The make of commit 4388a98
 --------------------------
@@ -73,8 +75,36 @@ A second make on the same build
 At 05:51 the same ``make -k -j4 signoff SIGNOFF_RECORD=--record`` was started again in the
 same checkout, updated to commit c1825ca, whose only change to a make input is the order of
 the release runs after the recorded runs. make found every stage of both layouts up to date
-and started only the two sign-off runs, each release run to follow its revision's. Its
-results were not in when this record was written.
+(no stage ran) and ran:
+
+====================================  ==================  ===========
+Run                                   From, to            Time
+====================================  ==================  ===========
+signoff-09 (revision A, records)      05:49:54, 06:49:42  59 min 48 s
+signoff-10 (revision B, records)      05:49:54, 06:50:02  1 h 0 min
+release-a-04 (revision A)             06:49:47, 07:04:33  14 min 46 s
+release-b-04 (revision B)             06:50:12, 07:05:01  14 min 49 s
+The whole make                        05:49:52, 07:05:07  1 h 15 min (4,515 s)
+====================================  ==================  ===========
+
+Verdicts::
+
+   SIGNOFF PASS kerrera_rdp: 30 passed; not applicable: frozen, rebuilt, levels, record
+   SIGNOFF PASS kerrera_rdp_eco: 31 passed; not applicable: rebuilt, levels, record
+   SIGNOFF PASS kerrera_rdp: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS kerrera_rdp_eco: 32 passed; not applicable: rebuilt, levels
+
+signoff-09 and signoff-10 wrote runs/signoff.csv equal to what signoff-07 and signoff-08
+had written. In release-a-04 DRC took 805 s and LVS 792 s, in release-b-04 871 s and 870 s;
+a release run skips the kit's extra DRC rules for a design of over 10,000 cells. The make
+ended without error.
+
+What this does not show
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- A single make from an empty build folder that runs the release runs after the record. The
+  layouts that the second make judged were built by the first, from empty, at commit
+  4388a98; c1825ca changes no input of any stage, and make ran none.
 
 History
 -------

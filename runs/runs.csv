@@ -31,3 +31,8 @@ signoff-08,route-07 final,sign-off of revb-07 with --record in make signoff (SIG
 release-a-02,RTL 53347 cells (sorted synthesis),release run of route-07 in make signoff (FAIL: record against route-04's figures),0.080,0.000,0.052,0,pass,1159458
 release-b-02,route-07 final,release run of revb-07 in make signoff (FAIL: record against revb-04's figures),0.195,0.000,0.031,0,pass,1168550
 release-a-03,RTL 53347 cells (sorted synthesis),release run of route-07 after the record (SIGNOFF PASS),0.080,0.000,0.052,0,pass,1159458
+release-b-03,route-07 final,release run of revb-07 after the record (killed by the out-of-memory killer; no verdict),,,,,,
+signoff-09,RTL 53347 cells (sorted synthesis),second make signoff on route-07 at c1825ca (SIGNOFF PASS),0.080,0.000,0.052,0,pass,1159458
+signoff-10,route-07 final,second make signoff on revb-07 at c1825ca (SIGNOFF PASS),0.195,0.000,0.031,0,pass,1168550
+release-a-04,RTL 53347 cells (sorted synthesis),release run of route-07 after the record in the second make (SIGNOFF PASS),0.080,0.000,0.052,0,pass,1159458
+release-b-04,route-07 final,release run of revb-07 after the record in the second make (SIGNOFF PASS),0.195,0.000,0.031,0,pass,1168550

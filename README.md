@@ -47,11 +47,22 @@ KLayout's `strmcmp` (records flow-07-reproducible-synthesis, route-07 and revb-0
   an error for these two targets. The Makefile
   now orders each release run after its revision's recording run. Run again on the same
   build after the record, revision A's release run release-a-03 gives SIGNOFF PASS with 31
-  checks, record among them. Revision B's repeat, release-b-03, was killed by the kernel's out-of-memory killer
-  after 984 s, while three sign-off runs shared the machine's 47 GB, and gave no verdict.
+  checks, record among them. Revision B's repeat, release-b-03, was killed by the kernel's
+  out-of-memory killer after 984 s, while three sign-off runs shared the machine's 47 GB, and
+  gave no verdict.
+- Second make: `make -k -j4 signoff SIGNOFF_RECORD=--record` again in the same checkout,
+  updated to commit c1825ca (the release order), found both layouts up to date and ran the
+  four sign-off runs in order: signoff-09 (revision A) and signoff-10 (revision B) give
+  SIGNOFF PASS and recorded the same figures, and then release-a-04 (31 checks) and
+  release-b-04 (32 checks) give SIGNOFF PASS with `--release`, record among them. The make
+  ended without error after 1 h 15 min (4,515 s).
 
-Release 1.0 has not been named: revision B has no passing release run yet (record
-release-1.0).
+**Release 1.0 is commit c1825ca**: the design and flow of commit 4388a98, whose make from an
+empty folder built route-07 and revb-07, with the release runs ordered after the recorded
+runs. Both revisions pass `signoff run --release` on those layouts (release-a-04 and
+release-b-04). What a reader should know: no single make from an empty build folder has
+run the release runs after the record; the first make's release runs failed on record as
+above, and the passing ones ran in a second make on the same build (record release-1.0).
 
 The make took 3 h 10 min (11,411 s) on this machine: revision A's flow 1 h 25 min, revision B's ECO
 48 min, and the sign-off runs beside them (record release-1.0).
