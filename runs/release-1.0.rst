@@ -2,13 +2,62 @@ Release 1.0
 ===========
 
 Release 1.0 is named only when ``signoff run --release`` gives SIGNOFF PASS for both
-kerrera_rdp and kerrera_rdp_eco on layouts that one commit rebuilds. Release 1.0 is commit c1825ca: the design and flow of commit 4388a98, whose make
-from an empty build folder built route-07 and revb-07, with the Makefile's release runs
-ordered after the recorded runs. release-a-04 and release-b-04 give SIGNOFF PASS with
-``--release`` for both revisions on those layouts, in a second make on the same build.
+kerrera_rdp and kerrera_rdp_eco on layouts that one commit rebuilds. Release 1.0 is commit
+c1825ca. One ``make -k -j4 signoff SIGNOFF_RECORD=--record`` in a clean checkout of that
+commit, from an empty build folder, rebuilt both revisions (route-08 and revb-08), ran both
+recording sign-off runs (signoff-11 and signoff-12) and every own check of both revisions,
+and then both release runs (release-a-05 and release-b-05), which give SIGNOFF PASS with
+``--release`` for both revisions.
+
+The make of commit c1825ca
+--------------------------
+
+``make -k -j4 signoff SIGNOFF_RECORD=--record`` in a clean clone of the repository, checked
+out at commit c1825ca, with build/ a link to an empty folder under /var/cache, started at
+13:02:24 on 2026-12-22 and timed by ``/usr/bin/time``. Threads pinned as the Makefile sets
+them: 4 to global route, 8 for routing and the ECO rounds, 4 for revision B's repair, 8
+sign-off jobs a run. No other build ran on the machine; a scratch checkout ran sign-off's
+sdc check alone four times from 14:10 to 14:46 (record tools-hclk-binding), and the CI
+dry run of another commit ran from 15:18 to 15:25. Times by stage, from the stage logs'
+``*.time`` files and the sign-off output folders:
+
+====================================  ==================  ===========
+Step                                  From, to            Time
+====================================  ==================  ===========
+Revision A's flow (route-08)          13:02:24, 14:11:50  1 h 9 min
+Revision B's SDC check                13:02:24            beside
+Revision A's own checks               14:11:42, 14:12:33  beside
+Revision A's sign-off (signoff-11)    14:12:29, 15:02:10  49 min 41 s
+Revision B's ECO (revb-08)            14:11:50, 14:50:36  38 min 46 s
+Revision B's own checks               14:50:29, 14:50:37  beside
+Revision B's sign-off (signoff-12)    14:50:37, 15:40:19  49 min 42 s
+Revision A's release (release-a-05)   15:02:15, 15:14:41  12 min 26 s
+Revision B's release (release-b-05)   15:40:26, 15:54:27  14 min 1 s
+The whole make                        13:02:24, 15:54:32  2 h 52 min (10,328 s)
+====================================  ==================  ===========
+
+Stage times of the flow and the ECO are in records route-08 and revb-08.
+
+Verdicts in the make::
+
+   SIGNOFF PASS kerrera_rdp: 30 passed; not applicable: frozen, rebuilt, levels, record
+   SIGNOFF PASS kerrera_rdp_eco: 31 passed; not applicable: rebuilt, levels, record
+   SIGNOFF PASS kerrera_rdp: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS kerrera_rdp_eco: 32 passed; not applicable: rebuilt, levels
+
+- signoff-11 and signoff-12 wrote runs/signoff.csv equal to what signoff-07 and signoff-08
+  had written (records signoff-11 and signoff-12).
+- Own checks of both revisions: all pass (records route-08 and revb-08).
+- release-a-05: DRC 682 s and LVS 684 s; record 17 of 17 figures within bounds. A release
+  run skips the kit's extra DRC rules for a design of over 10,000 cells.
+- release-b-05: DRC 832 s and LVS 826 s; record 17 of 17 figures within bounds; equivalence and the frozen table pass.
+- The make ended with exit status 0.
+
+History
+-------
 
 The make of commit 4388a98
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make -k -j4 signoff SIGNOFF_RECORD=--record`` in a clean checkout of commit 4388a98 with an
 empty build folder (a link to a folder under /var/cache), started at 02:37:52 on 2026-12-22,
@@ -55,7 +104,7 @@ The Makefile orders each release run after its revision's recorded run since (wi
 ``SIGNOFF_RECORD`` set); the make of 4388a98 did not have that order.
 
 Release runs after the record
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 On the same build folder, after each recording run had written runs/signoff.csv, the same
 release command was run again by hand (not by make), with an output folder of its own:
@@ -70,7 +119,7 @@ release command was run again by hand (not by make), with an output folder of it
   of the machine. No verdict; every check that had ended had passed.
 
 A second make on the same build
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 At 05:51 the same ``make -k -j4 signoff SIGNOFF_RECORD=--record`` was started again in the
 same checkout, updated to commit c1825ca, whose only change to a make input is the order of
@@ -99,18 +148,13 @@ had written. In release-a-04 DRC took 805 s and LVS 792 s, in release-b-04 871 s
 a release run skips the kit's extra DRC rules for a design of over 10,000 cells. The make
 ended without error.
 
-What this does not show
-~~~~~~~~~~~~~~~~~~~~~~~
+The layouts that the second make judged were built by the first, from empty, at commit
+4388a98; c1825ca changes no input of any stage, and make ran none. The make of c1825ca
+above is the single make from an empty folder that this did not give.
 
-- A single make from an empty build folder that runs the release runs after the record. The
-  layouts that the second make judged were built by the first, from empty, at commit
-  4388a98; c1825ca changes no input of any stage, and make ran none.
-
-History
--------
 
 release-a-01: revision A of route-04
-------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/kerrera_rdp.toml -j 8 -D flow=build/flow --release --out
 build/signoff/release`` (the command of ``make release-a``) on route-04, in the clean
@@ -120,7 +164,7 @@ and signoff-06. Its verdict was SIGNOFF PASS with 31 checks passed, record among
 route-03). DRC took 2,569 s and LVS 2,391 s.
 
 release-b-01: revision B of revb-04
------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/kerrera_rdp_eco.toml -j 8 -D reva=build/flow -D revb=build/revb
 --release --out build/signoff/revb_release`` (the command of ``make release-b``) on revb-04,
@@ -148,7 +192,7 @@ The figures of kerrera_rdp_eco were then written by signoff-06's ``--record`` (r
 signoff-06).
 
 What the runs of route-04 do not give
--------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The logs and report.json of both runs were lost with the machine that ran them; the
   figures above are those read from their output while they ran.

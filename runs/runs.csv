@@ -36,3 +36,9 @@ signoff-09,RTL 53347 cells (sorted synthesis),second make signoff on route-07 at
 signoff-10,route-07 final,second make signoff on revb-07 at c1825ca (SIGNOFF PASS),0.195,0.000,0.031,0,pass,1168550
 release-a-04,RTL 53347 cells (sorted synthesis),release run of route-07 after the record in the second make (SIGNOFF PASS),0.080,0.000,0.052,0,pass,1159458
 release-b-04,route-07 final,release run of revb-07 after the record in the second make (SIGNOFF PASS),0.195,0.000,0.031,0,pass,1168550
+route-08,RTL 53347 cells (sorted synthesis),c1825ca from empty in make signoff (release 1.0); GDS,0.08,0.00,0.05,0,0,1158952
+revb-08,route-08 final,revision B ECO in make signoff of c1825ca (665 changes; 0 pins over 1.0 ns),0.20,0.00,0.03,0,0,1167635
+signoff-11,RTL 53347 cells (sorted synthesis),sign-off of route-08 with --record in make signoff of c1825ca (SIGNOFF PASS),0.080,0.000,0.052,0,pass,1159458
+signoff-12,route-08 final,sign-off of revb-08 with --record in make signoff of c1825ca (SIGNOFF PASS),0.195,0.000,0.031,0,pass,1168550
+release-a-05,RTL 53347 cells (sorted synthesis),release run of route-08 after the record in make signoff of c1825ca (SIGNOFF PASS),0.080,0.000,0.052,0,pass,1159458
+release-b-05,route-08 final,release run of revb-08 after the record in make signoff of c1825ca (SIGNOFF PASS),0.195,0.000,0.031,0,pass,1168550
