@@ -18,20 +18,17 @@ routed layout for tighter hold and transition limits. It keeps revision A's
 outline, pins, clock trees, flops and SRAMs, so everything below holds for
 both unless the section on revisions says otherwise.
 
-Revision A's figures come from run route-07, the layout that ``make
-signoff`` built from a clean checkout of commit 4388a98 and an empty build
-folder, from its database and final report, from its sign-off runs, and from
-run views-a on route-07. Revision B's figures come from run revb-07, its ECO
-on route-07 in the same make, and from run views-b on it. The views were
-built in a second checkout of the same commit, whose build is equal to
-route-07's (final.odb and final.def by md5, the GDS by KLayout's
-``strmcmp``) and to revb-07's (see Revisions).
-
-Tables that name route-03 give the outline, pins, grid and scan chains,
-which the floorplan and scan stages build from the same scripts and
-settings since; they were not measured again on route-07, whose own checks
-of outline, pin sides, feed points and scan shift pass. Figures of other
-runs name their run.
+Revision A's figures come from run route-08, the layout that ``make
+signoff`` built from a clean checkout of commit c1825ca (release 1.0) and an
+empty build folder, from its database and final report, from its sign-off
+run signoff-11, and from run views-a on route-08. Revision B's figures come
+from run revb-08, its ECO on route-08 in the same make, from its sign-off
+run signoff-12, and from run views-b on it. Both view runs were made by
+``make views`` in the same checkout after that make. The outline, pins,
+first cells, supply straps and back-channel wire were measured by
+flow/scripts/integration_figures.py, the script of ``make
+integration-figures``, on route-08's and revb-08's final databases. Figures
+of other runs name their run.
 
 Outline
 -------
@@ -45,18 +42,18 @@ from the die's south-west corner.
    :header-rows: 1
    :widths: 30 70
 
-   * - Figure (route-03)
+   * - Figure (route-08)
      - Value
    * - Die
      - 3,250.80 x 1,625.40 um (5.284 mm2)
    * - Core
      - 3,230.40 x 1,602.72 um, from (10.08, 11.34)
    * - South SRAM strip
-     - y = 11.34 to 231.11 um
+     - y = 11.34 to 231.11 um, with a gap at x = 1,793.17 to 2,537.28 um
    * - Middle SRAM strip
      - y = 924.42 to 1,144.19 um, with a gap at x = 1,385.81 to 1,864.32 um
    * - North SRAM strip
-     - y = 1,393.98 to 1,614.06 um, with a window at x = 695.57 to
+     - y = 1,393.98 to 1,613.75 um, with a window at x = 695.57 to
        1,864.32 um
    * - rx channel
      - between the south and middle strips, 693.31 um high
@@ -82,7 +79,7 @@ pin centres along each edge. The LEF abstract has every shape.
      - Layer
      - Ports
      - Pins
-     - Centres (route-03)
+     - Centres (route-08)
    * - west
      - Metal3
      - rx_symbols[31:0], rx_valid, rx_rst_n, rx_frame
@@ -131,8 +128,8 @@ last at the north end. The third north group holds the scan inputs and the
 28 AHB-Lite inputs that no register reads (see the interface document,
 section Register port).
 
-Each pin meets exactly one cell inside the block, except the unread inputs
-and hclk. The table counts them in route-03.
+Each pin meets exactly one cell inside the block, except the unread inputs,
+hclk and scan_en. The table counts them in route-08.
 
 .. list-table::
    :header-rows: 1
@@ -142,9 +139,12 @@ and hclk. The table counts them in route-03.
      - Count
      - First cell inside
    * - every other input and output
-     - 353
+     - 352
      - sg13g2_buf_4
-   * - rx_symbols, rx_valid, rx_frame, scan_in[4] to scan_in[6]
+   * - scan_en
+     - 1
+     - two sg13g2_buf_4
+   * - rx_symbols, rx_valid, rx_frame, scan_in[1], scan_in[4], scan_in[5]
      - 37
      - sg13g2_dlygate4sd3_1 (hold delay)
    * - rx_clk, tx_clk
@@ -179,7 +179,7 @@ they join. Metal1 rails feed the cells.
 
    * - Net
      - Straps
-     - Strap centres (route-03)
+     - Strap centres (route-08)
      - Feed points at the assumed crossings
    * - VDD
      - 21
@@ -199,8 +199,8 @@ crossings. flow/scripts/power_sources.py writes them from the routed
 database into signoff/kerrera_rdp.power.toml, and ``make signoff`` stops when
 the file that it writes differs from the committed one.
 
-On route-03, route-04, revb-04, route-07 and revb-07 the script gives
-exactly the committed file, 231 VDD and 220 VSS feed points.
+On route-03, route-04, revb-04, route-07, revb-07, route-08 and revb-08 the
+script gives exactly the committed file, 231 VDD and 220 VSS feed points.
 
 A chip grid with another pitch or offset gives other feed points. Its
 values then go into power_sources.py, and the drop below must be measured
@@ -228,19 +228,19 @@ hardened partition of its own, so the 3% is not divided further.
    * - Static drop, typical corner, workload, revision A
      - 0.175% (2.10 mV)
      - 0.202% (2.42 mV)
-     - release-a-02 (route-07)
+     - signoff-11 (route-08)
    * - Power, typical corner, workload, revision A
      - 96.03 mW
      -
-     - release-a-02 (route-07)
+     - signoff-11 (route-08)
    * - Static drop, typical corner, workload, revision B
-     - 0.18%
-     - 0.28% (3.36 mV)
-     - release-b-01 (revb-04)
+     - 0.175% (2.10 mV)
+     - 0.197% (2.37 mV)
+     - signoff-12 (revb-08)
    * - Power, typical corner, workload, revision B
-     - 96.52 mW
+     - 96.28 mW
      -
-     - release-b-01 (revb-04)
+     - signoff-12 (revb-08)
 
 Clocks
 ------
@@ -260,7 +260,8 @@ The mean arrival is the mean clock latency from the pin to our registers
 pin, extracted parasitics and the 5% derates. The hand-off SDCs carry these
 values. The Liberty models see the bare pin without the driving cell, which
 gives the smaller figure in brackets. The table gives run views-a on
-route-07.
+route-08 (its arrivals files and hand-off SDCs), the same figures as views-a
+on route-07.
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +297,7 @@ corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
 -40 C, with the SRAMs' fast view at -55 C).
 
 The project's skew check (flow/checks/clock_skew.py) on the final report of
-route-07 reads the spread of register and SRAM clock arrivals below. Every
+route-08 (as on route-07) reads the spread of register and SRAM clock arrivals below. Every
 clock is within the 0.6 ns at both corners. The SRAM clocks arrive before
 the register mean, as planned, except one rx_clk SRAM pin 0.037 ns after
 it, within the spread. On route-03, without the SRAM clock stage, routing
@@ -387,7 +388,11 @@ transition (1.5 ns in A, 1.0 ns in B) holds at our pins too.
 
 The table below gives the block's own side of each port group as the Liberty
 models state it, against the clock pin. Setup and hold are the worst over
-the group's pins, and clock to output is the latest and the earliest.
+the group's pins, and clock to output is the latest and the earliest. It was
+taken from views-a on route-07. The flat timing of views-a on route-08 gives
+the same input figures to the picosecond and the output figures within
+1.2 ps, and its models are within 2.2 ps of that flat timing; its Liberty
+files were not read for this table.
 
 .. list-table::
    :header-rows: 1
@@ -495,7 +500,7 @@ scan_en on their test input.
 
    * - Chain
      - Clock
-     - Flops (route-03)
+     - Flops (route-08)
    * - 0
      - rx_clk
      - 900
@@ -528,35 +533,42 @@ the tx domain is in reset.
 The bus crosses the block in the tx channel, between the middle and north
 SRAM strips, and its east-west wires share Metal5 with the grid's straps.
 
-In route-03 both register stages were placed at the west end of the tx
-channel (x = 494 to 1,232 um), so the east port segment is the long one.
-No bus wire lies over an SRAM. Segment lengths are summed over the 130 bits
-and their buffers.
+In route-08 both register stages were placed at the west end of the tx
+channel (x = 485 to 1,101 um), so the east port segment is the long one.
+Segment lengths are summed over the 130 bits and their buffers. Nine
+sg13g2_buf_1 cells on second-stage outputs drive nothing: the placement
+repair buffered each flop's output to the next flop's scan input, and
+stitching the chains by location then moved those scan inputs elsewhere
+(see Open items).
 
 .. list-table::
    :header-rows: 1
    :widths: 34 16 16 16 18
 
-   * - Segment (route-03)
+   * - Segment (route-08)
      - Nets
      - Wire
      - On Metal5
      - On Metal3
    * - bc_in pins to stage 1
-     - 445
-     - 331.6 mm
+     - 448
+     - 334.8 mm
      - 69%
-     - 30%
+     - 29%
    * - stage 1 to stage 2
-     - 138
-     - 7.4 mm
-     - 8%
-     - 48%
+     - 136
+     - 8.6 mm
+     - 12%
+     - 47%
    * - stage 2 to bc_out pins
-     - 288
-     - 104.9 mm
-     - 65%
-     - 28%
+     - 279
+     - 100.1 mm
+     - 67%
+     - 26%
+
+In revb-08 the first two segments are the same. The ECO buffered the long
+bc_out nets for the 1.0 ns transition limit, so the third segment has 395
+nets and 101.1 mm of wire, 56% on Metal5 and 37% on Metal3.
 
 Hand-off views
 --------------
@@ -612,9 +624,10 @@ several corners in one session the fast model takes the slow corner's clock
 to output, which hides hold misses at the chip level. ``make views-cases``
 shows each read-back check failing on a bad input.
 
-Run views-a on route-07 (``make views`` in the second checkout, 4 threads
-at a lower priority beside route-07's sign-off runs; both revisions took
-21 min 16 s) gave the results below. The finish stage renames the ECO
+Run views-a on route-08 (``make views VIEWS_THREADS=4`` in the checkout
+of commit c1825ca that built route-08 and revb-08, after its ``make
+signoff``; both revisions took 11 min 21 s, 681 s, from 15:54:55 on
+2026-12-22) gave the results below. The finish stage renames the ECO
 rounds' clock-trim buffers and their nets, whose names began with a digit,
 before the netlists are written.
 
@@ -622,26 +635,26 @@ before the netlists are written.
    :header-rows: 1
    :widths: 30 18 52
 
-   * - Step (views-a on route-07)
+   * - Step (views-a on route-08)
      - Time
      - Result
    * - abstract and netlists
-     - 21.7 s
+     - 7.6 s
      - written, 71,116 instances in the logical netlist
    * - Liberty models and arrivals
-     - 139.8, 171.1, 172.7 s
+     - 41.8, 45.7, 48.0 s
      - written at slow, typical and fast, each in a session of its own
    * - GDS
-     - 9.1 s
+     - 2.3 s
      - top cell kerrera_rdp, 423 signal and 2 supply pins, 0 problems
    * - abstract and model in the harness
-     - 0.5 to 5.0 s a corner
+     - 0.4 to 0.6 s a corner
      - linked as one instance, 423 signal pins agree, 780 figures
    * - logical netlist under the harness
-     - 6.8 s
+     - 2.7 s
      - 71,116 instances of 49 cells linked, no physical cell
    * - SPEF annotation and flat timing
-     - 92.2, 98.0, 42.4 s
+     - 23.2, 25.4, 23.3 s
      - every net with a load annotated at each corner (310 drivers reach
        no load)
    * - Liberty against flat timing
@@ -649,7 +662,7 @@ before the netlists are written.
      - 201 input and 189 output arcs at each corner, largest difference
        2.2 ps against the tolerance of 5 ps
    * - hand-off SDCs
-     - 20 to 34 s each
+     - 19 to 21 s each
      - read back for func and shift at each corner, mean arrivals as
        written (rx_clk 2.970, tx_clk 2.756, hclk 1.222 ns at slow), worst
        func slack +0.080 ns setup and +0.125 ns hold at slow, +0.052 ns
@@ -671,7 +684,7 @@ the latest and earliest latency of each clock tree. Its limits are these:
 * It has no supply pins, so a chip-level power flow takes VDD and VSS from
   the LEF.
 * Its area is the sum of the instances' areas with fill, 4,685,927 um2 in
-  views-a on route-07, not the outline. The LEF gives the outline.
+  views-a on route-08, not the outline. The LEF gives the outline.
 
 Revisions
 ---------
@@ -723,7 +736,7 @@ models, SPEFs and netlists differ from revision A's in the added delay cells
 and buffers. Its port figures and mean clock arrivals must be taken from its
 own views, since a repaired net near a port or a clock pin can move them.
 
-Revision B was built from route-07 in run revb-07, in two repair rounds,
+Revision B was built from route-08 in run revb-08, in two repair rounds,
 each on the extraction of the layout before it. Its ECO added 524 buffers,
 66 delay cells and 75 antenna diodes and resized none (665 changes), moved
 no other cell, and left every register, SRAM and clock cell as it was. Each
@@ -732,10 +745,10 @@ driver, so that the nets rerouted beside it could not take it over 1.0 ns.
 It meets setup (+0.20 ns) and hold at 0.06 ns (func +0.09 ns slow, +0.03 ns
 fast; shift +0.13 and +0.03 ns), and no pin exceeds 1.0 ns at either corner.
 Its own checks give hold buffers 1.27%, utilization 52.31% and skew 0.468,
-0.421 and 0.370 ns (rx_clk, tx_clk, hclk).
+0.421 and 0.370 ns (rx_clk, tx_clk, hclk). revb-07, the same ECO on
+route-07, gave the same figures.
 
-Run views-b on revb-07 (in the second checkout, whose revision B equals
-revb-07 by md5 of its databases and by ``strmcmp`` of its GDS) passed every
+Run views-b on revb-08 (in the same ``make views``) passed every
 read-back: the GDS with 423 signal and 2 supply pins, 71,706 instances
 linked under the harness, every loaded net annotated at each corner, the
 Liberty models within 2.0 ps of the flat timing at each corner, and the
@@ -744,7 +757,7 @@ and 1.223 ns (hclk) at the slow corner. Their worst func slacks are
 +0.195 ns setup and +0.093 ns hold at slow, and +0.031 ns hold at fast with
 the 0.06 ns uncertainty. Its Liberty area is 4,686,565 um2.
 
-The final report of route-07 counts what the ECO must mend. At the slow
+The final report of route-08 counts what the ECO must mend. At the slow
 corner 358 pins exceed 1.0 ns of transition, and no endpoint at either
 corner has less than +0.020 ns of hold slack.
 
@@ -775,19 +788,23 @@ Both revisions build from a clean checkout with the installed tools.
    * - ``make release``
      - ``signoff run --release`` on both revisions
    * - ``make signoff``
-     - all of the above, from an empty build folder if need be. It does
-       not fit one six-hour window on this machine (see below)
+     - all of the above, from an empty build folder if need be, within one
+       six-hour window on this machine (see below)
+   * - ``make integration-figures``
+     - the outline, pins, first cells, supply straps and back-channel wire
+       of both finished layouts, as this document gives them
    * - ``make views``
      - the hand-off views of both revisions, each read back
 
 From an empty build folder, ``make -k -j4 signoff SIGNOFF_RECORD=--record``
-at commit 4388a98 took 3 h 10 min (11,411 s) on this machine, within one six-hour
-window: revision A's flow 1 h 25 min (route-07), revision B's ECO 48 min
-(revb-07), revision A's sign-off run 1 h 0 min (signoff-07) beside the ECO,
-and revision B's sign-off run 57 min (signoff-08). With SIGNOFF_RECORD
-set, each release run now waits for its revision's recorded run, since a
-release run compares its figures with runs/signoff.csv (in that make the
-release runs still ran beside the recording runs; see Open items). Run only
+at commit c1825ca took 2 h 52 min (10,328 s) on this machine, within one
+six-hour window: revision A's flow 1 h 9 min (route-08), revision B's ECO
+39 min (revb-08) beside revision A's sign-off run of 50 min (signoff-11),
+revision B's sign-off run 50 min (signoff-12), and the release runs 12 and
+14 min (release-a-05, release-b-05). With SIGNOFF_RECORD set, each release
+run waits for its revision's recorded run, since a release run compares
+its figures with runs/signoff.csv. The same make at commit 4388a98, with
+other runs on the machine, took 3 h 10 min (record release-1.0). Run only
 one make at a time in a build folder: two makes that check the same stage's
 inputs at once can both rewrite its stamp, and the stage then runs again.
 
@@ -799,11 +816,6 @@ folder.
 
 Open items
 ----------
-
-* Release 1.0 (commit c1825ca) passed ``signoff run --release`` for both
-  revisions in a second make on the build that the make of 4388a98 made
-  from an empty folder. No single make from an empty build folder has run
-  the release runs after the record (record release-1.0).
 
 * route-03's finish stage ran a second time, at commit 459e579, after its
   first netlist was found to hold 114 cell and net names that begin with a
@@ -819,5 +831,12 @@ Open items
   grid (see Supply). Another chip grid needs its own run.
 * Revision B's sign-off configuration cannot bind hclk's hold uncertainty
   of 0.06 ns, since the locked limits' own hclk entry is the first that
-  matches hclk; a short own check of the revision B SDCs
+  matches hclk; four other ways of writing the entry bind nothing either
+  (record tools-hclk-binding). A short own check of the revision B SDCs
   (flow/checks/revb_sdc.py) holds it instead (signoff/pending).
+* Ten sg13g2_buf_1 cells drive no load in both revisions, nine of them on
+  the back-channel bus's second-stage outputs: placement repair buffered
+  connections to scan inputs, and the scan stitch stage reconnects every
+  scan input and leaves those buffers in place (record route-08). They
+  pass equivalence, DRC and LVS, and add 73 um2 (ten cells of 7.26 um2) and their input
+  load.

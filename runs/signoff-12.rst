@@ -24,7 +24,7 @@ Setup, both modes, every corner        +0.195 ns             +0.195 ns (func, sl
                                                              u_branch_metric to u_viterbi_a
 Hold at 0.06 ns, every corner          +0.031 ns (fast)      +0.031 ns (fast), u_queue_v1
                                                              read_address[0] to SRAM B_ADDR[0]
-Slew at 1.0 ns, capacitance, fanout    0 pins over, 0.883 ns 0 pins over; worst slew 0.883 ns
+Slew at 1.0 ns, capacitance, fanout    0 pins over           0 pins over; worst slew 0.883 ns
                                                              (output13562/A, slow)
 Clock-pin slew at typical (150 ps)     118 ps                118 ps
 Port registers against the mean        worst 0.184 ns        worst 0.184 ns (hclk, slow)

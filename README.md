@@ -8,9 +8,9 @@ that cross from rx_clk to tx_clk, and encodes them again onto the east port at f
 register stages. An AHB-Lite slave on hclk holds control, status and counters. The block is
 built flat with the kit's standard cells and eleven two-port SRAMs.
 
-![Routed layout](runs/route-07.png)
+![Routed layout](runs/route-08.png)
 
-The picture shows revision A as routed in run route-07, without its fill: the three SRAM
+The picture shows revision A as routed in run route-08, without its fill: the three SRAM
 strips, the decoders (orange) at the west end of the rx channel, the tx channel under the
 north strip, and the middle gap through which every wire between the channels passes.
 
@@ -26,85 +26,91 @@ Two revisions are delivered, and either fits the same place in the chip.
 
 ## Status
 
-Both revisions were built and judged by one `make -k -j4 signoff SIGNOFF_RECORD=--record` in
-a clean checkout of commit 4388a98 with an empty build folder, started at 02:37:52 on
-2026-12-22: revision A is run route-07 and revision B run revb-07, the ECO on route-07.
-Synthesis writes the same netlist in every run since commit a269a32, and a second checkout of
-the same commit built the same databases, equal by md5 at every stage compared and in GDS by
-KLayout's `strmcmp` (records flow-07-reproducible-synthesis, route-07 and revb-07).
+**Release 1.0 is commit c1825ca.** One `make -k -j4 signoff SIGNOFF_RECORD=--record` in a
+clean checkout of that commit with an empty build folder, started at 13:02:24 on 2026-12-22,
+rebuilt both revisions to their GDS, ran both sign-off runs with `--record`, every own check of
+both revisions and then both release runs, and ended without error after 2 h 52 min (10,328 s) (record
+release-1.0):
 
-- Revision A: its sign-off run signoff-07 gives SIGNOFF PASS (30 checks, DRC and LVS among
-  them) and recorded runs/signoff.csv. Every own check passes. Setup +0.080 ns, hold
-  +0.052 ns, add-compare-select loops +0.17 ns (u_viterbi_a) and +0.32 ns (u_viterbi_b).
-- Revision B: its ECO added 665 cells, resized none and moved no other cell, and every own
-  check passes. Its sign-off run signoff-08 gives SIGNOFF PASS (31 checks, DRC, LVS, equivalence
-  with revision A's netlist and the frozen table among them) and recorded runs/signoff.csv.
-  Setup +0.195 ns, hold +0.031 ns at 0.06 ns uncertainty, 0 pins over 1.0 ns.
-- Release runs: the make started each release run beside its revision's recording run, so
-  each compared the new layout with the record of route-04 and revb-04 and failed only
-  record, on the count of excepted endpoints (release-a-02: 11,052 against 11,058;
-  release-b-02: 11,078 against 11,060); every other check passed (30 in revision A's, 31 in revision B's), and the make ended with
-  an error for these two targets. The Makefile
-  now orders each release run after its revision's recording run. Run again on the same
-  build after the record, revision A's release run release-a-03 gives SIGNOFF PASS with 31
-  checks, record among them. Revision B's repeat, release-b-03, was killed by the kernel's
-  out-of-memory killer after 984 s, while three sign-off runs shared the machine's 47 GB, and
-  gave no verdict.
-- Second make: `make -k -j4 signoff SIGNOFF_RECORD=--record` again in the same checkout,
-  updated to commit c1825ca (the release order), found both layouts up to date and ran the
-  four sign-off runs in order: signoff-09 (revision A) and signoff-10 (revision B) give
-  SIGNOFF PASS and recorded the same figures, and then release-a-04 (31 checks) and
-  release-b-04 (32 checks) give SIGNOFF PASS with `--release`, record among them. The make
-  ended without error after 1 h 15 min (4,515 s).
+- Revision A is run route-08 (its flow took 1 h 9 min). Its sign-off run signoff-11 gives
+  SIGNOFF PASS (30 checks, DRC and LVS among them) and every own check passes. Setup
+  +0.080 ns, hold +0.052 ns at the fast corner, add-compare-select loops +0.17 ns
+  (u_viterbi_a) and +0.32 ns (u_viterbi_b).
+- Revision B is run revb-08, the ECO on route-08 (38 min 46 s): 665 cells added, none
+  resized, no other cell moved. Its sign-off run signoff-12 gives SIGNOFF PASS (31 checks,
+  DRC, LVS, equivalence with revision A's netlist and the frozen table among them) and every
+  own check passes. Setup +0.195 ns, hold +0.031 ns at 0.06 ns uncertainty, 0 pins over
+  1.0 ns.
+- Release runs, each after its revision's recorded run: release-a-05 (31 checks) and
+  release-b-05 (32 checks) give SIGNOFF PASS with `--release`, record among them.
 
-**Release 1.0 is commit c1825ca**: the design and flow of commit 4388a98, whose make from an
-empty folder built route-07 and revb-07, with the release runs ordered after the recorded
-runs. Both revisions pass `signoff run --release` on those layouts (release-a-04 and
-release-b-04). What a reader should know: no single make from an empty build folder has
-run the release runs after the record; the first make's release runs failed on record as
-above, and the passing ones ran in a second make on the same build (record release-1.0).
-
-The make took 3 h 10 min (11,411 s) on this machine: revision A's flow 1 h 25 min, revision B's ECO
-48 min, and the sign-off runs beside them (record release-1.0).
+Synthesis writes the same netlist in every run since commit a269a32, and every figure of
+route-08, revb-08, signoff-11 and signoff-12 equals that of route-07, revb-07, signoff-07 and
+signoff-08, the make of commit 4388a98 (records route-08, revb-08 and
+flow-07-reproducible-synthesis).
 
 ## Targets
 
-Figures are from the runs named in the table (records in runs/), all of commit 4388a98 and
-the make above: revision A is route-07, judged by signoff-07; revision B is revb-07, judged by
-signoff-08. Sign-off timing uses extracted parasitics with 12% more or less capacitance at the
+Figures are from the runs named in the table (records in runs/), all of commit c1825ca and
+the make above: revision A is route-08, judged by signoff-11; revision B is revb-08, judged by
+signoff-12. Sign-off timing uses extracted parasitics with 12% more or less capacitance at the
 slow and fast corners, and 5% OCV.
 
 | Target | Specification | Revision A | Revision B | Runs |
 |---|---|---|---|---|
-| Throughput | 12 bits per rx_clk cycle | 12.0 | 12.0 | signoff-07, signoff-08 (bench) |
-| Setup, both modes, every corner | met | +0.080 ns | +0.195 ns | signoff-07, signoff-08 |
-| Hold, both modes, every corner | met with 0.04 ns (A), 0.06 ns (B) uncertainty | +0.052 ns (fast corner) | +0.031 ns (fast corner) | signoff-07, signoff-08 |
-| Add-compare-select loops | met | +0.17 / +0.32 ns | +0.29 / +0.47 ns | route-07, revb-07 (flow's reports) |
-| Transition | 1.5 ns (A), 1.0 ns (B) | 0 pins over, worst 0.424 ns | 0 pins over, worst 0.883 ns | signoff-07, signoff-08 |
-| Fanout, capacitance, clock-pin slew at typical | 8, Liberty, 150 ps | pass, clock pins 123 ps | pass, clock pins 118 ps | signoff-07, signoff-08 |
-| Skew within each domain | 0.6 ns | rx_clk 0.467, tx_clk 0.419, hclk 0.367 ns | rx_clk 0.468, tx_clk 0.421, hclk 0.370 ns | route-07, revb-07 (flow/checks/clock_skew.py) |
-| Port registers near the mean clock arrival | 500 ps | worst 0.185 ns | worst 0.184 ns | signoff-07, signoff-08 |
-| Hold buffers | under 8% of cell area | 1.19% | 1.27% | route-07, revb-07 (flow/checks/hold_area.py) |
-| Utilization | 52% | 52.14% | 52.31% | route-07, revb-07 (flow/checks/utilization.py) |
-| Outline | 2:1 die, 5.16 to 5.30 mm2 | 3,250.80 x 1,625.40 um, aspect 2.0000, 5.284 mm2 | same | route-07, revb-07 |
-| Pin sides | AHB-Lite and scan north, rx west, tx east | met | met | route-07, revb-07 |
-| Static IR drop | 3% on each rail | VDD 0.175%, VSS 0.202% (2.42 mV) | VDD 0.175%, VSS 0.197% (2.37 mV) | signoff-07, signoff-08 |
-| Power at typical, workload | under 150 mW planned | 96.03 mW | 96.28 mW | signoff-07, signoff-08 |
-| DRC, LVS, routing, antennas | clean | pass (DRC 3,568 s, LVS 1,100 s) | pass (DRC 3,428 s, LVS 980 s) | signoff-07, signoff-08 |
-| Equivalence with the synthesized netlist | proved | proved | proved | signoff-07, signoff-08 |
-| Scan shift through all 8 chains | passes | 7,732 flops, 0 bits wrong | not run (same flops and chains) | route-07 (flow/checks/scan_shift.py) |
-| No unknown control output after reset | passes | 68 samples of 7 outputs | not run (same logic) | route-07 (flow/checks/reset_outputs.py) |
-| ECO size | at most 1,500 cells added or resized, no other cell moved over 10 um | | 665 changes (524 buffers, 66 delay cells, 75 diodes); largest move of another cell 0 um | revb-07 (flow/checks/revb_changes.py) |
-| Cells after synthesis | about 33,000 planned | 53,347 (52,525 at freeze, before the netlist order was fixed) | same netlist | route-07, route-03 |
-| Line and branch coverage | 90% | 99.78% of lines, 98.50% of branches | same RTL | signoff-07 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 86.7% of 30, 75% of 20 | same RTL | signoff-07 |
+| Throughput | 12 bits per rx_clk cycle | 12.0 | 12.0 | signoff-11, signoff-12 (bench) |
+| Setup, both modes, every corner | met | +0.080 ns | +0.195 ns | signoff-11, signoff-12 |
+| Hold, both modes, every corner | met with 0.04 ns (A), 0.06 ns (B) uncertainty | +0.052 ns (fast corner) | +0.031 ns (fast corner) | signoff-11, signoff-12 |
+| Add-compare-select loops | met | +0.17 / +0.32 ns | +0.29 / +0.47 ns | route-08, revb-08 (flow's reports) |
+| Transition | 1.5 ns (A), 1.0 ns (B) | 0 pins over, worst 0.424 ns | 0 pins over, worst 0.883 ns | signoff-11, signoff-12 |
+| Fanout, capacitance, clock-pin slew at typical | 8, Liberty, 150 ps | pass, clock pins 123 ps | pass, clock pins 118 ps | signoff-11, signoff-12 |
+| Skew within each domain | 0.6 ns | rx_clk 0.467, tx_clk 0.419, hclk 0.367 ns | rx_clk 0.468, tx_clk 0.421, hclk 0.370 ns | route-08, revb-08 (flow/checks/clock_skew.py) |
+| Port registers near the mean clock arrival | 500 ps | worst 0.185 ns | worst 0.184 ns | signoff-11, signoff-12 |
+| Hold buffers | under 8% of cell area | 1.19% | 1.27% | route-08, revb-08 (flow/checks/hold_area.py) |
+| Utilization | 52% | 52.14% | 52.31% | route-08, revb-08 (flow/checks/utilization.py) |
+| Outline | 2:1 die, 5.16 to 5.30 mm2 | 3,250.80 x 1,625.40 um, aspect 2.0000, 5.284 mm2 | same | route-08, revb-08 |
+| Pin sides | AHB-Lite and scan north, rx west, tx east | met | met | route-08, revb-08 |
+| Static IR drop | 3% on each rail | VDD 0.175%, VSS 0.202% (2.42 mV) | VDD 0.175%, VSS 0.197% (2.37 mV) | signoff-11, signoff-12 |
+| Power at typical, workload | under 150 mW planned | 96.03 mW | 96.28 mW | signoff-11, signoff-12 |
+| DRC, LVS, routing, antennas | clean | pass (DRC 2,971 s, LVS 778 s) | pass (DRC 2,978 s, LVS 759 s) | signoff-11, signoff-12 |
+| Equivalence with the synthesized netlist | proved | proved | proved | signoff-11, signoff-12 |
+| Scan shift through all 8 chains | passes | 7,732 flops, 0 bits wrong | not run (same flops and chains) | route-08 (flow/checks/scan_shift.py) |
+| No unknown control output after reset | passes | 68 samples of 7 outputs | not run (same logic) | route-08 (flow/checks/reset_outputs.py) |
+| ECO size | at most 1,500 cells added or resized, no other cell moved over 10 um | | 665 changes (524 buffers, 66 delay cells, 75 diodes); largest move of another cell 0 um | revb-08 (flow/checks/revb_changes.py) |
+| Cells after synthesis | about 33,000 planned | 53,347 (52,525 at freeze, before the netlist order was fixed) | same netlist | route-08, route-03 |
+| Line and branch coverage | 90% | 99.78% of lines, 98.50% of branches | same RTL | signoff-11 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 86.7% of 30, 75% of 20 | same RTL | signoff-11 |
 
-Earlier layouts, route-04 and revb-04 (commit 509f0fe, before the netlist order was fixed),
-passed sign-off in signoff-05 and release-a-01; their records stay in runs/.
+Earlier layouts stay recorded in runs/: route-07 and revb-07 (commit 4388a98, the same
+figures, judged by signoff-07 to signoff-10 and release-a-02 to release-b-04), and route-04
+and revb-04 (commit 509f0fe, before the netlist order was fixed, signoff-05 and
+release-a-01).
+
+## What is not signed off
+
+- Revision B's hold uncertainty on hclk is not judged by the sign-off command. The locked
+  limits' hclk entry (0.04 ns) is the first `[[timing.clock]]` entry that matches hclk, so
+  revision B's hclk entry (0.06 ns) binds nothing: run on revision A's SDCs, `signoff run`
+  fails rx_clk and tx_clk hold uncertainty but passes hclk. Four other ways of writing the
+  entry were tried on route-08 with signoff 1.6d, and none binds (record
+  tools-hclk-binding). The item stays open in signoff/pending with a reason that starts with
+  'tool:', and flow/checks/revb_sdc.py stands in for it: it holds 0.06 ns of hold
+  uncertainty on all three clocks in both modes of revision B's SDCs, and its faults in
+  signoff/kerrera_rdp_eco.toml show it failing on a bad SDC.
+- The hand-off Liberty models cover func mode only, and the physical netlist
+  kerrera_rdp.pg.v is written but not read back (integration notes, Open items).
+- Only func and shift are constrained and signed off; capture cycles (scan_en low with
+  test_mode high) are not a mode of their own.
+- The static IR drop is measured at the feed points of an assumed chip grid (integration
+  notes, section Supply).
+- Nine mutants survive the mutant check, and no test was added for them (below).
+- Ten sg13g2_buf_1 cells drive no load in both revisions: the scan stitch stage reconnects
+  the scan inputs that placement repair had buffered and leaves those buffers in place
+  (record route-08).
 
 ## Surviving mutants
 
-The mutant check of signoff-03 (and again of signoff-04, signoff-05 and signoff-07) catches 26 of the 30 mutants drawn over the whole design and
+The mutant check of signoff-03 (and again of signoff-04, signoff-05, signoff-07 and signoff-11) catches 26 of the 30 mutants drawn over the whole design and
 15 of the 20 in control logic, and a repeat of the check on the same sources leaves the same
 nine. Its proof decided none of them. Each changes either nothing that a port shows or only a
 timing that the interface document leaves free, so we found no test, written from the
@@ -164,7 +170,8 @@ Other targets:
 | `make revb` | revision B: the ECO on revision A's finished database, to its GDS |
 | `make signoff-a`, `make signoff-b` | one revision's sign-off run and own checks (hours, outside CI); `make -k -j4 signoff-a signoff-b` runs both in one make |
 | `make release` | `signoff run --release` on both revisions |
-| `make signoff` | both revisions to their GDS, both sign-off runs, every own check and both release runs; `make -k -j4 signoff SIGNOFF_RECORD=--record` from an empty folder takes 3 h 10 min (11,411 s) (record release-1.0) |
+| `make signoff` | both revisions to their GDS, both sign-off runs, every own check and both release runs; `make -k -j4 signoff SIGNOFF_RECORD=--record` from an empty folder took 2 h 52 min (10,328 s) at commit c1825ca (record release-1.0) |
+| `make integration-figures` | the outline, pins, first cells, supply straps and back-channel wire of both finished layouts, as the integration notes give them |
 | `make views` | the hand-off views of both revisions (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC), each read back |
 | `make power-sources` | writes the IR-drop feed points of signoff/kerrera_rdp.power.toml from the final database |
 
