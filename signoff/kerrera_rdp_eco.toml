@@ -1,4 +1,4 @@
-include = ["signoff/kerrera_rdp.limits.toml", "signoff/kerrera_rdp.power.toml"]
+include = ["signoff/kerrera_rdp_eco.limits.toml", "signoff/kerrera_rdp.power.toml"]
 design = "design.json"
 
 # Revision A's routed layout is the start, revision B's ECO the result. Both folders can be
@@ -23,21 +23,6 @@ sdc = ["$sdc/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["$sdc/shift.sdc"]
-
-# GRADE-1 TARGETS
-# The hclk entry of the locked limits is the first that matches hclk, so the hclk entry here binds
-# nothing, and flow/checks/revb_sdc.py holds its hold uncertainty at 0.06 ns (signoff/pending).
-[[timing.clock]]
-name = "rx_clk"
-uncertainty_ns = [0.06, 0.25]
-
-[[timing.clock]]
-name = "tx_clk"
-uncertainty_ns = [0.06, 0.25]
-
-[[timing.clock]]
-name = "hclk"
-uncertainty_ns = [0.06, 0.5]
 
 # FROZEN DESIGN
 [frozen]
