@@ -605,24 +605,38 @@ committed.
      - read with each SPEF, and timed flat
    * - kerrera_rdp.pg.v
      - the physical netlist with supplies, for LVS
-     - not read back
+     - read by Yosys against models of every LEF macro with its supply
+       pins, every supply pin on the block's VDD or VSS port, and every
+       instance of kerrera_rdp.v there with the same cell and signal nets
    * - kerrera_rdp_CORNER.spef
      - parasitics at slow, typical and fast
      - every net with a load annotated in OpenSTA
    * - kerrera_rdp_CORNER.lib
      - port timing at slow, typical and fast, func mode
      - setup, hold and clock to output at every port within 5 ps of the
-       flat timing of the same corner
+       flat timing of the same corner and mode
+   * - kerrera_rdp_shift_CORNER.lib
+     - port timing at slow, typical and fast, shift mode
+     - the same as the func models
    * - kerrera_rdp_MODE_CORNER.sdc
      - stand-alone constraints for func and shift at each corner
      - read by the flow's constraint reader on the timing netlist and SPEF,
        and the mean arrivals written equal the ones measured there
 
 Each Liberty model is written by OpenSTA's write_timing_model in a session
-of its own with one corner loaded, from an SDC without driving cells. With
-several corners in one session the fast model takes the slow corner's clock
-to output, which hides hold misses at the chip level. ``make views-cases``
-shows each read-back check failing on a bad input.
+of its own with one corner and one mode loaded, from an SDC without driving
+cells. With several corners in one session the fast model takes the slow
+corner's clock to output, which hides hold misses at the chip level. The
+same session measures the mean clock arrivals under the revision's SDC of
+that mode, and the hand-off SDC of the mode and corner takes them.
+
+The Yosys models of the cells and SRAMs are written from the kit's LEFs
+into the build folder at each run, because the kit's Verilog models have no
+supply pins. Fill, decap and antenna cells are the only instances that
+kerrera_rdp.pg.v may add to kerrera_rdp.v, and VDD and VSS the only nets.
+``make views-cases`` shows each read-back check failing on a bad input,
+among them a netlist with one instance's VDD on VSS and one with a VDD pin
+left open.
 
 Run views-a on route-08 (``make views VIEWS_THREADS=4`` in the checkout
 of commit c1825ca that built route-08 and revb-08, after its ``make
@@ -672,8 +686,16 @@ Each Liberty model holds one cell, kerrera_rdp, with the setup and hold of
 every input, the clock to output of every output as a table over load, and
 the latest and earliest latency of each clock tree. Its limits are these:
 
-* It covers func mode only. Case analysis holds scan_en and test_mode low,
-  so shift timing must come from the netlist, the SPEF and the shift SDC.
+* It covers one mode. Case analysis holds scan_en and test_mode low in the
+  func models (kerrera_rdp_CORNER.lib) and high in the shift models
+  (kerrera_rdp_shift_CORNER.lib, every clock at 40 ns), so the chip loads
+  the model of the mode that it times. Capture cycles are in neither.
+* The kit's scan flops check D and SCD whatever SCE holds, so both modes
+  have the same arcs, at scan_in and scan_out as well as at the functional
+  ports, at nearly the same values. They differ at rx_rst_n and tx_rst_n.
+  In shift, test_mode passes these through the reset synchronizers, so
+  their setup and hold arcs reach the reset pin of every register in
+  their domain, and their setup figure is far larger than in func.
 * rx_rst_n and tx_rst_n are asynchronous at our pins, but the model still
   gives them setup and hold arcs to the synchronizers' first stages. A chip
   timer must not close these against the clock. The hand-off SDC bounds
@@ -821,10 +843,6 @@ Open items
   first netlist was found to hold 114 cell and net names that begin with a
   digit (the ECO rounds' clock trim), which no Verilog reader accepts. The
   finish stage now renames them with the prefix eco\_.
-* kerrera_rdp.pg.v, the physical netlist for LVS, is written but not read
-  back by ``make views``.
-* The Liberty models cover func mode only. Shift timing rests on the
-  netlist, the SPEFs and the shift SDCs.
 * Only func and shift are constrained and signed off. Capture cycles
   (scan_en low with test_mode high) are not a mode of their own.
 * The static drop was measured with the feed points of an assumed chip

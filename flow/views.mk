@@ -40,17 +40,22 @@ endef
 
 VIEWS_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(VIEWS_THREADS)
 
+# Liberty file of revision $(1), mode $(2) and corner $(3). The func models have no mode in their names.
+views_lib = $(VIEWS_DIR)/$(1)/kerrera_rdp_$(if $(filter-out func,$(2)),$(2)_)$(3).lib
+
 # One revision: $(1) is its name (a, b), $(2) its routed folder and $(3) the stem of its SPEFs.
 define views_revision
 VIEWS_$(1)_FROM = $(abspath $(2))
 VIEWS_$(1)_NETLISTS = $(VIEWS_DIR)/$(1)/kerrera_rdp.v $(VIEWS_DIR)/$(1)/kerrera_rdp.timing.v $(VIEWS_DIR)/$(1)/kerrera_rdp.pg.v
 VIEWS_$(1)_VIEWS = $(VIEWS_DIR)/$(1)/kerrera_rdp.gds $(VIEWS_DIR)/$(1)/kerrera_rdp.lef $$(VIEWS_$(1)_NETLISTS) \
-  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(1)/kerrera_rdp_$(corner).lib $(VIEWS_DIR)/$(1)/kerrera_rdp_$(corner).spef) \
-  $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(1)/kerrera_rdp_$(mode)_$(corner).sdc))
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(1)/kerrera_rdp_$(corner).spef) \
+  $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(call views_lib,$(1),$(mode),$(corner)) \
+    $(VIEWS_DIR)/$(1)/kerrera_rdp_$(mode)_$(corner).sdc))
 VIEWS_$(1)_READBACK = $(VIEWS_DIR)/$(1)/readback/gds.txt $(VIEWS_DIR)/$(1)/readback/netlist.txt \
-  $(VIEWS_DIR)/$(1)/readback/liberty_vs_flat.txt \
-  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(1)/readback/harness_$(corner).txt) \
-  $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(1)/readback/sdc_$(mode)_$(corner).txt))
+  $(VIEWS_DIR)/$(1)/readback/pg.txt \
+  $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(1)/readback/liberty_vs_flat_$(mode).txt \
+    $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(1)/readback/harness_$(mode)_$(corner).txt \
+      $(VIEWS_DIR)/$(1)/readback/sdc_$(mode)_$(corner).txt))
 
 # GDS
 $(VIEWS_DIR)/$(1)/kerrera_rdp.gds: $$(VIEWS_$(1)_FROM)/final.gds
@@ -62,11 +67,6 @@ $(VIEWS_DIR)/$(1)/kerrera_rdp.lef $$(VIEWS_$(1)_NETLISTS) $(VIEWS_DIR)/$(1)/read
 	$$(call views_step,$(1),abstract,env VIEWS_ODB=$$< VIEWS_DIR=$$(@D) VIEWS_THREADS=$(VIEWS_THREADS) \
 	  $$(VIEWS_OPENROAD) flow/scripts/views_abstract.tcl)
 	@grep '^VIEWS:' $(VIEWS_DIR)/$(1)/logs/abstract.log
-
-# MODEL SDC
-$(VIEWS_DIR)/$(1)/readback/model.sdc: constraints/func.sdc constraints/common.sdc flow/scripts/views_sdc.py
-	@mkdir -p $$(@D)
-	$(PYTHON) flow/scripts/views_sdc.py --model --mode-sdc constraints/func.sdc --common constraints/common.sdc --out $$@
 
 # READBACK
 $(VIEWS_DIR)/$(1)/readback/gds.txt: $(VIEWS_DIR)/$(1)/kerrera_rdp.gds $(VIEWS_DIR)/$(1)/kerrera_rdp.lef flow/scripts/views_gds.py
@@ -85,14 +85,21 @@ $(VIEWS_DIR)/$(1)/readback/netlist.txt: $(VIEWS_DIR)/$(1)/kerrera_rdp.v $(VIEWS_
 	  VIEWS_LEFS="$(VIEWS_LEFS)" VIEWS_LIBS="$(VIEWS_LIBS_slow)" $$(VIEWS_OPENROAD) flow/scripts/views_netlist.tcl)
 	@grep -E '^(VIEWS|FAIL)' $(VIEWS_DIR)/$(1)/logs/readback_netlist.log | tee $$@
 
-$(VIEWS_DIR)/$(1)/readback/liberty_vs_flat.txt: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(1)/readback/flat_$(corner).txt \
-  $(VIEWS_DIR)/$(1)/readback/harness_$(corner).txt) flow/scripts/views_compare.py
-	$(PYTHON) flow/scripts/views_compare.py --tolerance-ps $(VIEWS_TOLERANCE_PS) --out $$@ \
-	  $(foreach corner,$(VIEWS_CORNERS),--corner $(corner) $$(@D)/flat_$(corner).txt $$(@D)/harness_$(corner).ports)
+# The physical netlist is read by yosys against models of every LEF macro with its supply pins,
+# written into the build folder, and compared instance by instance with the logical netlist.
+$(VIEWS_DIR)/$(1)/readback/pg.txt: $(VIEWS_DIR)/$(1)/kerrera_rdp.pg.v $(VIEWS_DIR)/$(1)/kerrera_rdp.v flow/scripts/views_pg.py
+	$$(call views_step,$(1),readback_pg,$(PYTHON) flow/scripts/views_pg.py $$< --logical $(VIEWS_DIR)/$(1)/kerrera_rdp.v \
+	  --lef $(VIEWS_LEFS) --work $(VIEWS_DIR)/$(1)/readback/pg)
+	@grep -E '^(VIEWS|FAIL)' $(VIEWS_DIR)/$(1)/logs/readback_pg.log | tee $$@
 
 .PHONY: views-$(1) views-$(1)-times
 views-$(1): $$(VIEWS_$(1)_VIEWS) $$(VIEWS_$(1)_READBACK)
 	@echo "views-$(1): $$(words $$(VIEWS_$(1)_VIEWS)) views in $(VIEWS_DIR)/$(1), read back"
+	@for mode in $(VIEWS_MODES); do \
+	  report=$(VIEWS_DIR)/$(1)/readback/liberty_vs_flat_$$$$mode.txt; \
+	  echo "views-$(1): $$$$mode Liberty against flat timing, $$$$(grep '^largest' $$$$report), $$$$(tail -1 $$$$report)"; \
+	done
+	@sed -n 's/^VIEWS: \(.*instances.*\)/views-$(1): pg.v, \1/p' $(VIEWS_DIR)/$(1)/readback/pg.txt
 
 views-$(1)-times:
 	@for file in $(VIEWS_DIR)/$(1)/logs/*.time; do \
@@ -104,40 +111,56 @@ endef
 define views_corner
 $(VIEWS_DIR)/$(1)/kerrera_rdp_$(3).spef: $$(VIEWS_$(1)_FROM)/$(2)_$(3).spef
 	$$(call views_step,$(1),spef_$(3),cp $$< $$@)
+endef
 
+# One mode: $(1) revision, $(2) mode. The model SDC has the mode's clocks, case analysis and load
+# only, so both revisions share it.
+define views_mode
+$(VIEWS_DIR)/$(1)/readback/model_$(2).sdc: constraints/$(2).sdc constraints/common.sdc flow/scripts/views_sdc.py
+	@mkdir -p $$(@D)
+	$(PYTHON) flow/scripts/views_sdc.py --model --mode-sdc constraints/$(2).sdc --common constraints/common.sdc --out $$@
+
+$(VIEWS_DIR)/$(1)/readback/liberty_vs_flat_$(2).txt: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(1)/readback/flat_$(2)_$(corner).txt \
+  $(VIEWS_DIR)/$(1)/readback/harness_$(2)_$(corner).txt) flow/scripts/views_compare.py
+	$(PYTHON) flow/scripts/views_compare.py --mode $(2) --tolerance-ps $(VIEWS_TOLERANCE_PS) --out $$@ \
+	  $(foreach corner,$(VIEWS_CORNERS),--corner $(corner) $$(@D)/flat_$(2)_$(corner).txt $$(@D)/harness_$(2)_$(corner).ports)
+endef
+
+# One mode at one corner: $(1) revision, $(2) corner, $(3) mode.
+define views_model
 # The Liberty model, and the mean clock arrivals that the hand-off SDCs take
-$(VIEWS_DIR)/$(1)/kerrera_rdp_$(3).lib $(VIEWS_DIR)/$(1)/readback/arrivals_$(3).txt &: $$(VIEWS_$(1)_FROM)/final.odb \
-  $(VIEWS_DIR)/$(1)/kerrera_rdp_$(3).spef $(VIEWS_DIR)/$(1)/readback/model.sdc $(VIEWS_$(1)_SDC_func) \
+$(call views_lib,$(1),$(3),$(2)) $(VIEWS_DIR)/$(1)/readback/arrivals_$(3)_$(2).txt &: $$(VIEWS_$(1)_FROM)/final.odb \
+  $(VIEWS_DIR)/$(1)/kerrera_rdp_$(2).spef $(VIEWS_DIR)/$(1)/readback/model_$(3).sdc $(VIEWS_$(1)_SDC_$(3)) \
   flow/scripts/views_model.tcl
-	$$(call views_step,$(1),model_$(3),env VIEWS_ODB=$$< VIEWS_SPEF=$(VIEWS_DIR)/$(1)/kerrera_rdp_$(3).spef \
-	  VIEWS_LIBS="$(VIEWS_LIBS_$(3))" VIEWS_CORNER=$(3) VIEWS_LIB=$(VIEWS_DIR)/$(1)/kerrera_rdp_$(3).lib \
-	  VIEWS_MODEL_SDC=$(VIEWS_DIR)/$(1)/readback/model.sdc VIEWS_SIGNOFF_SDC=$(VIEWS_$(1)_SDC_func) \
-	  VIEWS_ARRIVALS=$(VIEWS_DIR)/$(1)/readback/arrivals_$(3).txt VIEWS_THREADS=$(VIEWS_THREADS) \
+	$$(call views_step,$(1),model_$(3)_$(2),env VIEWS_ODB=$$< VIEWS_SPEF=$(VIEWS_DIR)/$(1)/kerrera_rdp_$(2).spef \
+	  VIEWS_LIBS="$(VIEWS_LIBS_$(2))" VIEWS_LIB=$(call views_lib,$(1),$(3),$(2)) \
+	  VIEWS_MODEL_SDC=$(VIEWS_DIR)/$(1)/readback/model_$(3).sdc VIEWS_SIGNOFF_SDC=$(VIEWS_$(1)_SDC_$(3)) \
+	  VIEWS_ARRIVALS=$(VIEWS_DIR)/$(1)/readback/arrivals_$(3)_$(2).txt VIEWS_THREADS=$(VIEWS_THREADS) \
 	  $$(VIEWS_OPENROAD) flow/scripts/views_model.tcl)
-	@cat $(VIEWS_DIR)/$(1)/readback/arrivals_$(3).txt
+	@sed 's/^/$(3) $(2): /' $(VIEWS_DIR)/$(1)/readback/arrivals_$(3)_$(2).txt
 
 # Flat timing and annotation of the timing netlist with the SPEF
-$(VIEWS_DIR)/$(1)/readback/flat_$(3).txt: $(VIEWS_DIR)/$(1)/kerrera_rdp.timing.v $(VIEWS_DIR)/$(1)/kerrera_rdp_$(3).spef \
-  $(VIEWS_DIR)/$(1)/readback/model.sdc flow/scripts/views_flat.tcl flow/scripts/views_ports.tcl
-	$$(call views_step,$(1),flat_$(3),env VIEWS_NETLIST=$$< VIEWS_SPEF=$(VIEWS_DIR)/$(1)/kerrera_rdp_$(3).spef \
-	  VIEWS_LEFS="$(VIEWS_LEFS)" VIEWS_LIBS="$(VIEWS_LIBS_$(3))" VIEWS_MODEL_SDC=$(VIEWS_DIR)/$(1)/readback/model.sdc \
-	  VIEWS_ANNOTATION=$(VIEWS_DIR)/$(1)/readback/annotation_$(3).txt VIEWS_PORTS=$$@ VIEWS_THREADS=$(VIEWS_THREADS) \
+$(VIEWS_DIR)/$(1)/readback/flat_$(3)_$(2).txt: $(VIEWS_DIR)/$(1)/kerrera_rdp.timing.v $(VIEWS_DIR)/$(1)/kerrera_rdp_$(2).spef \
+  $(VIEWS_DIR)/$(1)/readback/model_$(3).sdc flow/scripts/views_flat.tcl flow/scripts/views_ports.tcl
+	$$(call views_step,$(1),flat_$(3)_$(2),env VIEWS_NETLIST=$$< VIEWS_SPEF=$(VIEWS_DIR)/$(1)/kerrera_rdp_$(2).spef \
+	  VIEWS_LEFS="$(VIEWS_LEFS)" VIEWS_LIBS="$(VIEWS_LIBS_$(2))" VIEWS_MODEL_SDC=$(VIEWS_DIR)/$(1)/readback/model_$(3).sdc \
+	  VIEWS_ANNOTATION=$(VIEWS_DIR)/$(1)/readback/annotation_$(3)_$(2).txt VIEWS_PORTS=$$@ VIEWS_THREADS=$(VIEWS_THREADS) \
 	  $$(VIEWS_OPENROAD) flow/scripts/views_flat.tcl)
-	@head -1 $(VIEWS_DIR)/$(1)/readback/annotation_$(3).txt
+	@head -1 $(VIEWS_DIR)/$(1)/readback/annotation_$(3)_$(2).txt
 
 # The abstract and the model linked as one instance, and their port timing
-$(VIEWS_DIR)/$(1)/readback/harness_$(3).txt: $(VIEWS_DIR)/$(1)/kerrera_rdp.lef $(VIEWS_DIR)/$(1)/kerrera_rdp_$(3).lib \
-  $(VIEWS_DIR)/$(1)/readback/harness.v $(VIEWS_DIR)/$(1)/readback/model.sdc flow/scripts/views_harness.tcl flow/scripts/views_ports.tcl
-	$$(call views_step,$(1),readback_harness_$(3),env VIEWS_TECH_LEF=$(KIT_TECH_LEF) VIEWS_LEF=$$< \
-	  VIEWS_LIB=$(VIEWS_DIR)/$(1)/kerrera_rdp_$(3).lib VIEWS_HARNESS=$(VIEWS_DIR)/$(1)/readback/harness.v \
-	  VIEWS_MODEL_SDC=$(VIEWS_DIR)/$(1)/readback/model.sdc VIEWS_PORTS=$(VIEWS_DIR)/$(1)/readback/harness_$(3).ports \
+$(VIEWS_DIR)/$(1)/readback/harness_$(3)_$(2).txt: $(VIEWS_DIR)/$(1)/kerrera_rdp.lef $(call views_lib,$(1),$(3),$(2)) \
+  $(VIEWS_DIR)/$(1)/readback/harness.v $(VIEWS_DIR)/$(1)/readback/model_$(3).sdc flow/scripts/views_harness.tcl flow/scripts/views_ports.tcl
+	$$(call views_step,$(1),readback_harness_$(3)_$(2),env VIEWS_TECH_LEF=$(KIT_TECH_LEF) VIEWS_LEF=$$< \
+	  VIEWS_LIB=$(call views_lib,$(1),$(3),$(2)) VIEWS_HARNESS=$(VIEWS_DIR)/$(1)/readback/harness.v \
+	  VIEWS_MODEL_SDC=$(VIEWS_DIR)/$(1)/readback/model_$(3).sdc VIEWS_PORTS=$(VIEWS_DIR)/$(1)/readback/harness_$(3)_$(2).ports \
 	  $$(VIEWS_OPENROAD) flow/scripts/views_harness.tcl)
-	@grep -E '^(VIEWS|FAIL)' $(VIEWS_DIR)/$(1)/logs/readback_harness_$(3).log | tee $$@
+	@grep -E '^(VIEWS|FAIL)' $(VIEWS_DIR)/$(1)/logs/readback_harness_$(3)_$(2).log | tee $$@
 endef
 
 # One hand-off SDC and its readback: $(1) revision, $(2) corner, $(3) mode.
 define views_sdc
-$(VIEWS_DIR)/$(1)/kerrera_rdp_$(3)_$(2).sdc: $(VIEWS_DIR)/$(1)/readback/arrivals_$(2).txt constraints/$(3).sdc \
+$(VIEWS_DIR)/$(1)/kerrera_rdp_$(3)_$(2).sdc: $(VIEWS_DIR)/$(1)/readback/arrivals_$(3)_$(2).txt constraints/$(3).sdc \
   constraints/common.sdc $(VIEWS_$(1)_SDC_$(3)) flow/scripts/views_sdc.py
 	$(PYTHON) flow/scripts/views_sdc.py --mode $(3) --corner $(2) --mode-sdc constraints/$(3).sdc \
 	  --common constraints/common.sdc --arrivals $$< --revision-sdc $(VIEWS_$(1)_SDC_$(3)) \
@@ -153,9 +176,12 @@ endef
 
 $(foreach revision,a b,\
   $(eval $(call views_revision,$(revision),$(VIEWS_$(revision)_SOURCE),$(VIEWS_$(revision)_SPEF_STEM)))\
+  $(foreach mode,$(VIEWS_MODES),$(eval $(call views_mode,$(revision),$(mode))))\
   $(foreach corner,$(VIEWS_CORNERS),\
     $(eval $(call views_corner,$(revision),$(VIEWS_$(revision)_SPEF_STEM),$(corner)))\
-    $(foreach mode,$(VIEWS_MODES),$(eval $(call views_sdc,$(revision),$(corner),$(mode))))))
+    $(foreach mode,$(VIEWS_MODES),\
+      $(eval $(call views_model,$(revision),$(corner),$(mode)))\
+      $(eval $(call views_sdc,$(revision),$(corner),$(mode))))))
 
 .PHONY: views views-clean
 views: views-a views-b
@@ -233,4 +259,16 @@ views-cases:
 	  $(PYTHON) flow/scripts/views_compare.py --tolerance-ps $(VIEWS_TOLERANCE_PS) --out $(VIEWS_CASE_OUT)/compare_bad.txt \
 	    --corner fast $(VIEWS_CASES)/flat_fast.txt $(VIEWS_CASES)/model_fast_two_corners.txt,\
 	  ^FAIL fast: output tx_valid tx_clk max differs)
+	$(call views_case,pg_supply_tied,\
+	  $(PYTHON) flow/scripts/views_pg.py $(VIEWS_CASES)/case.pg.v --logical $(VIEWS_CASES)/case.v --top kr_views_case \
+	    --lef $(KIT_CELL_LEF) --work $(VIEWS_CASE_OUT)/pg_good,\
+	  $(PYTHON) flow/scripts/views_pg.py $(VIEWS_CASES)/case_pg_vdd_on_vss.v --logical $(VIEWS_CASES)/case.v --top kr_views_case \
+	    --lef $(KIT_CELL_LEF) --work $(VIEWS_CASE_OUT)/pg_tied,\
+	  ^FAIL u_out .sg13g2_buf_1.: VDD is on VSS)
+	$(call views_case,pg_supply_open,\
+	  $(PYTHON) flow/scripts/views_pg.py $(VIEWS_CASES)/case.pg.v --logical $(VIEWS_CASES)/case.v --top kr_views_case \
+	    --lef $(KIT_CELL_LEF) --work $(VIEWS_CASE_OUT)/pg_good,\
+	  $(PYTHON) flow/scripts/views_pg.py $(VIEWS_CASES)/case_pg_vdd_open.v --logical $(VIEWS_CASES)/case.v --top kr_views_case \
+	    --lef $(KIT_CELL_LEF) --work $(VIEWS_CASE_OUT)/pg_open,\
+	  ^FAIL FILLER_0_0 .sg13g2_fill_2.: VDD is unconnected)
 	@echo "views-cases: every check passed its good case and failed its bad one"

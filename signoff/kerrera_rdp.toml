@@ -133,3 +133,9 @@ name = "reset_outputs_unreset_irq"
 build = "cp tests/cases/reset_outputs/kerrera_rdp_unknown.v tests/cases/reset_outputs/kerrera_rdp.v"
 command = "rm -rf build/cases/reset_outputs && mkdir -p build/cases && cp -r tests/cases/reset_outputs build/cases && KIT_LIB_SLOW=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib SRAM_DIR=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram python3 flow/checks/reset_outputs.py build/cases/reset_outputs/kerrera_rdp.v"
 says = "X at"
+
+[[fault]]
+name = "views_pg_vdd_on_vss"
+build = "cp tests/cases/views/case_pg_vdd_on_vss.v tests/cases/views/case.pg.v"
+command = "python3 flow/scripts/views_pg.py tests/cases/views/case.pg.v --logical tests/cases/views/case.v --top kr_views_case --lef $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --work build/cases/views_pg"
+says = "FAIL u_out (sg13g2_buf_1): VDD is on VSS"

@@ -1,4 +1,4 @@
-# LIBERTY MODEL OF ONE CORNER
+# LIBERTY MODEL OF ONE MODE AT ONE CORNER
 # Only this corner's libraries and parasitics are loaded. With several corners in one session the
 # model takes the slow corner's clock-to-output at the fast corner too, which hides hold misses.
 set_thread_count $::env(VIEWS_THREADS)
@@ -12,7 +12,7 @@ read_spef $::env(VIEWS_SPEF)
 # arc. Port delays, loads and derates are set aside by write_timing_model itself.
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_MODEL_SDC)
-write_timing_model -library_name kerrera_rdp_$::env(VIEWS_CORNER) -cell_name kerrera_rdp $::env(VIEWS_LIB)
+write_timing_model -library_name [file rootname [file tail $::env(VIEWS_LIB)]] -cell_name kerrera_rdp $::env(VIEWS_LIB)
 
 # MEAN CLOCK ARRIVAL
 # Measured as the sign-off measures it, first from the bare clock pin as the model sees it, then
