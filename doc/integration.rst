@@ -847,11 +847,6 @@ Open items
   (scan_en low with test_mode high) are not a mode of their own.
 * The static drop was measured with the feed points of an assumed chip
   grid (see Supply). Another chip grid needs its own run.
-* Revision B's sign-off configuration cannot bind hclk's hold uncertainty
-  of 0.06 ns, since the locked limits' own hclk entry is the first that
-  matches hclk; four other ways of writing the entry bind nothing either
-  (record tools-hclk-binding). A short own check of the revision B SDCs
-  (flow/checks/revb_sdc.py) holds it instead (signoff/pending).
 * Ten sg13g2_buf_1 cells drive no load in both revisions, nine of them on
   the back-channel bus's second-stage outputs: placement repair buffered
   connections to scan inputs, and the scan stitch stage reconnects every
