@@ -177,7 +177,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/stamps/gds.hash | $(FLOW_DIR)/12_final.odb
 	  > $(FLOW_DIR)/logs/13_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/13_gds.log; exit 1; }
 
 # CHECKS
-BACKEND_CHECKS = clock_skew hold_area utilization scan_shift reset_outputs
+BACKEND_CHECKS = clock_skew hold_area utilization scan_shift reset_outputs unloaded_cells
 
 # It reads the clock pins after the tree and after the finish, so it waits for the finish (under
 # make -j it once ran before the finish and failed on the missing file).
@@ -208,6 +208,15 @@ $(FLOW_DIR)/checks/scan_shift.txt: $(FLOW_DIR)/12_final.odb flow/checks/scan_shi
 $(FLOW_DIR)/checks/reset_outputs.txt: $(FLOW_DIR)/12_final.odb flow/checks/reset_outputs.py
 	@mkdir -p $(@D)
 	$(PYTHON) flow/checks/reset_outputs.py $(FLOW_DIR)/final.v > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv -f $@.new $@
+	@cat $@
+
+$(FLOW_DIR)/checks/unloaded_cells.txt: $(FLOW_DIR)/12_final.odb flow/scripts/output_loads.py flow/checks/unloaded_cells.py
+	@mkdir -p $(@D) $(FLOW_DIR)/logs
+	@rm -f $(FLOW_DIR)/12_final_output_loads.txt
+	$(OPENROAD) -no_init -no_splash -exit -python flow/scripts/output_loads.py $(FLOW_DIR)/12_final.odb $(FLOW_DIR)/12_final_output_loads.txt \
+	  > $(FLOW_DIR)/logs/12_final_output_loads.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/12_final_output_loads.log; exit 1; }
+	$(PYTHON) flow/checks/unloaded_cells.py $(FLOW_DIR)/12_final_output_loads.txt > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	@mv -f $@.new $@
 	@cat $@
 

@@ -115,8 +115,8 @@ $(REVB_DIR)/final.png: $(REVB_DIR)/12_final.odb flow/scripts/picture.py
 
 # CHECKS
 # The ECO's own limits and SDC, then the flow's checks of skew, hold buffers, utilization, outline,
-# pin sides and feed points on revision B.
-REVB_CHECKS = revb_changes revb_sdc clock_skew hold_area utilization power_sources
+# pin sides, feed points and unloaded cells on revision B.
+REVB_CHECKS = revb_changes revb_sdc clock_skew hold_area utilization power_sources unloaded_cells
 
 $(REVB_DIR)/checks/revb_changes.txt: $(REVB_DIR)/12_final.odb flow/checks/revb_changes.py
 	$(call revb_check,$(PYTHON) flow/checks/revb_changes.py $(REVB_DIR)/11_start_cells.txt $(REVB_DIR)/12_final_cells.txt)
@@ -137,6 +137,13 @@ $(REVB_DIR)/checks/power_sources.txt: $(REVB_DIR)/12_final.odb flow/scripts/powe
 	$(call revb_check,$(OPENROAD) -no_init -no_splash -exit -python flow/scripts/power_sources.py $(REVB_DIR)/final.odb $(REVB_DIR)/power.toml \
 	  && cmp $(REVB_DIR)/power.toml signoff/kerrera_rdp.power.toml && echo "PASS feed points as signoff/kerrera_rdp.power.toml")
 
+$(REVB_DIR)/checks/unloaded_cells.txt: $(REVB_DIR)/12_final.odb flow/scripts/output_loads.py flow/checks/unloaded_cells.py
+	@mkdir -p $(REVB_DIR)/logs
+	@rm -f $(REVB_DIR)/12_final_output_loads.txt
+	$(OPENROAD) -no_init -no_splash -exit -python flow/scripts/output_loads.py $(REVB_DIR)/12_final.odb $(REVB_DIR)/12_final_output_loads.txt \
+	  > $(REVB_DIR)/logs/12_final_output_loads.log 2>&1 || { tail -20 $(REVB_DIR)/logs/12_final_output_loads.log; exit 1; }
+	$(call revb_check,$(PYTHON) flow/checks/unloaded_cells.py $(REVB_DIR)/12_final_output_loads.txt)
+
 # Each own check of revision B on its bad inputs, where it must fail: listings in tests/cases/revb
 # that break one limit each, revision A's SDCs and an SDC that loosens hold and the load, and the
 # bad cases of the checks that revision A shares.
@@ -155,6 +162,7 @@ revb-check-cases:
 	  must_fail $(PYTHON) flow/checks/revb_sdc.py $${pair%%:*} $${pair##*:}; \
 	done; \
 	must_fail $(PYTHON) flow/checks/clock_skew.py tests/cases/clock_skew/clock_pins_spread.txt; \
+	must_fail $(PYTHON) flow/checks/unloaded_cells.py tests/cases/unloaded/outputs_unloaded.txt; \
 	mkdir -p build/cases/revb; \
 	for pair in $(REVB_BAD_LAYOUTS); do \
 	  $(OPENROAD) -no_init -no_splash -exit -python tests/cases/layout/make_layout.py tests/cases/layout/$${pair%%:*}.txt \
@@ -164,6 +172,7 @@ revb-check-cases:
 	echo "== the good cases"; \
 	$(PYTHON) flow/checks/revb_changes.py tests/cases/revb/start_cells.txt tests/cases/revb/final_cells.txt || status=1; \
 	$(PYTHON) flow/checks/revb_sdc.py $(REVB_SDC_FUNC) constraints/func.sdc $(REVB_SDC_SHIFT) constraints/shift.sdc || status=1; \
+	$(PYTHON) flow/checks/unloaded_cells.py tests/cases/unloaded/outputs.txt || status=1; \
 	exit $$status
 
 # SIGN-OFF OF REVISION B

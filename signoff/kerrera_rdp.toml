@@ -135,6 +135,12 @@ command = "rm -rf build/cases/reset_outputs && mkdir -p build/cases && cp -r tes
 says = "X at"
 
 [[fault]]
+name = "unloaded_cells_buffer"
+build = "cp tests/cases/unloaded/outputs_unloaded.txt tests/cases/unloaded/outputs.txt"
+command = "python3 flow/checks/unloaded_cells.py tests/cases/unloaded/outputs.txt"
+says = "FAIL unloaded: load_slew11008 (sg13g2_buf_1) drives nothing on X"
+
+[[fault]]
 name = "views_pg_vdd_on_vss"
 build = "cp tests/cases/views/case_pg_vdd_on_vss.v tests/cases/views/case.pg.v"
 command = "python3 flow/scripts/views_pg.py tests/cases/views/case.pg.v --logical tests/cases/views/case.v --top kr_views_case --lef $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --work build/cases/views_pg"

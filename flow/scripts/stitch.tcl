@@ -63,6 +63,7 @@ foreach clock [lsort -unique $::scan_chain_clocks] {
 }
 
 # STITCHING
+set unloaded {}
 set buffer_master [[ord::get_db] findMaster $::env(STITCH_OUTPUT_BUFFER)]
 set report [open $::env(FLOW_DIR)/7_scan_chains.txt w]
 foreach chain [lsort -integer [dict keys $chains]] {
@@ -74,6 +75,14 @@ foreach chain [lsort -integer [dict keys $chains]] {
   set last_y [$core yMax]
   foreach inst $piece {
     set scan_input [$inst findITerm SCD]
+    set old_net [$scan_input getNet]
+    if {$old_net ne "NULL"} {
+      foreach iterm [$old_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend unloaded [[$iterm getInst] getName]
+        }
+      }
+    }
     $scan_input disconnect
     $scan_input connect $previous
     set previous [[$inst findITerm Q] getNet]
@@ -92,6 +101,8 @@ foreach chain [lsort -integer [dict keys $chains]] {
     $iterm disconnect
     if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
       odb::dbInst_destroy $tie
+    } else {
+      lappend unloaded [$tie getName]
     }
   }
   set driver [odb::dbInst_create $block $buffer_master "scan_out_driver_$chain"]
@@ -192,6 +203,65 @@ foreach port [get_ports -filter "direction == input"] {
 
 # LEGALIZATION
 legalize
+
+# UNLOADED CELLS
+# Remove the buffers that placement repair put on the old SCD nets, with their nets and any buffer or
+# inverter that fed only them, because after stitching they drive nothing. This follows the legalizer,
+# as a removal leaves the placement legal, and going first made it swap three pairs of port buffers.
+proc drives_load {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set removed 0
+while {[llength $unloaded]} {
+  set name [lindex $unloaded 0]
+  set unloaded [lrange $unloaded 1 end]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [drives_load $inst]} continue
+  set master [[$inst getMaster] getName]
+  set lib_cell [sta::find_liberty_cell $master]
+  if {$lib_cell eq "NULL" || !([$lib_cell is_buffer] || [$lib_cell is_inverter])} {
+    puts "STITCH: $name ($master) drives nothing but is kept, as it is no buffer or inverter"
+    continue
+  }
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend nets $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  incr removed
+  puts "STITCH: $name ($master) drives nothing and is removed"
+  foreach net $nets {
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend unloaded [[$iterm getInst] getName]
+      }
+    }
+  }
+}
+puts "STITCH: $removed unloaded cells removed"
+
+# CHECKS
 check_placement -verbose
 global_connect
 
