@@ -57,7 +57,8 @@
       "+test=tx_reset",
       "+test=h_reset",
       "+test=ahb",
-      "+test=backchannel"
+      "+test=backchannel",
+      "+test=handover +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -378,6 +378,8 @@ module kerrera_rdp_tb;
   endfunction
 
   // WEST FRAME TRACKER
+  real rx_tail_mark [256];
+  int rx_tail_marks = 0;
   int rx_edges = 0;
   longint rx_cycle = 0;
   bit west_in_frame = 1'b0;
@@ -419,6 +421,10 @@ module kerrera_rdp_tb;
           if (west_cycle == FRAME_CYCLES) begin
             west_in_frame = 1'b0;
             west_complete++;
+            if (rx_tail_marks < 256) begin
+              rx_tail_mark[rx_tail_marks] = $realtime;
+              rx_tail_marks++;
+            end
             if (west_frame < 0) begin
               fail("bench: a frame completed that the case does not list");
             end else begin
@@ -1577,6 +1583,423 @@ module kerrera_rdp_tb;
       fail("backchannel: no idle frames east after the tx resets");
   endtask
 
+  // HAND-OVER RUN
+  localparam int MAX_MARKS = 256;
+  localparam int CTRL_BOUND = 16;                  // hclk cycles from a CTRL write to both link copies
+  localparam int TX_RESET_BOUND = 40;              // tx_clk cycles from a tx release to the tx copy
+  localparam int H_RESET_BOUND = 24;               // hclk cycles from hresetn to the reset value in both copies
+  localparam int READ_LAG = 1024;                  // hclk cycles of the read bound
+
+  int unsigned random_state = 1;
+  int quiet_frame = 18;
+  bit chaos_on = 1'b0;
+
+  // CTRL register value by time, and the times at which the tx copy may lag it
+  real ctrl_time [MAX_MARKS];
+  logic [8:0] ctrl_value [MAX_MARKS];
+  int ctrl_marks = 0;
+  real tx_upset_from [MAX_MARKS];
+  real tx_upset_to [MAX_MARKS];
+  int tx_upsets = 0;
+  real rx_upset_from [MAX_MARKS];
+  real rx_upset_to [MAX_MARKS];
+  int rx_upsets = 0;
+
+  // Counter events at the ports, for the read bound
+  real tx_frame_mark [MAX_MARKS];
+  int tx_frame_marks = 0;
+  real tx_reset_mark [MAX_MARKS];
+  int tx_reset_marks = 0;
+  real rx_reset_mark [MAX_MARKS];
+  int rx_reset_marks = 0;
+  real tx_quiet_since = 0.0;
+  real rx_quiet_since = 0.0;
+  real h_quiet_since = 0.0;
+  real tx_stopped_at = -1.0;
+  real tx_stopped_last = -1.0e12;
+  real rx_pin_changed = 0.0;
+  real tx_pin_changed = 0.0;
+  int bound_checks = 0;
+  int status_checks = 0;
+  int hold_checks = 0;
+
+  function automatic int unsigned next_random(int unsigned span);
+    random_state = random_state * 32'd1664525 + 32'd1013904223;
+    return (random_state >> 8) % span;
+  endfunction
+
+  function automatic void mark_ctrl(logic [8:0] value);
+    if (ctrl_marks < MAX_MARKS) begin
+      ctrl_time[ctrl_marks] = $realtime;
+      ctrl_value[ctrl_marks] = value;
+      ctrl_marks++;
+    end
+  endfunction
+
+  function automatic void mark_upset(bit on_tx, real from, real to);
+    if (on_tx && tx_upsets < MAX_MARKS) begin
+      tx_upset_from[tx_upsets] = from;
+      tx_upset_to[tx_upsets] = to;
+      tx_upsets++;
+    end
+    if (!on_tx && rx_upsets < MAX_MARKS) begin
+      rx_upset_from[rx_upsets] = from;
+      rx_upset_to[rx_upsets] = to;
+      rx_upsets++;
+    end
+  endfunction
+
+  always @(rx_rst_n) begin
+    rx_pin_changed = $realtime;
+    if (!rx_rst_n && rx_reset_marks < MAX_MARKS) begin
+      rx_reset_mark[rx_reset_marks] = $realtime;
+      rx_reset_marks++;
+    end
+    if (rx_rst_n)
+      rx_quiet_since = $realtime;
+  end
+
+  always @(tx_rst_n) begin
+    tx_pin_changed = $realtime;
+    if (!tx_rst_n && tx_reset_marks < MAX_MARKS) begin
+      tx_reset_mark[tx_reset_marks] = $realtime;
+      tx_reset_marks++;
+    end
+    if (tx_rst_n)
+      tx_quiet_since = $realtime;
+  end
+
+  always @(posedge hresetn)
+    h_quiet_since = $realtime;
+
+  always @(posedge tx_clk)
+    if (tx_rst_n && tx_valid === 1'b1 && tx_frame === 1'b1 && tx_frame_marks < MAX_MARKS) begin
+      tx_frame_mark[tx_frame_marks] = $realtime;
+      tx_frame_marks++;
+    end
+
+  // Events up to the limit since the last reset that began before the read
+  function automatic int events_before(bit on_tx, real limit, real read_time);
+    real since;
+    int total;
+    since = -1.0;
+    total = 0;
+    if (on_tx) begin
+      for (int e = 0; e < tx_reset_marks; e++)
+        if (tx_reset_mark[e] <= read_time)
+          since = tx_reset_mark[e];
+      for (int e = 0; e < tx_frame_marks; e++)
+        if (tx_frame_mark[e] > since && tx_frame_mark[e] <= limit)
+          total++;
+    end else begin
+      for (int e = 0; e < rx_reset_marks; e++)
+        if (rx_reset_mark[e] <= read_time)
+          since = rx_reset_mark[e];
+      for (int e = 0; e < rx_tail_marks; e++)
+        if (rx_tail_mark[e] > since && rx_tail_mark[e] <= limit)
+          total++;
+    end
+    return total;
+  endfunction
+
+  // Read bound on RX_FRAMES and TX_FRAMES. A count and its event at the port are some cycles apart,
+  // so both ends get a settle margin.
+  task automatic check_read_bound(input bit on_tx);
+    logic [31:0] value;
+    real address_end;
+    real lag;
+    int low;
+    int high;
+    lag = READ_LAG * h_period;
+    if (on_tx)
+      read_counter(TX_FRAMES, value);
+    else
+      read_counter(RX_FRAMES, value);
+    address_end = $realtime - 1.5 * h_period;
+    if (address_end - h_quiet_since < lag || !hresetn)
+      return;
+    if (on_tx) begin
+      if (!tx_rst_n || address_end - tx_quiet_since < lag || tx_stopped_at >= 0.0
+          || address_end - tx_stopped_last < lag)
+        return;
+      low = events_before(1'b1, address_end - lag - 200 * tx_period, address_end);
+      high = events_before(1'b1, address_end + 200 * tx_period, address_end);
+    end else begin
+      if (!rx_rst_n || address_end - rx_quiet_since < lag)
+        return;
+      low = events_before(1'b0, address_end - lag - SETTLE_CYCLES * rx_period, address_end);
+      high = events_before(1'b0, address_end, address_end);
+    end
+    bound_checks++;
+    if (value < low || value > high)
+      fail($sformatf("handover: %s reads %0d, the read bound gives %0d to %0d",
+                     on_tx ? "TX_FRAMES" : "RX_FRAMES", value, low, high));
+  endtask
+
+  // STATUS follows each pin by two to three hclk cycles, so a pin steady for six cycles must show
+  task automatic check_status();
+    logic [31:0] value;
+    real address_end;
+    bus_read(STATUS, value);
+    address_end = $realtime - 1.5 * h_period;
+    if (address_end - h_quiet_since < 6.0 * h_period)
+      return;
+    if (address_end - rx_pin_changed >= 6.0 * h_period && value[0] !== !rx_rst_n)
+      fail($sformatf("handover: STATUS.RX_RESET reads %b with rx_rst_n %b", value[0], rx_rst_n));
+    if (address_end - tx_pin_changed >= 6.0 * h_period && value[1] !== !tx_rst_n)
+      fail($sformatf("handover: STATUS.TX_RESET reads %b with tx_rst_n %b", value[1], tx_rst_n));
+    if (value[31:2] !== '0)
+      fail($sformatf("handover: STATUS reads %h", value));
+    status_checks++;
+  endtask
+
+  task automatic handover_ctrl_write(logic [31:0] value);
+    logic [31:0] seen;
+    bus_write_read(CTRL, value, seen);
+    mark_ctrl({value[8], 2'b00, value[5:0]});
+    if (seen !== (value & 32'h0000_013F))
+      fail($sformatf("handover: CTRL reads %h right after %h was written", seen, value));
+  endtask
+
+  // Short hresetn, asserted at any point of the cycle and released on a falling edge
+  task automatic handover_h_reset();
+    logic [31:0] value;
+    int cycles;
+    real start;
+    cycles = next_random(3);
+    @(posedge hclk);
+    #(h_period * (0.05 + 0.4 * next_random(100) / 100.0));
+    hresetn = 1'b0;
+    start = $realtime;
+    mark_ctrl(9'h03F);
+    repeat (cycles) @(posedge hclk);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    mark_upset(1'b1, start, $realtime + H_RESET_BOUND * h_period);
+    mark_upset(1'b0, start, $realtime + H_RESET_BOUND * h_period);
+    bus_access(1'b0, CTRL, 3'd2, 32'h0, value);
+    if (value !== 32'h0000_003F)
+      fail($sformatf("handover: CTRL reads %h in the first cycle after hresetn", value));
+    expect_read(IRQ_ENABLE, 32'h0, "handover IRQ_ENABLE after hresetn");
+  endtask
+
+  // North side: CTRL values, snapshot reads, STATUS and hresetn at random points
+  task automatic handover_north();
+    logic [31:0] value;
+    int action;
+    while (chaos_on) begin
+      repeat (10 + next_random(300)) @(negedge hclk);
+      if (!chaos_on)
+        break;
+      #(h_period * next_random(100) / 200.0);
+      action = next_random(16);
+      if (action < 6) begin
+        value = 32'h0000_002F | (next_random(2) << 4) | (next_random(2) << 8);
+        handover_ctrl_write(value);
+      end else if (action < 10) begin
+        check_read_bound(action[0]);
+      end else if (action < 13) begin
+        check_status();
+      end else if (action < 15) begin
+        read_counter(next_random(RX_COUNTERS + TX_COUNTERS), value);
+      end else begin
+        handover_h_reset();
+      end
+    end
+  endtask
+
+  // East side: tx resets, tx_clk stops, and a tx reset that begins while tx_clk is stopped
+  task automatic handover_east();
+    int action;
+    int cycles;
+    real start;
+    while (chaos_on) begin
+      repeat (200 + next_random(3000)) @(posedge tx_clk);
+      if (!chaos_on)
+        break;
+      action = next_random(3);
+      cycles = 1 + next_random(60);
+      start = $realtime;
+      if (action == 0) begin
+        pulse_tx_reset(cycles);
+      end else begin
+        @(negedge tx_clk);
+        #(tx_period * (0.05 + 0.4 * next_random(100) / 100.0));
+        tx_clock_on = 1'b0;
+        tx_stopped_at = $realtime;
+        if (action == 2) begin
+          #(tx_period * next_random(20));
+          tx_rst_n = 1'b0;
+          note_link_reset(1'b1, 1'b0);
+        end
+        #(tx_period * (2 + next_random(200)));
+        tx_clock_on = 1'b1;
+        tx_stopped_last = $realtime;
+        tx_stopped_at = -1.0;
+        if (action == 2) begin
+          repeat (cycles) @(posedge tx_clk);
+          @(negedge tx_clk);
+          tx_rst_n = 1'b1;
+          note_link_reset(1'b1, 1'b1);
+          bc_force = 4;
+        end
+      end
+      mark_upset(1'b1, start, $realtime + TX_RESET_BOUND * tx_period);
+    end
+  endtask
+
+  // CTRL value in force over a whole window, or -1
+  function automatic int ctrl_over(real from, real to);
+    logic [8:0] value;
+    value = 9'h03F;
+    for (int m = 0; m < ctrl_marks; m++) begin
+      if (ctrl_time[m] <= from)
+        value = ctrl_value[m];
+      else if (ctrl_time[m] < to)
+        return -1;
+    end
+    return int'(value);
+  endfunction
+
+  function automatic bit upset_within(bit on_tx, real from, real to);
+    int count;
+    for (int e = 0; e < reset_events; e++)
+      if (reset_on_tx[e] == on_tx && reset_assert_time[e] < to
+          && reset_release_time[e] + TX_RESET_BOUND * (on_tx ? tx_period : rx_period) > from)
+        return 1'b1;
+    count = on_tx ? tx_upsets : rx_upsets;
+    for (int e = 0; e < count; e++) begin
+      if (on_tx && tx_upset_from[e] < to && tx_upset_to[e] > from)
+        return 1'b1;
+      if (!on_tx && rx_upset_from[e] < to && rx_upset_to[e] > from)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // A frame is built while the one before it is sent, so its slots are decided within the frame
+  // period before its start. Frames whose slots all fall under one held CTRL value, past its bound
+  // and clear of tx upsets, carry idle cells only.
+  function automatic void judge_hold();
+    real start;
+    real from;
+    int value;
+    for (int f = 0; f < east_frames && f < MAX_EAST_FRAMES; f++) begin
+      start = east_frame_start[f];
+      from = start - 2.0 * FRAME_CYCLES * tx_period;
+      value = ctrl_over(from - CTRL_BOUND * h_period, start);
+      if (value < 0 || value[8] != 1'b1 || upset_within(1'b1, from, start))
+        continue;
+      hold_checks++;
+      if (east_frame_busy[f] != 0)
+        fail($sformatf("handover: east frame %0d carried %0d cells under CTRL.TX_HOLD", f, east_frame_busy[f]));
+    end
+  endfunction
+
+  // Cells of tunnel 4 whose headers all fall under one CTRL value with TUNNEL_EN[4] clear must not
+  // leave, and no other cell is held to more than order and content until the quiet frames.
+  function automatic void handover_policy();
+    int value;
+    bit forbidden;
+    settle_policy();
+    for (int n = 0; n < cell_total; n++) begin
+      forbidden = expected_tunnel[n] == disabled_tunnel;
+      for (int k = first_frame_of(n); k <= last_frame_of(n); k++) begin
+        if (k < quiet_frame)
+          expected_required[n] = 1'b0;
+        if (!frame_taken[k]) begin
+          forbidden = 1'b0;
+          continue;
+        end
+        value = ctrl_over(frame_start_time[k] - CTRL_BOUND * h_period, frame_end_time[k] + SETTLE_CYCLES * rx_period);
+        if (value < 0 || value[4] != 1'b0
+            || upset_within(1'b0, frame_start_time[k] - CTRL_BOUND * h_period, frame_end_time[k] + SETTLE_CYCLES * rx_period))
+          forbidden = 1'b0;
+      end
+      expected_forbidden[n] = forbidden;
+    end
+  endfunction
+
+  // Many link resets, short hresetn pulses, tx_clk stops and CTRL writes with tunnel 4 and TX_HOLD
+  // changing, then quiet frames that must all arrive and counters that must add up.
+  task automatic run_handover();
+    int offsets [6];
+    int low;
+    int high;
+    int rx_first;
+    longint sum;
+    longint expected_low;
+    longint expected_high;
+    disabled_tunnel = 4;
+    for (int r = 0; r < 6; r++) begin
+      offsets[r] = 40 + next_random(FRAME_CYCLES - 80);
+      schedule_rx_reset(1 + 3 * r - (r == 5), offsets[r]);
+    end
+    $display("handover: rx resets at lines %0d %0d %0d %0d %0d %0d of frames 1 4 7 10 13 15",
+             offsets[0], offsets[1], offsets[2], offsets[3], offsets[4], offsets[5]);
+    mark_upset(1'b0, 0.0, $realtime);
+    mark_upset(1'b1, 0.0, $realtime);
+    chaos_on = 1'b1;
+    play();
+    fork
+      handover_north();
+      handover_east();
+      begin
+        wait_line(case_frame_line[quiet_frame] - 1200);
+        chaos_on = 1'b0;
+      end
+    join
+
+    // Quiet frames, then east held while the queues are settled
+    handover_ctrl_write(32'h0000_003F);
+    enable_restored_time = $realtime;
+    while (!west_done) begin
+      repeat (150) @(negedge hclk);
+      check_read_bound(1'b0);
+      check_read_bound(1'b1);
+      check_status();
+    end
+    wait_rx_cycles(SETTLE_CYCLES);
+    handover_ctrl_write(32'h0000_013F);
+    repeat (5 * FRAME_CYCLES) @(posedge tx_clk);
+    handover_ctrl_write(32'h0000_003F);
+    handover_policy();
+    begin
+      real deadline;
+      deadline = $realtime + 8 * FRAME_CYCLES * tx_period;
+      while ($realtime < deadline && !all_required_out())
+        repeat (256) @(posedge tx_clk);
+      repeat (2 * FRAME_CYCLES) @(posedge tx_clk);
+    end
+    wait_shadows();
+
+    // Every cell of a frame taken since the last rx reset is counted once, and per tunnel
+    // accepted, full and flushed cells (with CELLS_DISABLED for tunnel 4) cover its cells
+    expect_nothing();
+    expect_counter(RX_FRAMES, west_complete, west_complete);
+    for (int n = RX_FRAMES_ABORTED; n <= CELLS_RESERVED; n++)
+      expect_counter(n, 0, 0);
+    expect_counter(CELLS_IDLE_RX, 0, 1);
+    check_counters("handover");
+    rx_first = case_frames - west_complete;
+    for (int k = 0; k < rx_first; k++)
+      if (frame_taken[k] && frame_end_time[k] > rx_reset_mark[rx_reset_marks - 1])
+        fail($sformatf("bench: frame %0d ended after the last rx reset but is not counted after it", k));
+    for (int q = 0; q < 6; q++) begin
+      entries_within(q, rx_first, case_frames - 1, low, high);
+      sum = counter_value[CELLS_IN + q] + counter_value[CELLS_DROP_FULL + q] + counter_value[CELLS_DROP_FLUSH + q];
+      if (q == disabled_tunnel)
+        sum += counter_value[CELLS_DISABLED];
+      if (sum < low || sum > high)
+        fail($sformatf("handover: tunnel %0d counts %0d in, %0d full, %0d flushed for %0d to %0d cells", q,
+                       counter_value[CELLS_IN + q], counter_value[CELLS_DROP_FULL + q], counter_value[CELLS_DROP_FLUSH + q],
+                       low, high));
+    end
+    judge_hold();
+    $display("handover: %0d CTRL marks, %0d tx upsets, %0d rx resets, %0d read-bound checks, %0d STATUS checks, %0d held frames",
+             ctrl_marks, tx_upsets, rx_reset_marks, bound_checks, status_checks, hold_checks);
+  endtask
+
   // MAIN
   real watchdog_ns = 0.0;
 
@@ -1590,7 +2013,11 @@ module kerrera_rdp_tb;
 
   initial begin : main
     real ppm;
+    real h_ppm;
+    int unsigned seed;
     void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed))
+      random_state = seed;
     void'($value$plusargs("period_ns=%f", rx_period));
     idle_pattern = idle_cell();
     for (int t = 0; t < 6; t++) begin
@@ -1611,6 +2038,7 @@ module kerrera_rdp_tb;
 
     // Case and tx_clk offset in ppm
     ppm = 0.0;
+    h_ppm = 0.0;
     strict = 1'b1;
     case (test_name)
       "workload": begin case_name = "workload"; ppm = 200.0; end
@@ -1624,9 +2052,11 @@ module kerrera_rdp_tb;
       "h_reset": begin case_name = "workload"; ppm = 200.0; strict = 1'b0; end
       "ahb": begin case_name = "cells"; ppm = 50.0; end
       "backchannel": begin case_name = "cells"; ppm = -200.0; end
+      "handover": begin case_name = "workload"; ppm = 400.0; h_ppm = -400.0; strict = 1'b0; end
       default: fail({"unknown test ", test_name});
     endcase
     tx_period = rx_period * (1.0 + ppm * 1.0e-6);
+    h_period = h_period * (1.0 + h_ppm * 1.0e-6);
     settings_ready = 1'b1;
     $display("run %s: rx_clk %0.4f ns, tx_clk %0.4f ns, hclk %0.3f ns", test_name, rx_period, tx_period, h_period);
 
@@ -1650,6 +2080,7 @@ module kerrera_rdp_tb;
       "h_reset": run_h_reset();
       "ahb": run_ahb();
       "backchannel": run_backchannel();
+      "handover": run_handover();
       default: ;
     endcase
 
