@@ -63,9 +63,14 @@ ECO_ROUND2_CLOCK_FANOUT = 8
 # CTS_TRIM_STEP.
 ECO_ROUND1_CLOCK_TRIM_SKEW = 0.35
 ECO_ROUND2_CLOCK_TRIM_SKEW = 0.35
-# The third round follows the SRAM clock stage and leaves the tree as that stage made it.
+# The third round follows the SRAM clock stage and leaves the tree as that stage made it. It moves only
+# the cells that it adds or resizes (1: cells that keep their master are held in place, 0: the
+# legalizer may move any cell).
 ECO_ROUND3_CLOCK_FANOUT = 8
 ECO_ROUND3_CLOCK_TRIM_SKEW = 0
+ECO_ROUND1_HOLD_PLACED = 0
+ECO_ROUND2_HOLD_PLACED = 0
+ECO_ROUND3_HOLD_PLACED = 1
 
 # SRAM CLOCK ALIGNMENT
 # After the second round, SRAMs whose routed clock arrives early are delayed to the tree builder's
@@ -150,11 +155,11 @@ $(FLOW_DIR)/11_route.odb: $(FLOW_DIR)/stamps/route.hash | $(FLOW_DIR)/10_groute.
 # which make would pass on to the stamps and so make them depend on the order of the build.
 $(FLOW_DIR)/11_eco.odb: $(FLOW_DIR)/stamps/eco.hash | $(FLOW_DIR)/11_route.odb
 	$(call flow_openroad,11_extract,extract,EXTRACT_FROM=11_route EXTRACT_TO=11_route)
-	$(call flow_openroad,11_eco,eco,ECO_FROM=11_route ECO_TO=11_eco ECO_CLOCK_FANOUT=$(ECO_ROUND1_CLOCK_FANOUT) ECO_CLOCK_TRIM_SKEW=$(ECO_ROUND1_CLOCK_TRIM_SKEW))
+	$(call flow_openroad,11_eco,eco,ECO_FROM=11_route ECO_TO=11_eco ECO_CLOCK_FANOUT=$(ECO_ROUND1_CLOCK_FANOUT) ECO_CLOCK_TRIM_SKEW=$(ECO_ROUND1_CLOCK_TRIM_SKEW) ECO_HOLD_PLACED=$(ECO_ROUND1_HOLD_PLACED))
 
 $(FLOW_DIR)/11_eco2.odb: $(FLOW_DIR)/stamps/eco2.hash | $(FLOW_DIR)/11_eco.odb
 	$(call flow_openroad,11_extract2,extract,EXTRACT_FROM=11_eco EXTRACT_TO=11_eco)
-	$(call flow_openroad,11_eco2,eco,ECO_FROM=11_eco ECO_TO=11_eco2 ECO_CLOCK_FANOUT=$(ECO_ROUND2_CLOCK_FANOUT) ECO_CLOCK_TRIM_SKEW=$(ECO_ROUND2_CLOCK_TRIM_SKEW))
+	$(call flow_openroad,11_eco2,eco,ECO_FROM=11_eco ECO_TO=11_eco2 ECO_CLOCK_FANOUT=$(ECO_ROUND2_CLOCK_FANOUT) ECO_CLOCK_TRIM_SKEW=$(ECO_ROUND2_CLOCK_TRIM_SKEW) ECO_HOLD_PLACED=$(ECO_ROUND2_HOLD_PLACED))
 
 $(FLOW_DIR)/11_eco3.odb: $(FLOW_DIR)/stamps/eco3.hash | $(FLOW_DIR)/11_eco2.odb
 	$(call flow_openroad,11_extract3,extract,EXTRACT_FROM=11_eco2 EXTRACT_TO=11_eco2)
@@ -163,7 +168,7 @@ $(FLOW_DIR)/11_eco3.odb: $(FLOW_DIR)/stamps/eco3.hash | $(FLOW_DIR)/11_eco2.odb
 
 $(FLOW_DIR)/11_eco4.odb: $(FLOW_DIR)/stamps/eco4.hash | $(FLOW_DIR)/11_eco3.odb
 	$(call flow_openroad,11_extract4,extract,EXTRACT_FROM=11_eco3 EXTRACT_TO=11_eco3)
-	$(call flow_openroad,11_eco4,eco,ECO_FROM=11_eco3 ECO_TO=11_eco4 ECO_CLOCK_FANOUT=$(ECO_ROUND3_CLOCK_FANOUT) ECO_CLOCK_TRIM_SKEW=$(ECO_ROUND3_CLOCK_TRIM_SKEW))
+	$(call flow_openroad,11_eco4,eco,ECO_FROM=11_eco3 ECO_TO=11_eco4 ECO_CLOCK_FANOUT=$(ECO_ROUND3_CLOCK_FANOUT) ECO_CLOCK_TRIM_SKEW=$(ECO_ROUND3_CLOCK_TRIM_SKEW) ECO_HOLD_PLACED=$(ECO_ROUND3_HOLD_PLACED))
 
 $(FLOW_DIR)/12_final.odb: $(FLOW_DIR)/stamps/finish.hash | $(FLOW_DIR)/$(FINISH_FROM).odb
 	$(call flow_openroad,12_final,finish)

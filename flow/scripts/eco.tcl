@@ -190,7 +190,25 @@ if {$::env(ECO_CLOCK_FANOUT) > 0} {
 # failing setup paths of the add-compare-select loop, where a buffer on the scan branch costs little.
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations \
   -max_buffer_percent $::env(CTS_REPAIR_HOLD_BUFFER_PERCENT)
+
+# LEGALIZATION
+# With ECO_HOLD_PLACED set, cells that keep their master are held FIRM, so that only new and resized
+# cells move. In route-09 the third round's legalizer moved 192 cells around 12 new ones, and the 333
+# nets routed again under congestion took setup from +0.08 to -3.92 ns.
+set held {}
+if {$::env(ECO_HOLD_PLACED)} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
 legalize
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 
 # Nets whose pins were added, resized or moved lose their wires and are routed again.
 lassign [unroute_changed_cells $before] added changed nets
