@@ -88,55 +88,57 @@ release-a-01).
 
 ## What is not signed off
 
-- Revision B's hold uncertainty on hclk is not judged by the sign-off command. The locked
-  limits' hclk entry (0.04 ns) is the first `[[timing.clock]]` entry that matches hclk, so
-  revision B's hclk entry (0.06 ns) binds nothing: run on revision A's SDCs, `signoff run`
-  fails rx_clk and tx_clk hold uncertainty but passes hclk. Four other ways of writing the
-  entry were tried on route-08 with signoff 1.6d, and none binds (record
-  tools-hclk-binding). The item stays open in signoff/pending with a reason that starts with
-  'tool:', and flow/checks/revb_sdc.py stands in for it: it holds 0.06 ns of hold
-  uncertainty on all three clocks in both modes of revision B's SDCs, and its faults in
-  signoff/kerrera_rdp_eco.toml show it failing on a bad SDC.
-- The hand-off Liberty models cover func mode only, and the physical netlist
-  kerrera_rdp.pg.v is written but not read back (integration notes, Open items).
-- Only func and shift are constrained and signed off; capture cycles (scan_en low with
+- Only func and shift are constrained and signed off. Capture cycles (scan_en low with
   test_mode high) are not a mode of their own.
 - The static IR drop is measured at the feed points of an assumed chip grid (integration
   notes, section Supply).
-- Nine mutants survive the mutant check, and no test was added for them (below).
-- Ten sg13g2_buf_1 cells drive no load in both revisions: the scan stitch stage reconnects
-  the scan inputs that placement repair had buffered and leaves those buffers in place
-  (record route-08).
+- Nine mutants survive the mutant check. The bench's handover run was added for them and
+  catches none, and each line below says why the ports cannot tell it apart.
+- The pg.v read-back checks the supply connections of the netlist, not the layout. LVS
+  compares the layout with the logical netlist.
 
 ## Surviving mutants
 
-The mutant check of signoff-03 (and again of signoff-04, signoff-05, signoff-07 and signoff-11) catches 26 of the 30 mutants drawn over the whole design and
-15 of the 20 in control logic, and a repeat of the check on the same sources leaves the same
-nine. Its proof decided none of them. Each changes either nothing that a port shows or only a
-timing that the interface document leaves free, so we found no test, written from the
-specification, that can catch one, and none was added. They are named here by place and
-change, because their numbers in mutants.csv move between runs.
+The mutant check of signoff-13 catches 26 of the 30 mutants drawn over the whole design and
+15 of the 20 in control logic, as in every sign-off run since signoff-03, and a repeat of the
+check on the same sources leaves the same nine. Its proof decided none of them. They are
+named here by place and change, because their numbers in mutants.csv move between runs.
 
-| Place | Change | Why the ports do not show it |
-|---|---|---|
-| kr_rs_decoder.sv:61, u_rs_decoder.delay_write | stuck at 1 | Between codewords the delay buffer writes word 0 of the next write slot. The next codeword's first pair overwrites that word before the slot is read, and the slot being read is never the write slot. |
-| kr_rs_chien.sv:54, u_rs_decoder.u_chien.lambda_term | not reset | Every Chien search loads the terms from the key equation in its first cycle, and only the cycles of a search use them. |
-| kr_regs_send.sv:34, load of u_ahb_regs.u_tx_ctrl_send | reloads before the acknowledge falls | The sender then also reloads while the tx side still holds its acknowledge, which happens only in or just after a tx reset or a tx_clk stop. The tx copy still takes only written CTRL values within the times of the interface document, and only the moment of its first take after the reset or the stop moves. |
-| kr_clock_gate.sv:16, SCE of u_ahb_regs.u_tx_ctrl_send.u_data_gate | stuck at 1 | The held word then follows CTRL in every hclk cycle, so the tx copy can take a newer CTRL value one hand-over early. The interface document leaves that order free until its bound. In shift mode SCE is high anyway. |
-| kr_cell_queue.sv:252, read_gray of u_queue_e1 | clear condition stuck at 1 | The read side then publishes its cleared pointer as soon as it raises its flush level, not when it clears. The write side has cleared on the flush level by then and takes no cell until the flush ends, and it starts one rx_clk cycle earlier. The interface document gives no time for the end of a flush. |
-| kr_cell_queue.sv:252, read_gray of u_queue_e0 | clear condition inverted | As for u_queue_e1. |
-| kr_sync2.sv:13, u_ahb_regs.u_tx_shadows.u_take.u_req_sync.stage1 | not reset | The synchronizer then leaves hresetn with the request level that it sampled during the reset rather than a cleared one, so the first tx snapshot after hresetn can arrive one hclk cycle earlier, within the read bound. A snapshot that was crossing when hresetn began is still not taken. |
-| kr_cell_queue.sv:244, READ_RUN term of u_queue_c.avail_next | stuck at 1 | Outside READ_RUN the flag is held low by the tx reset, by the flush level, which the read side raises at the first tx_clk edge of a reset, or by the acknowledge. When a wait for the acknowledge ends, the queue has just been emptied. |
-| kr_deinterleaver.sv:242, u_deinterleaver.issue_cw_first | stuck at 0 | The RS decoder and the demultiplexer also count pairs and bytes from reset. Every frame hands over 8 x 128 pairs, or 38 cells, so the counts stand at a codeword and a cell start whenever the flag would be set. |
+Since release 1.1 the bench has a twelfth run, test=handover with seed 1. It plays the
+workload case with tx_clk 400 ppm slow and hclk 400 ppm fast, six rx resets at random points
+of frames 1 to 15, tx resets, tx_clk stops (some with a tx reset that begins while the clock
+is stopped), hresetn pulses of under one to three hclk cycles, CTRL writes that change
+TUNNEL_EN[4] and TX_HOLD, and counter and STATUS reads at random points. It checks the cells
+east for order and content, the CTRL read-back and its reset value in the first cycle after
+hresetn, STATUS against steady reset pins, the read bound on RX_FRAMES and TX_FRAMES, that
+frames decided under a settled TX_HOLD carry idle cells only, that tunnel 4 cells decided
+under a settled TUNNEL_EN[4] of 0 never leave, that every cell of the quiet frames 18 to 23
+leaves east, and that accepted, full, flushed and disabled cells add up per tunnel to the
+cells of the frames taken since the last rx reset. The nine survivors pass this run with
+seeds 1 to 6 (each against release 1.0's mutated design of the check), as well as the
+eleven other runs.
 
-With each of the nine switched on in the mutated design of the check, the eleven bench runs
-give the same east, back-channel and AHB-Lite port traces as without. Runs outside the bench,
-with many link resets, short hresetn pulses, tx_clk stops and CTRL writes at clock offsets up
-to 400 ppm, differed only for the three register mutants, in when a CTRL value or a snapshot
-arrived, and for the two queue mutants, in whether one cell at the end of a flush was counted
-as flushed or taken. Both are free in the interface document, so the bench checks neither.
-Those runs were a scratch testbench that is not kept in the repository, so they cannot be
-repeated from a checkout.
+An assertion on an inner invariant (when the RS delay buffer may write, what the Chien search
+reads in its first cycle, where a codeword starts) cannot stand in for a test here. The
+sign-off's bench may not refer to signals inside the design, and the mutant check mutates
+the RTL as Yosys reads it, without its assertions.
+
+| Place | Change | Test tried | Why the ports do not show it |
+|---|---|---|---|
+| kr_rs_decoder.sv:61, u_rs_decoder.delay_write | stuck at 1 | test=handover, seeds 1 to 6, six rx resets at random points of a frame in each | Between codewords the delay buffer writes word 0 of the next write slot. The next codeword's first pair overwrites that word before the slot is read, and the slot being read is never the write slot. |
+| kr_rs_chien.sv:54, u_rs_decoder.u_chien.lambda_term | not reset | test=handover, seeds 1 to 6, six rx resets at random points of a frame in each | Every Chien search loads the terms from the key equation in its first cycle, and only the cycles of a search use them. |
+| kr_regs_send.sv:34, load of u_ahb_regs.u_tx_ctrl_send | reloads before the acknowledge falls | test=handover, seeds 1 to 6, with tx resets, tx_clk stops, tx resets that begin while tx_clk is stopped and CTRL writes at 400 ppm offsets | The sender then also reloads while the tx side still holds its acknowledge, which happens only in or just after a tx reset or a tx_clk stop. Each reload holds a whole CTRL value, so the tx copy still takes only written values within the bounds of the interface document, and only the moment of its first take after the reset or the stop moves. The interface document leaves that moment free within its bound. |
+| kr_clock_gate.sv:16, SCE of u_ahb_regs.u_tx_ctrl_send.u_data_gate | stuck at 1 | test=handover, seeds 1 to 6, with CTRL writes that change TX_HOLD at random points of the hand-over | The held word then follows CTRL in every hclk cycle, so the tx copy can take a newer CTRL value one hand-over early. The interface document leaves that order free until its bound. In shift mode SCE is high anyway. |
+| kr_cell_queue.sv:252, read_gray of u_queue_e1 | clear condition stuck at 1 | test=handover, seeds 1 to 6, with rx and tx resets, tx resets during a tx_clk stop and the per-tunnel cell sums | The read side then publishes its cleared pointer as soon as it raises its flush level, not when it clears. The write side has cleared on the flush level by then and takes no cell until the flush ends, and it starts one rx_clk cycle earlier. One cell at the end of a flush is then counted in CELLS_IN and sent instead of counted as flushed. The sums still add up, and the interface document gives no time for the end of a flush. |
+| kr_cell_queue.sv:252, read_gray of u_queue_e0 | clear condition inverted | as for u_queue_e1 | As for u_queue_e1. |
+| kr_sync2.sv:13, u_ahb_regs.u_tx_shadows.u_take.u_req_sync.stage1 | not reset | test=handover, seeds 1 to 6, with hresetn pulses of under one to three hclk cycles against tx resets and tx_clk stops, and the read bound on TX_FRAMES | The synchronizer then leaves hresetn with the request level that it sampled during the reset rather than a cleared one, so the first tx snapshot after hresetn can arrive one hclk cycle earlier, within the read bound. A snapshot that was crossing when hresetn began is still not taken. |
+| kr_cell_queue.sv:244, READ_RUN term of u_queue_c.avail_next | stuck at 1 | test=handover, seeds 1 to 6, with tx resets and tx_clk stops against six rx resets, and a tx reset that begins while tx_clk is stopped | Outside READ_RUN the flag is held low by the tx reset, by the flush level, which the read side raises at the first tx_clk edge of a reset, or by the acknowledge. When a wait for the acknowledge ends, the queue has just been emptied. |
+| kr_deinterleaver.sv:242, u_deinterleaver.issue_cw_first | stuck at 0 | test=handover, seeds 1 to 6, with rx resets at random points of a frame, each released just before a strobe | The RS decoder and the demultiplexer also count pairs and bytes from reset. Every frame hands over 8 x 128 pairs, or 38 cells, so the counts stand at a codeword and a cell start whenever the flag would be set. |
+
+In the handover run the three register mutants change only when a CTRL value or a snapshot
+arrives, and the two queue mutants change only whether one cell at the end of a flush is
+counted as flushed or taken. Both are free in the interface document, so the bench checks
+neither, and checks the bounds, orders and sums around them instead.
 
 ## Tools
 
