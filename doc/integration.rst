@@ -18,17 +18,19 @@ routed layout for tighter hold and transition limits. It keeps revision A's
 outline, pins, clock trees, flops and SRAMs, so everything below holds for
 both unless the section on revisions says otherwise.
 
-Revision A's figures come from run route-08, the layout that ``make
-signoff`` built from a clean checkout of commit c1825ca (release 1.0) and an
+Revision A's figures come from run route-10, the layout that ``make
+signoff`` built from a clean checkout of commit 3d64ce7 (release 1.1) and an
 empty build folder, from its database and final report, from its sign-off
-run signoff-11, and from run views-a on route-08. Revision B's figures come
-from run revb-08, its ECO on route-08 in the same make, from its sign-off
-run signoff-12, and from run views-b on it. Both view runs were made by
-``make views`` in the same checkout after that make. The outline, pins,
-first cells, supply straps and back-channel wire were measured by
+run signoff-13, and from run views-a on route-10. Revision B's figures come
+from run revb-10, its ECO on route-10 in the same make, from its sign-off
+run signoff-14, and from run views-b on it. Both view runs were made in the
+same checkout while that make ran. The outline, pins, first cells, supply
+straps and back-channel wire were measured by
 flow/scripts/integration_figures.py, the script of ``make
-integration-figures``, on route-08's and revb-08's final databases. Figures
-of other runs name their run.
+integration-figures``, on route-10's and revb-10's final databases. Except
+for the back-channel wire, it gives the same figures as on route-08 and
+revb-08 (release 1.0), which the tables below name. Figures of other runs
+name their run.
 
 Outline
 -------
@@ -199,8 +201,8 @@ crossings. flow/scripts/power_sources.py writes them from the routed
 database into signoff/kerrera_rdp.power.toml, and ``make signoff`` stops when
 the file that it writes differs from the committed one.
 
-On route-03, route-04, revb-04, route-07, revb-07, route-08 and revb-08 the
-script gives exactly the committed file, 231 VDD and 220 VSS feed points.
+On route-03, route-04, revb-04, route-07, revb-07, route-08, revb-08,
+route-10 and revb-10 the script gives exactly the committed file, 231 VDD and 220 VSS feed points.
 
 A chip grid with another pitch or offset gives other feed points. Its
 values then go into power_sources.py, and the drop below must be measured
@@ -226,13 +228,13 @@ hardened partition of its own, so the 3% is not divided further.
      - VSS
      - Run
    * - Static drop, typical corner, workload, revision A
-     - 0.175% (2.10 mV)
-     - 0.202% (2.42 mV)
-     - signoff-11 (route-08)
+     - 0.176% (2.12 mV)
+     - 0.215% (2.58 mV)
+     - signoff-13 (route-10)
    * - Power, typical corner, workload, revision A
-     - 96.03 mW
+     - 96.07 mW
      -
-     - signoff-11 (route-08)
+     - signoff-13 (route-10)
    * - Static drop, typical corner, workload, revision B
      - 0.175% (2.10 mV)
      - 0.197% (2.37 mV)
@@ -260,8 +262,7 @@ The mean arrival is the mean clock latency from the pin to our registers
 pin, extracted parasitics and the 5% derates. The hand-off SDCs carry these
 values. The Liberty models see the bare pin without the driving cell, which
 gives the smaller figure in brackets. The table gives run views-a on
-route-08 (its arrivals files and hand-off SDCs), the same figures as views-a
-on route-07.
+route-10 (its arrivals files and hand-off SDCs).
 
 .. list-table::
    :header-rows: 1
@@ -276,30 +277,30 @@ on route-07.
    * - rx_clk
      - west
      - 8.331 ns
-     - 2.970 (2.805) ns
-     - 1.895 (1.801) ns
-     - 1.302 (1.252) ns
+     - 2.976 (2.800) ns
+     - 1.900 (1.800) ns
+     - 1.305 (1.253) ns
    * - tx_clk
      - east
      - 8.331 ns
-     - 2.756 (2.642) ns
-     - 1.761 (1.697) ns
-     - 1.218 (1.182) ns
+     - 2.754 (2.637) ns
+     - 1.760 (1.694) ns
+     - 1.217 (1.181) ns
    * - hclk
      - north
      - 16.666 ns
-     - 1.222 (1.040) ns
-     - 0.781 (0.676) ns
-     - 0.524 (0.466) ns
+     - 1.225 (1.040) ns
+     - 0.782 (0.675) ns
+     - 0.525 (0.466) ns
 
 Both link clocks are constrained at their fastest, 120 MHz plus 200 ppm. The
 corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
 -40 C, with the SRAMs' fast view at -55 C).
 
 The project's skew check (flow/checks/clock_skew.py) on the final report of
-route-08 (as on route-07) reads the spread of register and SRAM clock arrivals below. Every
+route-10 reads the spread of register and SRAM clock arrivals below. Every
 clock is within the 0.6 ns at both corners. The SRAM clocks arrive before
-the register mean, as planned, except one rx_clk SRAM pin 0.037 ns after
+the register mean, as planned, except one rx_clk SRAM pin 0.010 ns after
 it, within the spread. On route-03, without the SRAM clock stage, routing
 had left five tx_clk SRAMs before the earliest register and the tx_clk
 spread at 0.693 ns (record route-04).
@@ -316,20 +317,20 @@ spread at 0.693 ns (record route-04).
      - SRAM clocks
    * - rx_clk
      - 4,496
-     - 2.906 to 3.373 ns
-     - 0.467 ns
+     - 2.906 to 3.375 ns
+     - 0.469 ns
      - 0.205 ns
-     - 0.213 ns early to 0.037 ns late
+     - 0.219 ns early to 0.010 ns late
    * - tx_clk
      - 2,036
-     - 2.672 to 3.092 ns
-     - 0.419 ns
-     - 0.219 ns
-     - 0.071 to 0.222 ns early
+     - 2.675 to 3.124 ns
+     - 0.449 ns
+     - 0.217 ns
+     - 0.032 to 0.217 ns early
    * - hclk
      - 1,200
-     - 1.005 to 1.372 ns
-     - 0.367 ns
+     - 1.008 to 1.386 ns
+     - 0.378 ns
      - 0.154 ns
      -
 
@@ -386,53 +387,92 @@ with an sg13g2_buf_4 driving it and every output with a 25 fF load, so a
 larger load needs a buffer on the chip's side. The revision's maximum
 transition (1.5 ns in A, 1.0 ns in B) holds at our pins too.
 
-The table below gives the block's own side of each port group as the Liberty
-models state it, against the clock pin. Setup and hold are the worst over
-the group's pins, and clock to output is the latest and the earliest. It was
-taken from views-a on route-07. The flat timing of views-a on route-08 gives
-the same input figures to the picosecond and the output figures within
-1.2 ps, and its models are within 2.2 ps of that flat timing; its Liberty
-files were not read for this table.
+The tables below give the block's own side of each port group as the Liberty
+models state it, against the clock pin, for func mode and for shift mode.
+Setup and hold are the worst over the group's pins, and clock to output is
+the latest and the earliest. They are taken from the harness figures of
+views-a on route-10 by flow/scripts/views_port_table.py. The models are
+within 2.2 ps of the flat timing in both modes.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 14 14 14
 
-   * - Ports (views-a on route-07)
+   * - Ports, func (views-a on route-10)
      - Figure
      - Slow
      - Typical
      - Fast
    * - rx_symbols, rx_valid, rx_frame
      - setup, hold
-     - -1.634, 2.037 ns
-     - -1.092, 1.317 ns
-     - -0.791, 0.935 ns
+     - -1.632, 2.033 ns
+     - -1.092, 1.316 ns
+     - -0.792, 0.937 ns
    * - bc_in_data, bc_in_valid, bc_in_last
      - setup, hold
-     - -1.018, 1.910 ns
-     - -0.633, 1.258 ns
-     - -0.437, 0.914 ns
+     - -1.027, 1.878 ns
+     - -0.641, 1.236 ns
+     - -0.444, 0.903 ns
    * - AHB-Lite inputs
      - setup, hold
-     - 5.930, 0.370 ns
-     - 3.392, 0.255 ns
-     - 1.980, 0.200 ns
+     - 5.948, 0.387 ns
+     - 3.400, 0.265 ns
+     - 1.985, 0.206 ns
    * - tx_symbols, tx_valid, tx_frame
      - clock to output
-     - 3.129 to 3.488 ns
-     - 1.994 to 2.195 ns
-     - 1.378 to 1.494 ns
+     - 3.130 to 3.531 ns
+     - 2.000 to 2.221 ns
+     - 1.382 to 1.509 ns
    * - bc_out_data, bc_out_valid, bc_out_last
      - clock to output
-     - 3.341 to 4.305 ns
-     - 2.130 to 2.690 ns
-     - 1.465 to 1.827 ns
+     - 3.331 to 4.344 ns
+     - 2.125 to 2.689 ns
+     - 1.467 to 1.818 ns
    * - hrdata, hreadyout, hresp, irq
      - clock to output
-     - 1.430 to 1.586 ns
-     - 0.913 to 1.003 ns
-     - 0.633 to 0.686 ns
+     - 1.432 to 1.580 ns
+     - 0.914 to 0.999 ns
+     - 0.633 to 0.683 ns
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 14 14 14
+
+   * - Ports, shift (views-a on route-10)
+     - Figure
+     - Slow
+     - Typical
+     - Fast
+   * - scan_in, chains 0 to 4 (rx_clk)
+     - setup, hold
+     - -1.458, 2.049 ns
+     - -0.982, 1.317 ns
+     - -0.715, 0.931 ns
+   * - scan_in, chains 5 and 6 (tx_clk)
+     - setup, hold
+     - -1.618, 2.020 ns
+     - -1.049, 1.298 ns
+     - -0.742, 0.924 ns
+   * - scan_in, chain 7 (hclk)
+     - setup, hold
+     - -0.452, 0.569 ns
+     - -0.307, 0.373 ns
+     - -0.234, 0.280 ns
+   * - scan_out, chains 0 to 4 (rx_clk)
+     - clock to output
+     - 3.937 to 4.535 ns
+     - 2.529 to 2.889 ns
+     - 1.736 to 1.987 ns
+   * - scan_out, chains 5 and 6 (tx_clk)
+     - clock to output
+     - 3.461 to 4.511 ns
+     - 2.227 to 2.868 ns
+     - 1.552 to 1.954 ns
+   * - scan_out, chain 7 (hclk)
+     - clock to output
+     - 1.920 to 2.021 ns
+     - 1.222 to 1.284 ns
+     - 0.828 to 0.865 ns
 
 A negative setup means that data may reach the pin after the clock edge
 reaches the clock pin, because the tree delays the capturing registers.
@@ -533,19 +573,18 @@ the tx domain is in reset.
 The bus crosses the block in the tx channel, between the middle and north
 SRAM strips, and its east-west wires share Metal5 with the grid's straps.
 
-In route-08 both register stages were placed at the west end of the tx
-channel (x = 485 to 1,101 um), so the east port segment is the long one.
-Segment lengths are summed over the 130 bits and their buffers. Nine
-sg13g2_buf_1 cells on second-stage outputs drive nothing: the placement
-repair buffered each flop's output to the next flop's scan input, and
-stitching the chains by location then moved those scan inputs elsewhere
-(see Open items).
+In route-10, as in route-08, both register stages were placed at the west
+end of the tx channel (x = 485 to 1,101 um), so the east port segment is
+the long one. Segment lengths are summed over the 130 bits and their
+buffers. Every net of the three segments has a load. In route-08 nine
+sg13g2_buf_1 cells on second-stage outputs drove nothing, which the scan
+stitch stage now removes.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 16 16 16 18
 
-   * - Segment (route-08)
+   * - Segment (route-10)
      - Nets
      - Wire
      - On Metal5
@@ -553,22 +592,23 @@ stitching the chains by location then moved those scan inputs elsewhere
    * - bc_in pins to stage 1
      - 448
      - 334.8 mm
-     - 69%
-     - 29%
+     - 71%
+     - 28%
    * - stage 1 to stage 2
      - 136
      - 8.6 mm
-     - 12%
-     - 47%
+     - 14%
+     - 45%
    * - stage 2 to bc_out pins
-     - 279
-     - 100.1 mm
-     - 67%
+     - 270
+     - 100.0 mm
+     - 68%
      - 26%
 
-In revb-08 the first two segments are the same. The ECO buffered the long
-bc_out nets for the 1.0 ns transition limit, so the third segment has 395
-nets and 101.1 mm of wire, 56% on Metal5 and 37% on Metal3.
+In revb-10 the first segment is the same, and the second has one more net
+(137). The ECO buffered the long bc_out nets for the 1.0 ns transition
+limit, so the third segment has 384 nets and 101.3 mm of wire, 56% on
+Metal5 and 37% on Metal3.
 
 Hand-off views
 --------------
@@ -638,48 +678,54 @@ kerrera_rdp.pg.v may add to kerrera_rdp.v, and VDD and VSS the only nets.
 among them a netlist with one instance's VDD on VSS and one with a VDD pin
 left open.
 
-Run views-a on route-08 (``make views VIEWS_THREADS=4`` in the checkout
-of commit c1825ca that built route-08 and revb-08, after its ``make
-signoff``; both revisions took 11 min 21 s, 681 s, from 15:54:55 on
-2026-12-22) gave the results below. The finish stage renames the ECO
-rounds' clock-trim buffers and their nets, whose names began with a digit,
-before the netlists are written.
+Run views-a on route-10 (``make views-a VIEWS_THREADS=4`` in the checkout
+of commit 3d64ce7 that built route-10 and revb-10, started once route-10
+was finished, beside that checkout's ``make signoff``; 173 s) gave the
+results below. views-b on revb-10 followed once revb-10 was finished
+(175 s). The finish stage renames the ECO rounds' clock-trim buffers and
+their nets, whose names began with a digit, before the netlists are
+written.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 18 52
 
-   * - Step (views-a on route-08)
+   * - Step (views-a on route-10)
      - Time
      - Result
    * - abstract and netlists
-     - 7.6 s
-     - written, 71,116 instances in the logical netlist
+     - 8.5 s
+     - written, 71,130 instances in the logical netlist
    * - Liberty models and arrivals
-     - 41.8, 45.7, 48.0 s
-     - written at slow, typical and fast, each in a session of its own
+     - 49 to 54 s each
+     - func and shift at slow, typical and fast, each in a session of
+       its own
    * - GDS
-     - 2.3 s
+     - 2.1 s
      - top cell kerrera_rdp, 423 signal and 2 supply pins, 0 problems
    * - abstract and model in the harness
-     - 0.4 to 0.6 s a corner
+     - 0.4 to 1.1 s a model
      - linked as one instance, 423 signal pins agree, 780 figures
    * - logical netlist under the harness
-     - 2.7 s
-     - 71,116 instances of 49 cells linked, no physical cell
+     - 2.4 s
+     - 71,130 instances of 49 cells linked, no physical cell
+   * - physical netlist (pg.v)
+     - 39.8 s
+     - 247,376 instances of 54 cells read by Yosys, 494,763 supply pins
+       on VDD or VSS, 0 problems; 71,130 logical instances and 71,635
+       nets as in the logical netlist
    * - SPEF annotation and flat timing
-     - 23.2, 25.4, 23.3 s
-     - every net with a load annotated at each corner (310 drivers reach
-       no load)
+     - 27 to 30 s each
+     - every net with a load annotated at each corner in both modes
    * - Liberty against flat timing
      -
      - 201 input and 189 output arcs at each corner, largest difference
-       2.2 ps against the tolerance of 5 ps
+       2.2 ps in func and in shift against the tolerance of 5 ps
    * - hand-off SDCs
-     - 19 to 21 s each
+     - 20 to 22 s each
      - read back for func and shift at each corner, mean arrivals as
-       written (rx_clk 2.970, tx_clk 2.756, hclk 1.222 ns at slow), worst
-       func slack +0.080 ns setup and +0.125 ns hold at slow, +0.052 ns
+       written (rx_clk 2.976, tx_clk 2.754, hclk 1.225 ns at slow), worst
+       func slack +0.159 ns setup and +0.084 ns hold at slow, +0.050 ns
        hold at fast
 
 Each Liberty model holds one cell, kerrera_rdp, with the setup and hold of
@@ -758,29 +804,29 @@ models, SPEFs and netlists differ from revision A's in the added delay cells
 and buffers. Its port figures and mean clock arrivals must be taken from its
 own views, since a repaired net near a port or a clock pin can move them.
 
-Revision B was built from route-08 in run revb-08, in two repair rounds,
-each on the extraction of the layout before it. Its ECO added 524 buffers,
-66 delay cells and 75 antenna diodes and resized none (665 changes), moved
+Revision B was built from route-10 in run revb-10, in two repair rounds,
+each on the extraction of the layout before it. Its ECO added 521 buffers,
+63 delay cells and 51 antenna diodes and resized none (635 changes), moved
 no other cell, and left every register, SRAM and clock cell as it was. Each
 net with a pin over 0.75 ns at a round's start got a buffer beside its
 driver, so that the nets rerouted beside it could not take it over 1.0 ns.
-It meets setup (+0.20 ns) and hold at 0.06 ns (func +0.09 ns slow, +0.03 ns
-fast; shift +0.13 and +0.03 ns), and no pin exceeds 1.0 ns at either corner.
-Its own checks give hold buffers 1.27%, utilization 52.31% and skew 0.468,
-0.421 and 0.370 ns (rx_clk, tx_clk, hclk). revb-07, the same ECO on
-route-07, gave the same figures.
+It meets setup (+0.09 ns) and hold at 0.06 ns (func +0.08 ns slow, +0.03 ns
+fast; shift +0.11 and +0.03 ns), and no pin exceeds 1.0 ns at either corner.
+Its own checks give hold buffers 1.30%, utilization 52.31% and skew 0.469,
+0.450 and 0.376 ns (rx_clk, tx_clk, hclk).
 
-Run views-b on revb-08 (in the same ``make views``) passed every
-read-back: the GDS with 423 signal and 2 supply pins, 71,706 instances
-linked under the harness, every loaded net annotated at each corner, the
-Liberty models within 2.0 ps of the flat timing at each corner, and the
-hand-off SDCs with mean arrivals of 2.965 ns (rx_clk), 2.767 ns (tx_clk)
-and 1.223 ns (hclk) at the slow corner. Their worst func slacks are
-+0.195 ns setup and +0.093 ns hold at slow, and +0.031 ns hold at fast with
-the 0.06 ns uncertainty. Its Liberty area is 4,686,565 um2.
+Run views-b on revb-10 passed every read-back: the GDS with 423 signal and
+2 supply pins, 71,714 instances linked under the harness, the physical
+netlist with 247,631 instances and every supply pin on VDD or VSS, every
+loaded net annotated at each corner, the Liberty models within 2.0 ps
+(func) and 2.1 ps (shift) of the flat timing, and the hand-off SDCs with
+mean arrivals of 2.977 ns (rx_clk), 2.758 ns (tx_clk) and 1.225 ns (hclk)
+at the slow corner. Their worst func slacks are +0.091 ns setup and
++0.075 ns hold at slow, and +0.046 ns hold at fast with the 0.06 ns
+uncertainty.
 
-The final report of route-08 counts what the ECO must mend. At the slow
-corner 358 pins exceed 1.0 ns of transition, and no endpoint at either
+The final report of route-10 counts what the ECO must mend. At the slow
+corner 376 pins exceed 1.0 ns of transition, and no endpoint at either
 corner has less than +0.020 ns of hold slack.
 
 Rebuilding
@@ -847,9 +893,3 @@ Open items
   (scan_en low with test_mode high) are not a mode of their own.
 * The static drop was measured with the feed points of an assumed chip
   grid (see Supply). Another chip grid needs its own run.
-* Ten sg13g2_buf_1 cells drive no load in both revisions, nine of them on
-  the back-channel bus's second-stage outputs: placement repair buffered
-  connections to scan inputs, and the scan stitch stage reconnects every
-  scan input and leaves those buffers in place (record route-08). They
-  pass equivalence, DRC and LVS, and add 73 um2 (ten cells of 7.26 um2) and their input
-  load.

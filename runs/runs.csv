@@ -42,3 +42,7 @@ signoff-11,RTL 53347 cells (sorted synthesis),sign-off of route-08 with --record
 signoff-12,route-08 final,sign-off of revb-08 with --record in make signoff of c1825ca (SIGNOFF PASS),0.195,0.000,0.031,0,pass,1168550
 release-a-05,RTL 53347 cells (sorted synthesis),release run of route-08 after the record in make signoff of c1825ca (SIGNOFF PASS),0.080,0.000,0.052,0,pass,1159458
 release-b-05,route-08 final,release run of revb-08 after the record in make signoff of c1825ca (SIGNOFF PASS),0.195,0.000,0.031,0,pass,1168550
+route-09,RTL 53347 cells (sorted synthesis),d209a34 from empty in make signoff (stopped after the flow: setup missed after ECO round 3); GDS,-3.92,-3.92,0.05,0,0,1159269
+route-10,RTL 53347 cells (sorted synthesis),3d64ce7 from empty in make signoff (release 1.1); GDS,0.16,0.00,0.05,0,0,1159269
+revb-10,route-10 final,revision B ECO in make signoff of 3d64ce7 (635 changes; 0 pins over 1.0 ns),0.09,0.00,0.03,0,0,1167860
+signoff-13,RTL 53347 cells (sorted synthesis),sign-off of route-10 with --record in make signoff of 3d64ce7 (SIGNOFF PASS),0.159,0.000,0.050,0,pass,1159944

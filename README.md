@@ -8,9 +8,9 @@ that cross from rx_clk to tx_clk, and encodes them again onto the east port at f
 register stages. An AHB-Lite slave on hclk holds control, status and counters. The block is
 built flat with the kit's standard cells and eleven two-port SRAMs.
 
-![Routed layout](runs/route-08.png)
+![Routed layout](runs/route-10.png)
 
-The picture shows revision A as routed in run route-08, without its fill: the three SRAM
+The picture shows revision A as routed in run route-10, without its fill: the three SRAM
 strips, the decoders (orange) at the west end of the rx channel, the tx channel under the
 north strip, and the middle gap through which every wire between the channels passes.
 
@@ -26,65 +26,73 @@ Two revisions are delivered, and either fits the same place in the chip.
 
 ## Status
 
-**Release 1.0 is commit c1825ca.** One `make -k -j4 signoff SIGNOFF_RECORD=--record` in a
-clean checkout of that commit with an empty build folder, started at 13:02:24 on 2026-12-22,
+**Release 1.1 is commit 3d64ce7.** One `make -k -j4 signoff SIGNOFF_RECORD=--record` in a
+clean checkout of that commit with an empty build folder, started at 22:56:16 on 2026-12-22,
 rebuilt both revisions to their GDS, ran both sign-off runs with `--record`, every own check of
-both revisions and then both release runs, and ended without error after 2 h 52 min (10,328 s) (record
-release-1.0):
+both revisions and then both release runs (record release-1.1). `make views` ran on the same
+build.
 
-- Revision A is run route-08 (its flow took 1 h 9 min). Its sign-off run signoff-11 gives
+- Revision A is run route-10 (its flow took 1 h 16 min). Its sign-off run signoff-13 gives
   SIGNOFF PASS (30 checks, DRC and LVS among them) and every own check passes. Setup
-  +0.080 ns, hold +0.052 ns at the fast corner, add-compare-select loops +0.17 ns
-  (u_viterbi_a) and +0.32 ns (u_viterbi_b).
-- Revision B is run revb-08, the ECO on route-08 (38 min 46 s): 665 cells added, none
-  resized, no other cell moved. Its sign-off run signoff-12 gives SIGNOFF PASS (31 checks,
-  DRC, LVS, equivalence with revision A's netlist and the frozen table among them) and every
-  own check passes. Setup +0.195 ns, hold +0.031 ns at 0.06 ns uncertainty, 0 pins over
-  1.0 ns.
-- Release runs, each after its revision's recorded run: release-a-05 (31 checks) and
-  release-b-05 (32 checks) give SIGNOFF PASS with `--release`, record among them.
+  +0.159 ns, hold +0.050 ns at the fast corner, add-compare-select loops +0.38 ns
+  (u_viterbi_a) and +0.45 ns (u_viterbi_b).
+- Revision B is run revb-10, the ECO on route-10 (35 min): 635 cells added, none resized, no
+  other cell moved. Its sign-off run signoff-14 and both release runs had not ended when this was written, and their cells below read 'pending'.
 
-Synthesis writes the same netlist in every run since commit a269a32, and every figure of
-route-08, revb-08, signoff-11 and signoff-12 equals that of route-07, revb-07, signoff-07 and
-signoff-08, the make of commit 4388a98 (records route-08, revb-08 and
-flow-07-reproducible-synthesis).
+What changed since release 1.0 (commit c1825ca, records release-1.0, route-08, revb-08):
+
+- Revision B is judged against its own locked limits (signoff/kerrera_rdp_eco.limits.toml),
+  so the sign-off binds its 0.06 ns hold uncertainty on hclk as on rx_clk and tx_clk. The
+  earlier 'tool:' row was a fault of the configuration, not of the command: revision A's
+  locked hclk entry came first (record tools-hclk-binding). signoff/pending is empty.
+- The scan stitch stage removes the ten buffers that it left without a load in release 1.0,
+  and the own check unloaded_cells stops on any cell whose outputs drive nothing.
+- The third ECO round moves only the cells that it adds or resizes. The first make of this
+  release, without that change, missed setup by 3.92 ns after a rerouted net took a detour
+  (record route-09).
+- The bench has a twelfth run, test=handover, for the surviving mutants (below).
+- The hand-off views add a shift-mode Liberty model at each corner, and kerrera_rdp.pg.v is
+  read back with its supply pins.
 
 ## Targets
 
-Figures are from the runs named in the table (records in runs/), all of commit c1825ca and
-the make above: revision A is route-08, judged by signoff-11; revision B is revb-08, judged by
-signoff-12. Sign-off timing uses extracted parasitics with 12% more or less capacitance at the
-slow and fast corners, and 5% OCV.
+Figures are from the runs named in the table (records in runs/), all of commit 3d64ce7 and
+the make above: revision A is route-10, judged by signoff-13; revision B is revb-10, judged by
+signoff-14. Sign-off timing uses extracted parasitics with 12% more or less capacitance at the
+slow and fast corners, and 5% OCV. Release 1.0's figures are in records signoff-11 and
+signoff-12.
 
 | Target | Specification | Revision A | Revision B | Runs |
 |---|---|---|---|---|
-| Throughput | 12 bits per rx_clk cycle | 12.0 | 12.0 | signoff-11, signoff-12 (bench) |
-| Setup, both modes, every corner | met | +0.080 ns | +0.195 ns | signoff-11, signoff-12 |
-| Hold, both modes, every corner | met with 0.04 ns (A), 0.06 ns (B) uncertainty | +0.052 ns (fast corner) | +0.031 ns (fast corner) | signoff-11, signoff-12 |
-| Add-compare-select loops | met | +0.17 / +0.32 ns | +0.29 / +0.47 ns | route-08, revb-08 (flow's reports) |
-| Transition | 1.5 ns (A), 1.0 ns (B) | 0 pins over, worst 0.424 ns | 0 pins over, worst 0.883 ns | signoff-11, signoff-12 |
-| Fanout, capacitance, clock-pin slew at typical | 8, Liberty, 150 ps | pass, clock pins 123 ps | pass, clock pins 118 ps | signoff-11, signoff-12 |
-| Skew within each domain | 0.6 ns | rx_clk 0.467, tx_clk 0.419, hclk 0.367 ns | rx_clk 0.468, tx_clk 0.421, hclk 0.370 ns | route-08, revb-08 (flow/checks/clock_skew.py) |
-| Port registers near the mean clock arrival | 500 ps | worst 0.185 ns | worst 0.184 ns | signoff-11, signoff-12 |
-| Hold buffers | under 8% of cell area | 1.19% | 1.27% | route-08, revb-08 (flow/checks/hold_area.py) |
-| Utilization | 52% | 52.14% | 52.31% | route-08, revb-08 (flow/checks/utilization.py) |
-| Outline | 2:1 die, 5.16 to 5.30 mm2 | 3,250.80 x 1,625.40 um, aspect 2.0000, 5.284 mm2 | same | route-08, revb-08 |
-| Pin sides | AHB-Lite and scan north, rx west, tx east | met | met | route-08, revb-08 |
-| Static IR drop | 3% on each rail | VDD 0.175%, VSS 0.202% (2.42 mV) | VDD 0.175%, VSS 0.197% (2.37 mV) | signoff-11, signoff-12 |
-| Power at typical, workload | under 150 mW planned | 96.03 mW | 96.28 mW | signoff-11, signoff-12 |
-| DRC, LVS, routing, antennas | clean | pass (DRC 2,971 s, LVS 778 s) | pass (DRC 2,978 s, LVS 759 s) | signoff-11, signoff-12 |
-| Equivalence with the synthesized netlist | proved | proved | proved | signoff-11, signoff-12 |
-| Scan shift through all 8 chains | passes | 7,732 flops, 0 bits wrong | not run (same flops and chains) | route-08 (flow/checks/scan_shift.py) |
-| No unknown control output after reset | passes | 68 samples of 7 outputs | not run (same logic) | route-08 (flow/checks/reset_outputs.py) |
-| ECO size | at most 1,500 cells added or resized, no other cell moved over 10 um | | 665 changes (524 buffers, 66 delay cells, 75 diodes); largest move of another cell 0 um | revb-08 (flow/checks/revb_changes.py) |
-| Cells after synthesis | about 33,000 planned | 53,347 (52,525 at freeze, before the netlist order was fixed) | same netlist | route-08, route-03 |
-| Line and branch coverage | 90% | 99.78% of lines, 98.50% of branches | same RTL | signoff-11 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 86.7% of 30, 75% of 20 | same RTL | signoff-11 |
+| Throughput | 12 bits per rx_clk cycle | 12.0 | 12.0 | signoff-13, signoff-14 (bench) |
+| Setup, both modes, every corner | met | +0.159 ns | pending | signoff-13, signoff-14 |
+| Hold, both modes, every corner | met with 0.04 ns (A), 0.06 ns (B) uncertainty | +0.050 ns (fast corner) | pending (fast corner) | signoff-13, signoff-14 |
+| Add-compare-select loops | met | +0.38 / +0.45 ns | +0.23 / +0.39 ns | route-10, revb-10 (flow's reports) |
+| Transition | 1.5 ns (A), 1.0 ns (B) | 0 pins over, worst 0.486 ns | pending | signoff-13, signoff-14 |
+| Fanout, capacitance, clock-pin slew at typical | 8, Liberty, 150 ps | pass, clock pins 137 ps | pending | signoff-13, signoff-14 |
+| Skew within each domain | 0.6 ns | rx_clk 0.469, tx_clk 0.449, hclk 0.378 ns | rx_clk 0.469, tx_clk 0.450, hclk 0.376 ns | route-10, revb-10 (flow/checks/clock_skew.py) |
+| Port registers near the mean clock arrival | 500 ps | worst 0.187 ns | pending | signoff-13, signoff-14 |
+| Hold buffers | under 8% of cell area | 1.22% | 1.30% | route-10, revb-10 (flow/checks/hold_area.py) |
+| Utilization | 52% | 52.15% | 52.31% | route-10, revb-10 (flow/checks/utilization.py) |
+| Outline | 2:1 die, 5.16 to 5.30 mm2 | 3,250.80 x 1,625.40 um, aspect 2.0000, 5.284 mm2 | same | route-10, revb-10 |
+| Pin sides | AHB-Lite and scan north, rx west, tx east | met | met | route-10, revb-10 |
+| Static IR drop | 3% on each rail | VDD 0.176%, VSS 0.215% (2.58 mV) | pending | signoff-13, signoff-14 |
+| Power at typical, workload | under 150 mW planned | 96.07 mW | pending | signoff-13, signoff-14 |
+| DRC, LVS, routing, antennas | clean | pass (DRC 3,170 s, LVS 847 s) | pending | signoff-13, signoff-14 |
+| Equivalence with the synthesized netlist | proved | proved | pending | signoff-13, signoff-14 |
+| Scan shift through all 8 chains | passes | 7,732 flops, 0 bits wrong | not run (same flops and chains) | route-10 (flow/checks/scan_shift.py) |
+| No unknown control output after reset | passes | 68 samples of 7 outputs | not run (same logic) | route-10 (flow/checks/reset_outputs.py) |
+| No cell whose outputs drive nothing | none | 0 of 71,130 | 0 of 71,714 | route-10, revb-10 (flow/checks/unloaded_cells.py) |
+| ECO size | at most 1,500 cells added or resized, no other cell moved over 10 um | | 635 changes (521 buffers, 63 delay cells, 51 diodes); largest move of another cell 0 um | revb-10 (flow/checks/revb_changes.py) |
+| Revision B's exposure on revision A | | 376 pins over 1.0 ns, 0 hold endpoints under +0.020 ns (route-08: 358 and 0) | | route-10 (final report) |
+| Cells after synthesis | about 33,000 planned | 53,347 | same netlist | route-10 |
+| Line and branch coverage | 90% | 99.78% of lines, 98.68% of branches | same RTL | signoff-13 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 86.7% of 30, 75% of 20 | same RTL | signoff-13 |
 
-Earlier layouts stay recorded in runs/: route-07 and revb-07 (commit 4388a98, the same
-figures, judged by signoff-07 to signoff-10 and release-a-02 to release-b-04), and route-04
-and revb-04 (commit 509f0fe, before the netlist order was fixed, signoff-05 and
-release-a-01).
+Earlier layouts stay recorded in runs/: route-08 and revb-08 (release 1.0, commit c1825ca,
+judged by signoff-11, signoff-12, release-a-05 and release-b-05), route-07 and revb-07
+(commit 4388a98), and route-04 and revb-04 (commit 509f0fe). Release 1.0 still builds from its
+own commit.
 
 ## What is not signed off
 
@@ -168,13 +176,13 @@ Other targets:
 | `make flow-place`, `make flow-check` | the flow to global placement and its floorplan check |
 | `make early` | `signoff run --early` on the placed database |
 | `make flow-gds` | revision A: every stage to the routed, repaired and filled layout and its GDS, with two ECO rounds on the routed database, the SRAM clock stage and a third ECO round |
-| `make flow-backend-checks` | revision A's own checks of skew, hold-buffer area, utilization, outline and pin sides, scan shift and four-state reset |
+| `make flow-backend-checks` | revision A's own checks of skew, hold-buffer area, utilization, outline and pin sides, scan shift, four-state reset and unloaded cells |
 | `make revb` | revision B: the ECO on revision A's finished database, to its GDS |
 | `make signoff-a`, `make signoff-b` | one revision's sign-off run and own checks (hours, outside CI); `make -k -j4 signoff-a signoff-b` runs both in one make |
 | `make release` | `signoff run --release` on both revisions |
 | `make signoff` | both revisions to their GDS, both sign-off runs, every own check and both release runs; `make -k -j4 signoff SIGNOFF_RECORD=--record` from an empty folder took 2 h 52 min (10,328 s) at commit c1825ca (record release-1.0) |
 | `make integration-figures` | the outline, pins, first cells, supply straps and back-channel wire of both finished layouts, as the integration notes give them |
-| `make views` | the hand-off views of both revisions (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC), each read back |
+| `make views` | the hand-off views of both revisions (GDS, LEF, Liberty of func and shift modes at three corners, netlists, SPEF, SDC), each read back, pg.v with its supply pins |
 | `make power-sources` | writes the IR-drop feed points of signoff/kerrera_rdp.power.toml from the final database |
 
 ## Layout of the repository
