@@ -847,12 +847,12 @@ Both revisions build from a clean checkout with the installed tools.
        (another revision A folder can be given with REVA_DIR)
    * - ``make signoff-a``
      - revision A's sign-off run and its own checks: skew, hold-buffer
-       area, utilization, outline, pin sides, scan shift, four-state reset
-       and the feed points against the committed power file
+       area, utilization, outline, pin sides, scan shift, four-state reset,
+       unloaded cells and the feed points against the committed power file
    * - ``make signoff-b``
      - revision B's sign-off run and its own checks: the ECO's change count
        and moves, its SDCs, skew, hold-buffer area, utilization, outline,
-       pin sides and feed points
+       pin sides, feed points and unloaded cells
    * - ``make release``
      - ``signoff run --release`` on both revisions
    * - ``make signoff``

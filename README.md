@@ -37,7 +37,12 @@ build.
   +0.159 ns, hold +0.050 ns at the fast corner, add-compare-select loops +0.38 ns
   (u_viterbi_a) and +0.45 ns (u_viterbi_b).
 - Revision B is run revb-10, the ECO on route-10 (35 min): 635 cells added, none resized, no
-  other cell moved. Its sign-off run signoff-14 and both release runs had not ended when this was written, and their cells below read 'pending'.
+  other cell moved. Its sign-off run signoff-14, against revision B's own locked limits, gives SIGNOFF PASS
+  (31 checks, DRC, LVS, equivalence with revision A's netlist and the frozen table among them)
+  and every own check passes. Setup +0.091 ns, hold +0.028 ns at 0.06 ns uncertainty on
+  every clock, 0 pins over 1.0 ns.
+- The release runs: release-a-06 gives SIGNOFF PASS with `--release` (31 checks, record
+  among them). release-b-06 had not ended when this was written.
 
 What changed since release 1.0 (commit c1825ca, records release-1.0, route-08, revb-08):
 
@@ -65,21 +70,21 @@ signoff-12.
 | Target | Specification | Revision A | Revision B | Runs |
 |---|---|---|---|---|
 | Throughput | 12 bits per rx_clk cycle | 12.0 | 12.0 | signoff-13, signoff-14 (bench) |
-| Setup, both modes, every corner | met | +0.159 ns | pending | signoff-13, signoff-14 |
-| Hold, both modes, every corner | met with 0.04 ns (A), 0.06 ns (B) uncertainty | +0.050 ns (fast corner) | pending (fast corner) | signoff-13, signoff-14 |
+| Setup, both modes, every corner | met | +0.159 ns | +0.091 ns | signoff-13, signoff-14 |
+| Hold, both modes, every corner | met with 0.04 ns (A), 0.06 ns (B) uncertainty | +0.050 ns (fast corner) | +0.028 ns (fast corner) | signoff-13, signoff-14 |
 | Add-compare-select loops | met | +0.38 / +0.45 ns | +0.23 / +0.39 ns | route-10, revb-10 (flow's reports) |
-| Transition | 1.5 ns (A), 1.0 ns (B) | 0 pins over, worst 0.486 ns | pending | signoff-13, signoff-14 |
-| Fanout, capacitance, clock-pin slew at typical | 8, Liberty, 150 ps | pass, clock pins 137 ps | pending | signoff-13, signoff-14 |
+| Transition | 1.5 ns (A), 1.0 ns (B) | 0 pins over, worst 0.486 ns | 0 pins over, worst 0.491 ns | signoff-13, signoff-14 |
+| Fanout, capacitance, clock-pin slew at typical | 8, Liberty, 150 ps | pass, clock pins 137 ps | pass, clock pins 131 ps | signoff-13, signoff-14 |
 | Skew within each domain | 0.6 ns | rx_clk 0.469, tx_clk 0.449, hclk 0.378 ns | rx_clk 0.469, tx_clk 0.450, hclk 0.376 ns | route-10, revb-10 (flow/checks/clock_skew.py) |
-| Port registers near the mean clock arrival | 500 ps | worst 0.187 ns | pending | signoff-13, signoff-14 |
+| Port registers near the mean clock arrival | 500 ps | worst 0.187 ns | worst 0.187 ns | signoff-13, signoff-14 |
 | Hold buffers | under 8% of cell area | 1.22% | 1.30% | route-10, revb-10 (flow/checks/hold_area.py) |
 | Utilization | 52% | 52.15% | 52.31% | route-10, revb-10 (flow/checks/utilization.py) |
 | Outline | 2:1 die, 5.16 to 5.30 mm2 | 3,250.80 x 1,625.40 um, aspect 2.0000, 5.284 mm2 | same | route-10, revb-10 |
 | Pin sides | AHB-Lite and scan north, rx west, tx east | met | met | route-10, revb-10 |
-| Static IR drop | 3% on each rail | VDD 0.176%, VSS 0.215% (2.58 mV) | pending | signoff-13, signoff-14 |
-| Power at typical, workload | under 150 mW planned | 96.07 mW | pending | signoff-13, signoff-14 |
-| DRC, LVS, routing, antennas | clean | pass (DRC 3,170 s, LVS 847 s) | pending | signoff-13, signoff-14 |
-| Equivalence with the synthesized netlist | proved | proved | pending | signoff-13, signoff-14 |
+| Static IR drop | 3% on each rail | VDD 0.176%, VSS 0.215% (2.58 mV) | VDD 0.176%, VSS 0.204% (2.45 mV) | signoff-13, signoff-14 |
+| Power at typical, workload | under 150 mW planned | 96.07 mW | 96.32 mW | signoff-13, signoff-14 |
+| DRC, LVS, routing, antennas | clean | pass (DRC 3,170 s, LVS 847 s) | pass (DRC 3,073 s, LVS 850 s) | signoff-13, signoff-14 |
+| Equivalence with the synthesized netlist | proved | proved | proved | signoff-13, signoff-14 |
 | Scan shift through all 8 chains | passes | 7,732 flops, 0 bits wrong | not run (same flops and chains) | route-10 (flow/checks/scan_shift.py) |
 | No unknown control output after reset | passes | 68 samples of 7 outputs | not run (same logic) | route-10 (flow/checks/reset_outputs.py) |
 | No cell whose outputs drive nothing | none | 0 of 71,130 | 0 of 71,714 | route-10, revb-10 (flow/checks/unloaded_cells.py) |
