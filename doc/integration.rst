@@ -865,14 +865,14 @@ Both revisions build from a clean checkout with the installed tools.
      - the hand-off views of both revisions, each read back
 
 From an empty build folder, ``make -k -j4 signoff SIGNOFF_RECORD=--record``
-at commit c1825ca took 2 h 52 min (10,328 s) on this machine, within one
-six-hour window: revision A's flow 1 h 9 min (route-08), revision B's ECO
-39 min (revb-08) beside revision A's sign-off run of 50 min (signoff-11),
-revision B's sign-off run 50 min (signoff-12), and the release runs 12 and
-14 min (release-a-05, release-b-05). With SIGNOFF_RECORD set, each release
+at commit 3d64ce7 took 2 h 57 min (10,609 s) on this machine, within one
+six-hour window: revision A's flow 1 h 16 min (route-10), revision B's ECO
+35 min (revb-10) beside revision A's sign-off run of 53 min (signoff-13),
+revision B's sign-off run 51 min (signoff-14), and the release runs 13 and
+13 min (release-a-06, release-b-06). With SIGNOFF_RECORD set, each release
 run waits for its revision's recorded run, since a release run compares
-its figures with runs/signoff.csv. The same make at commit 4388a98, with
-other runs on the machine, took 3 h 10 min (record release-1.0). Run only
+its figures with runs/signoff.csv. The same make at commit c1825ca took
+2 h 52 min (record release-1.0). Run only
 one make at a time in a build folder: two makes that check the same stage's
 inputs at once can both rewrite its stamp, and the stage then runs again.
 

@@ -48,3 +48,4 @@ revb-10,route-10 final,revision B ECO in make signoff of 3d64ce7 (635 changes; 0
 signoff-13,RTL 53347 cells (sorted synthesis),sign-off of route-10 with --record in make signoff of 3d64ce7 (SIGNOFF PASS),0.159,0.000,0.050,0,pass,1159944
 signoff-14,route-10 final,sign-off of revb-10 with --record in make signoff of 3d64ce7 against revision B's own locked limits (SIGNOFF PASS),0.091,0.000,0.028,0,pass,1168813
 release-a-06,RTL 53347 cells (sorted synthesis),release run of route-10 after the record in make signoff of 3d64ce7 (SIGNOFF PASS),0.159,0.000,0.050,0,pass,1159944
+release-b-06,route-10 final,release run of revb-10 after the record in make signoff of 3d64ce7 (SIGNOFF PASS),0.091,0.000,0.028,0,pass,1168813

@@ -29,8 +29,8 @@ Two revisions are delivered, and either fits the same place in the chip.
 **Release 1.1 is commit 3d64ce7.** One `make -k -j4 signoff SIGNOFF_RECORD=--record` in a
 clean checkout of that commit with an empty build folder, started at 22:56:16 on 2026-12-22,
 rebuilt both revisions to their GDS, ran both sign-off runs with `--record`, every own check of
-both revisions and then both release runs (record release-1.1). `make views` ran on the same
-build.
+both revisions and then both release runs (record release-1.1). `make views-a` and `make
+views-b` ran in the same checkout beside it, and every view was read back.
 
 - Revision A is run route-10 (its flow took 1 h 16 min). Its sign-off run signoff-13 gives
   SIGNOFF PASS (30 checks, DRC and LVS among them) and every own check passes. Setup
@@ -41,8 +41,9 @@ build.
   (31 checks, DRC, LVS, equivalence with revision A's netlist and the frozen table among them)
   and every own check passes. Setup +0.091 ns, hold +0.028 ns at 0.06 ns uncertainty on
   every clock, 0 pins over 1.0 ns.
-- The release runs: release-a-06 gives SIGNOFF PASS with `--release` (31 checks, record
-  among them). release-b-06 had not ended when this was written.
+- Release runs, each after its revision's recorded run: release-a-06 (31 checks) and
+  release-b-06 (32 checks) give SIGNOFF PASS with `--release`, record among them. The make
+  ended without error after 2 h 57 min (10,609 s).
 
 What changed since release 1.0 (commit c1825ca, records release-1.0, route-08, revb-08):
 
@@ -185,7 +186,7 @@ Other targets:
 | `make revb` | revision B: the ECO on revision A's finished database, to its GDS |
 | `make signoff-a`, `make signoff-b` | one revision's sign-off run and own checks (hours, outside CI); `make -k -j4 signoff-a signoff-b` runs both in one make |
 | `make release` | `signoff run --release` on both revisions |
-| `make signoff` | both revisions to their GDS, both sign-off runs, every own check and both release runs; `make -k -j4 signoff SIGNOFF_RECORD=--record` from an empty folder took 2 h 52 min (10,328 s) at commit c1825ca (record release-1.0) |
+| `make signoff` | both revisions to their GDS, both sign-off runs, every own check and both release runs; `make -k -j4 signoff SIGNOFF_RECORD=--record` from an empty folder took 2 h 57 min (10,609 s) at commit 3d64ce7 (record release-1.1) |
 | `make integration-figures` | the outline, pins, first cells, supply straps and back-channel wire of both finished layouts, as the integration notes give them |
 | `make views` | the hand-off views of both revisions (GDS, LEF, Liberty of func and shift modes at three corners, netlists, SPEF, SDC), each read back, pg.v with its supply pins |
 | `make power-sources` | writes the IR-drop feed points of signoff/kerrera_rdp.power.toml from the final database |
