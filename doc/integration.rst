@@ -524,6 +524,35 @@ hresetn is timed like any other AHB-Lite input, by recovery and removal
 against the 7.5 ns budget. In test_mode the two link synchronizers pass
 their pins straight through.
 
+Bring-up
+--------
+
+The block leaves hresetn with CTRL at 0x0000_013F: every tunnel enabled and
+TX_HOLD set (change CR-1 in the interface document). The west port queues
+cells from the first frame, but the east port sends only idle cells until
+software clears TX_HOLD. After hresetn, alone or with the link resets,
+software must therefore:
+
+#. read ID to tell the layout's metal revision, which ID[7:0] counts
+   (0x4B52_0100 for the base layers of release 1.1, 0x4B52_0101 with
+   CR-1);
+#. clear IRQ_STATUS and set IRQ_ENABLE as needed;
+#. write CTRL with TX_HOLD clear and TUNNEL_EN as required (0x0000_003F
+   enables every tunnel).
+
+Cells queued while TX_HOLD was set then leave first, in order within each
+tunnel. A queue that fills before the write drops further cells of its
+tunnel and counts them in CELLS_DROP_FULL[q]. With a fully loaded link in
+one tunnel, a video or Ethernet queue (39 cells) fills in about 11.7 us and
+the control queue (19 cells) in about 5.7 us, at 38 cells per 1,362
+cycles of 8.33 ns.
+
+An hresetn alone, such as a fabric reset, therefore stops the east
+traffic. Cell slots decided more than 24 hclk cycles after it ends carry
+idle cells until software writes CTRL again. A reset of tx_rst_n alone
+needs no write, because the tx domain holds only until the register's value
+arrives, within 40 tx_clk cycles.
+
 Scan
 ----
 

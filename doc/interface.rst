@@ -286,12 +286,12 @@ Register map
    * - 0x000
      - ID
      - RO
-     - 0x4B52_0100
-     -
+     - 0x4B52_0101
+     - [7:0] metal revision
    * - 0x004
      - CTRL
      - RW
-     - 0x0000_003F
+     - 0x0000_013F
      - [5:0] TUNNEL_EN, [8] TX_HOLD
    * - 0x008
      - STATUS
@@ -319,10 +319,22 @@ Register map
      - 0 after a tx reset
      - 32-bit count
 
+ID[7:0] counts metal revisions of the layout. It reads 0x00 in the base
+layers and 0x01 with change CR-1 (section Changes), so software can tell the
+two apart.
+
 TUNNEL_EN bit t enables tunnel t (0 to 5). A cell of a disabled tunnel is
 dropped at the west port and counted in CELLS_DISABLED. Cells already queued
 still leave. With TX_HOLD set the east port sends only idle cells and the
-queues keep their cells.
+queues keep their cells. When TX_HOLD is cleared, every cell queued while it
+was set leaves east, in order within its tunnel. A queue that fills while
+TX_HOLD is set drops further cells of its tunnel and counts them in
+CELLS_DROP_FULL[q].
+
+TX_HOLD is set from reset, so after hresetn, alone or with the link resets,
+the east port sends only idle cells until software writes CTRL with TX_HOLD
+clear. TUNNEL_EN resets to all ones, so the west port queues the cells of
+every tunnel in the meantime.
 
 STATUS shows each link reset pin asserted. The bits are rx_rst_n and tx_rst_n
 seen through a two-flop synchronizer in hclk, so they follow a pin by two to
@@ -386,12 +398,22 @@ or a value that was written to CTRL, and it changes as a whole word.
    * - reset of one link domain
      - 40 cycles of that domain's clock after its reset pin rises
    * - hresetn alone
-     - 24 hclk cycles after hresetn rises (the value is then 0x3F)
+     - 24 hclk cycles after hresetn rises (the value is then 0x13F)
 
 A link domain in reset, and after its reset until its copy arrives, uses the
-reset value 0x3F (every tunnel enabled, TX_HOLD clear). During and after
-hresetn alone the link domains keep the old value until the reset value
-arrives. These times hold while the link clock runs.
+reset value 0x13F (every tunnel enabled, TX_HOLD set). These times hold
+while the link clock runs.
+
+* After tx_rst_n alone the tx domain holds the east port until the
+  register's value arrives, at most 40 tx_clk cycles after tx_rst_n rises.
+  It never sends a cell before it knows TX_HOLD. Cell slots decided after
+  that time follow the register.
+* After rx_rst_n alone the rx domain enables every tunnel until the
+  register's value arrives, at most 40 rx_clk cycles after rx_rst_n rises.
+* During and after hresetn alone the link domains keep the old value until
+  the reset value arrives. Cell slots decided up to 24 hclk cycles after
+  hresetn rises may still follow the old TX_HOLD, and every slot decided
+  after that carries an idle cell until software clears TX_HOLD.
 
 Counters
 --------
@@ -548,21 +570,24 @@ slave.
    * - rx_rst_n
      - The frame in progress is dropped. The decoders, deinterleaver, RS
        decoder and demultiplexer are cleared, and the rx counters read 0 once
-       refreshed. The rx copy of CTRL returns to 0x3F. Each queue's read side
-       finishes the cell it is sending, then the queue is emptied through the
-       flush handshake. The tx side goes on with idle cells and its counters
-       keep counting.
+       refreshed. The rx copy of CTRL returns to 0x13F, of which the rx
+       domain uses only TUNNEL_EN. Each queue's read side finishes the cell
+       it is sending, then the queue is emptied through the flush handshake.
+       The tx side goes on with idle cells and its counters keep counting.
    * - tx_rst_n
      - tx_valid, tx_frame, bc_out_valid and bc_out_last are held low, the
        transmit pipeline is cleared and the tx counters are reset. Each
        queue's write side finishes or drops the cell it is writing, empties
        the queue, and drops and counts cells in CELLS_DROP_FLUSH[q] until the
        read side has acknowledged after the reset. No cell queued before the
-       reset leaves east.
+       reset leaves east. The tx copy of CTRL returns to 0x13F, so the east
+       port sends only idle cells until the register's value arrives.
    * - hresetn
      - CTRL, IRQ_STATUS and IRQ_ENABLE return to their reset values and the
-       shadows to 0. The link domains keep forwarding traffic and counting,
-       and take the CTRL reset value within the time given above.
+       shadows to 0. The link domains keep counting and take the CTRL reset
+       value within the time given above. From then on the west port still
+       queues cells of every tunnel, and the east port sends only idle cells
+       until software clears TX_HOLD.
 
 No port takes a transfer while the logic behind it is in reset. The first
 transfer after a reset is taken as follows.
@@ -652,3 +677,44 @@ all three clocks run at 40 ns. The RTL declares scan_in and ties scan_out low,
 and the flow stitches eight chains, each on one clock only. The clock gates
 take scan_en on their test input, and every SRAM's memory enables are held
 low while scan_en is high, so a shift never writes or reads an SRAM.
+
+Changes
+-------
+
+CR-1. TX_HOLD set from reset, and the metal revision in ID
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A block that has just been reset must never forward cells east before
+software has configured it. Before CR-1, CTRL and both link copies reset to
+0x3F, so the east port forwarded cells from reset, and after tx_rst_n alone
+the tx domain could send cells before it had the register's value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Register or copy
+     - Release 1.1
+     - CR-1
+   * - CTRL, reset value
+     - 0x0000_003F
+     - 0x0000_013F
+   * - rx and tx copies of CTRL, reset value
+     - 0x3F
+     - 0x13F
+   * - ID
+     - 0x4B52_0100
+     - 0x4B52_0101
+
+* After hresetn, alone or with the link resets, the east port sends only
+  idle cells and the queues keep their cells until software clears TX_HOLD
+  by a CTRL write.
+* After tx_rst_n alone the tx domain holds until the register's value
+  arrives, at most 40 tx_clk cycles after tx_rst_n rises.
+* The rx domain still uses only TUNNEL_EN of its copy, which resets to all
+  ones as before.
+* The times in Control words in the link domains are unchanged.
+
+Release 1.1 (commit 3d64ce7) and the base layers of its layout have the
+earlier values. The layout is to take CR-1 as a metal-only ECO on spare
+cells, and ID[7:0] tells the two apart.

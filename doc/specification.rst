@@ -381,6 +381,50 @@ clocks at 40 ns). There is full scan with eight chains, each on one clock only
 and stitched by placement location. Clock gates take scan_en on their test
 input. In test_mode each reset synchronizer passes its pin straight through.
 
+Control word crossing
+~~~~~~~~~~~~~~~~~~~~~
+
+CTRL reaches each link domain through kr_regs_send in hclk and kr_regs_take
+in the link clock. The sender lowers req_n together with a newly held word,
+raises it again when it sees the acknowledge, and keeps it high for
+GUARD = 4 hclk cycles before it lowers it with the next word. Each side sees
+the other's level through a two-stage synchronizer (kr_sync2), and the
+receiver takes the word in the cycle after it sees req_n low. A link domain
+in reset holds its acknowledge high and uses the reset value of CTRL
+(0x13F, change CR-1).
+
+The interface document allows 40 tx_clk cycles from the rise of tx_rst_n
+until the tx copy holds the register's value. The worst case is a short
+pulse on tx_rst_n, because the sender must first see the acknowledge that
+the reset raised and then wait out its guard time. With t one tx_clk period
+and h one hclk period (about 2t), counted from the rise of tx_rst_n:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Latest
+   * - the sender sees the raised acknowledge after its synchronizer and
+       raises req_n on the next hclk edge
+     - 3h
+   * - the receiver, out of reset from the third tx_clk edge, sees req_n
+       high and lowers the acknowledge on the next edge
+     - 3h + 3t
+   * - the sender sees the acknowledge low and lowers req_n with the word,
+       no earlier than GUARD cycles after it raised req_n
+     - max(6h + 3t, 8h) = 8h
+   * - the receiver sees req_n low and takes the word
+     - 8h + 3t, about 19t
+
+After a reset of three hclk cycles or more, req_n is already high and the
+guard time has passed, so the acknowledge falls on the fifth tx_clk edge and
+the word arrives within 8t + 3h, about 14t. The 40 cycles therefore leave a
+margin of 21 cycles. The same steps bound the rx domain after rx_rst_n,
+which enters reset two rx_clk edges after its pin falls. Until the word
+arrives the tx domain sends only idle cells, since TX_HOLD is set in the
+reset value.
+
 Queue flush
 ~~~~~~~~~~~
 
@@ -561,3 +605,29 @@ and moves no other cell by more than 10 um, so revision A leaves free sites
 beside its cells. It keeps setup met, is proved equivalent to the unchanged
 RTL, and has its own sign-off configuration, kerrera_rdp_eco. Hold buffers
 stay under 8% of the cell area in both revisions.
+
+Changes
+-------
+
+CR-1. TX_HOLD set from reset, and the metal revision in ID
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A freshly reset block must never forward cells east before software has
+configured it, and software must be able to tell the changed layout from
+the base.
+
+* CTRL resets to 0x0000_013F (was 0x0000_003F), so TX_HOLD is set from
+  reset. The rx and tx copies of the control word reset to 0x13F as well.
+  After hresetn, alone or with the link resets, the east port sends only
+  idle cells and the queues keep their cells until a CTRL write clears
+  TX_HOLD. After tx_rst_n alone the tx domain holds until the register's
+  value arrives through the crossing, within the 40 tx_clk cycles derived
+  in Control word crossing. The rx domain uses only TUNNEL_EN, as before.
+* ID reads 0x4B52_0101 (was 0x4B52_0100). Its low byte counts metal
+  revisions.
+
+Both values are parameters of kerrera_rdp, CTRL_RESET (32'h0000_013F) and
+ID_VALUE (32'h4B52_0101), passed to kr_ahb_regs. Release 1.1 (commit
+3d64ce7) has the earlier values, and so do the base layers of its layout,
+which is to take CR-1 as a metal-only ECO on spare cells. The interface
+document, section Changes, gives the registers and resets that change.

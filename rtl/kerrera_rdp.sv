@@ -1,6 +1,11 @@
 // Link repeater datapath: west decoder, tunnel queues, east encoder and the back-channel stages.
 module kerrera_rdp #(
-  parameter int SURVIVOR_DEPTH = 24
+  parameter int SURVIVOR_DEPTH = 24,
+  // Reset value of CTRL and the value that ID reads (change CR-1: TX_HOLD set from reset, and
+  // the ID's low byte counts metal revisions). The base layers were built with 32'h0000_003F
+  // and 32'h4B52_0100.
+  parameter logic [31:0] CTRL_RESET = 32'h0000_013F,
+  parameter logic [31:0] ID_VALUE = 32'h4B52_0101
 ) (
   // WEST PORT
   input  logic         rx_clk,
@@ -75,7 +80,10 @@ module kerrera_rdp #(
   logic [31:0] rx_ctrl;
   logic [31:0] tx_ctrl;
 
-  kr_ahb_regs u_ahb_regs (
+  kr_ahb_regs #(
+    .CTRL_RESET(CTRL_RESET),
+    .ID_VALUE(ID_VALUE)
+  ) u_ahb_regs (
     .hclk(hclk),
     .hresetn(hresetn),
     .hsel(hsel),

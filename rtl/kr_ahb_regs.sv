@@ -1,5 +1,8 @@
 // AHB-Lite register block for control, status, interrupt and the link counters.
-module kr_ahb_regs (
+module kr_ahb_regs #(
+  parameter logic [31:0] CTRL_RESET = 32'h0000_013F,  // CTRL and both link-domain copies
+  parameter logic [31:0] ID_VALUE = 32'h4B52_0101
+) (
   input  logic        hclk,
   input  logic        hresetn,
   input  logic        hsel,
@@ -29,8 +32,7 @@ module kr_ahb_regs (
   input  logic        scan_en
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4B52_0100;
-  localparam logic [6:0]  CTRL_RESET = 7'h3F;             // {TX_HOLD, TUNNEL_EN}
+  localparam logic [6:0]  CTRL_RESET_WORD = {CTRL_RESET[8], CTRL_RESET[5:0]};  // {TX_HOLD, TUNNEL_EN}
 
   // CW_FAILED, and the drop counters HDR_ERR, RS_FAIL, RESERVED, DISABLED,
   // DROP_FULL[0..5] and DROP_FLUSH[0..5]
@@ -120,7 +122,7 @@ module kr_ahb_regs (
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
-      ctrl <= CTRL_RESET;
+      ctrl <= CTRL_RESET_WORD;
       irq_status <= '0;
       irq_enable <= '0;
       irq <= 1'b0;
@@ -186,7 +188,7 @@ module kr_ahb_regs (
 
   always_ff @(posedge rx_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
-      rx_ctrl_word <= CTRL_RESET;
+      rx_ctrl_word <= CTRL_RESET_WORD;
     end else if (rx_ctrl_take) begin
       rx_ctrl_word <= rx_ctrl_held;
     end
@@ -219,7 +221,7 @@ module kr_ahb_regs (
 
   always_ff @(posedge tx_clk or negedge tx_rst_n) begin
     if (!tx_rst_n) begin
-      tx_ctrl_word <= CTRL_RESET;
+      tx_ctrl_word <= CTRL_RESET_WORD;
     end else if (tx_ctrl_take) begin
       tx_ctrl_word <= tx_ctrl_held;
     end

@@ -12,6 +12,13 @@ module kerrera_rdp_tb;
   localparam int SHADOW_WAIT = 1100;               // hclk cycles, over the 1,024 a counter read may lag
   localparam int SETTLE_CYCLES = 1700;             // rx_clk cycles from a frame's tail to its last cell in a queue
   localparam real LATENCY_FRAMES = 4.0;            // west tail to last cell east, with margin
+  localparam int MAX_MARKS = 256;
+  localparam int CTRL_BOUND = 16;                  // hclk cycles from a CTRL write to both link copies
+  localparam int LINK_RESET_BOUND = 40;            // link clock cycles from a link release to its copy
+  localparam int H_RESET_BOUND = 24;               // hclk cycles from hresetn to the reset value in both copies
+
+  localparam logic [31:0] ID_VALUE = 32'h4B52_0101;
+  localparam logic [31:0] CTRL_RESET = 32'h0000_013F;   // TX_HOLD set, every tunnel enabled
 
   localparam logic [11:0] ID = 12'h000;
   localparam logic [11:0] CTRL = 12'h004;
@@ -322,8 +329,10 @@ module kerrera_rdp_tb;
   // An rx and a tx reset may overlap, so each side keeps its own open entry.
   function automatic void note_link_reset(bit on_tx, bit release_edge);
     if (!release_edge) begin
-      if (reset_events >= 32)
+      if (reset_events >= 32) begin
+        fail("bench: more than 32 link resets to record");
         return;
+      end
       reset_on_tx[reset_events] = on_tx;
       reset_assert_time[reset_events] = $realtime;
       reset_release_time[reset_events] = 1.0e12;
@@ -762,6 +771,100 @@ module kerrera_rdp_tb;
       fail($sformatf("%s: irq is %b", what, irq));
   endtask
 
+  // Software's bring-up after hresetn
+  task automatic bring_up();
+    bus_write(CTRL, 32'h0000_003F);
+  endtask
+
+  // CTRL MONITOR
+  // Every CTRL value taken at the port, from the edge that ends its data phase (or from hresetn
+  // falling) to the time by which both link copies surely hold it
+  real ctrl_from [MAX_MARKS];
+  real ctrl_reach [MAX_MARKS];
+  logic [8:0] ctrl_value [MAX_MARKS];
+  int ctrl_marks = 0;
+  int ctrl_reset_mark = -1;
+  bit ctrl_write_pending = 1'b0;
+
+  function automatic void mark_ctrl(logic [8:0] value, real reach);
+    if (ctrl_marks >= MAX_MARKS) begin
+      fail("bench: more CTRL values than the record holds");
+      return;
+    end
+    ctrl_from[ctrl_marks] = $realtime;
+    ctrl_reach[ctrl_marks] = reach;
+    ctrl_value[ctrl_marks] = value;
+    ctrl_marks++;
+  endfunction
+
+  always @(posedge hclk) begin
+    if (hresetn && ctrl_write_pending)
+      mark_ctrl({hwdata[8], 2'b00, hwdata[5:0]}, $realtime + CTRL_BOUND * h_period);
+    ctrl_write_pending = hresetn && hsel && hready && htrans[1] && hwrite && hsize == 3'd2 && haddr[11:2] == 10'h001;
+  end
+
+  // The copies may keep the old value until the bound after hresetn rises
+  always @(negedge hresetn) begin
+    ctrl_write_pending = 1'b0;
+    ctrl_reset_mark = ctrl_marks;
+    mark_ctrl(CTRL_RESET[8:0], 1.0e12);
+  end
+
+  always @(posedge hresetn)
+    if (ctrl_reset_mark >= 0)
+      ctrl_reach[ctrl_reset_mark] = $realtime + H_RESET_BOUND * h_period;
+
+  // Whether every CTRL value that a link copy can hold between two times has the bit at the level.
+  // A value can stay in a copy until some later value has surely arrived.
+  function automatic bit ctrl_bit_throughout(int index, bit level, real from, real to);
+    real superseded;
+    superseded = 1.0e12;
+    for (int m = ctrl_marks - 1; m >= 0; m--) begin
+      if (ctrl_from[m] <= to && superseded > from && ctrl_value[m][index] != level)
+        return 1'b0;
+      if (ctrl_reach[m] < superseded)
+        superseded = ctrl_reach[m];
+    end
+    return 1'b1;
+  endfunction
+
+  // A link domain in reset, and after it until its copy arrives, uses the reset value
+  function automatic bit link_reset_within(bit on_tx, real from, real to);
+    for (int e = 0; e < reset_events; e++)
+      if (reset_on_tx[e] == on_tx && reset_assert_time[e] < to
+          && reset_release_time[e] + LINK_RESET_BOUND * (on_tx ? tx_period : rx_period) > from)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // tx_clk STOPS
+  real tx_stop_from [64];
+  real tx_stop_to [64];
+  int tx_stops = 0;
+
+  always @(tx_clock_on) begin
+    if (!tx_clock_on) begin
+      if (tx_stops < 64) begin
+        tx_stop_from[tx_stops] = $realtime;
+        tx_stop_to[tx_stops] = 1.0e12;
+        tx_stops++;
+      end else begin
+        fail("bench: more than 64 tx_clk stops to record");
+      end
+    end else if (tx_stops > 0) begin
+      tx_stop_to[tx_stops - 1] = $realtime;
+    end
+  end
+
+  // The tx copy takes no value while tx_clk is stopped, and holds the register's value again within
+  // the link bound after the clock restarts.
+  function automatic bit tx_stop_within(real from, real to);
+    for (int e = 0; e < tx_stops; e++)
+      if (tx_stop_from[e] < to && tx_stop_to[e] + LINK_RESET_BOUND * tx_period > from)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   // COUNTER CHECK
   int counter_low [RX_COUNTERS+TX_COUNTERS];
   int counter_high [RX_COUNTERS+TX_COUNTERS];
@@ -903,6 +1006,8 @@ module kerrera_rdp_tb;
   real enable_restored_time = 1.0e12;
   real hold_from = 1.0e12;
   real hold_to = 0.0;
+  int hold_checks = 0;
+  int hold_expected = 0;             // east frames that the run holds at least
 
   function automatic bit frame_exposed(int k);
     real reach;
@@ -973,10 +1078,38 @@ module kerrera_rdp_tb;
     repeat (2 * FRAME_CYCLES) @(posedge tx_clk);
   endtask
 
+  // Slots of a frame are decided within two frame periods before it starts, and not before the tx
+  // reset that its build followed.
+  function automatic real frame_decided_from(real start);
+    real from;
+    from = start - 2.0 * FRAME_CYCLES * tx_period;
+    for (int e = 0; e < reset_events; e++)
+      if (reset_on_tx[e] && reset_release_time[e] > from && reset_release_time[e] < start)
+        from = reset_release_time[e];
+    return from;
+  endfunction
+
+  // A frame whose slots were all decided while every value that the tx copy can hold had TX_HOLD set
+  // carries idle cells only. tx resets need no exception, because the copy's reset value has it set.
+  function automatic void judge_hold();
+    real start;
+    real from;
+    for (int f = 0; f < east_frames && f < MAX_EAST_FRAMES; f++) begin
+      start = east_frame_start[f];
+      from = frame_decided_from(start);
+      if (!ctrl_bit_throughout(8, 1'b1, from, start) || tx_stop_within(from, start))
+        continue;
+      hold_checks++;
+      if (east_frame_busy[f] != 0)
+        fail($sformatf("east frame %0d carried %0d cells, all its slots decided under CTRL.TX_HOLD", f, east_frame_busy[f]));
+    end
+  endfunction
+
   task automatic judge_cells();
     int required;
     int arrived;
     int reported;
+    int held;
     required = 0;
     arrived = 0;
     reported = 0;
@@ -992,11 +1125,21 @@ module kerrera_rdp_tb;
       if (expected_matched[n] && queued_before_reset(n))
         fail($sformatf("expected cell %0d (tunnel %0d) was queued before a link reset and left east after it", n, expected_tunnel[n]));
     end
-    for (int f = 0; f < east_frames && f < MAX_EAST_FRAMES; f++)
-      if (east_frame_start[f] >= hold_from && east_frame_start[f] < hold_to && east_frame_busy[f] != 0)
-        fail($sformatf("east frame %0d carried %0d cells while CTRL.TX_HOLD was set", f, east_frame_busy[f]));
-    $display("cells: %0d expected, %0d required, %0d arrived east in order; %0d east frames",
-             cell_total, required, arrived, east_frames);
+    held = 0;
+    for (int f = 0; f < east_frames && f < MAX_EAST_FRAMES; f++) begin
+      if (east_frame_start[f] >= hold_from && east_frame_start[f] < hold_to) begin
+        held++;
+        if (east_frame_busy[f] != 0)
+          fail($sformatf("east frame %0d carried %0d cells while CTRL.TX_HOLD was set", f, east_frame_busy[f]));
+      end
+    end
+    if (hold_to > hold_from && held == 0)
+      fail("bench: no east frame started while CTRL.TX_HOLD was set");
+    judge_hold();
+    if (hold_checks < hold_expected)
+      fail($sformatf("bench: %0d east frames fell under a settled CTRL.TX_HOLD, the run needs %0d", hold_checks, hold_expected));
+    $display("cells: %0d expected, %0d required, %0d arrived east in order; %0d east frames, %0d under a settled TX_HOLD",
+             cell_total, required, arrived, east_frames, hold_checks);
   endtask
 
   // START AND PLAY
@@ -1045,6 +1188,7 @@ module kerrera_rdp_tb;
     real bits;
     longint span;
     bit frame_good;
+    bring_up();
     run_plain();
     expect_case(24, 0, 0, 0, 0, 0, 0, 1);
     check_counters("workload");
@@ -1074,6 +1218,7 @@ module kerrera_rdp_tb;
     int corrected;
     logic [7:0] mask;
     corrected = 2;                   // codewords that the case corrects itself
+    bring_up();
 
     for (int frame = 0; frame < 2; frame++) begin
       for (int codeword = 0; codeword < 8; codeword++) begin
@@ -1105,12 +1250,14 @@ module kerrera_rdp_tb;
   endtask
 
   task automatic run_strobe();
+    bring_up();
     run_plain();
     expect_case(5, 2, 0, 0, 0, 0, 0, 0);
     check_counters("strobe");
   endtask
 
-  // Every queue fills under TX_HOLD, so the order east after release follows the scheduler's rules exactly.
+  // Every queue fills under TX_HOLD from power-up, so the order east after release follows the scheduler's
+  // rules exactly.
   task automatic run_cells();
     int left [6];
     int last_video;
@@ -1120,8 +1267,9 @@ module kerrera_rdp_tb;
     int mismatches;
     logic [31:0] value;
 
-    bus_write(CTRL, 32'h0000_013F);
-    hold_from = $realtime;
+    expect_read(CTRL, CTRL_RESET, "cells CTRL after power-up");
+    hold_from = 0.0;
+    hold_expected = 2;
     play();
     wait (west_done);
     wait_rx_cycles(SETTLE_CYCLES);
@@ -1176,12 +1324,13 @@ module kerrera_rdp_tb;
       fail("cells: IRQ_STATUS[1] not set after header and reserved drops");
   endtask
 
-  // V1 fills while east is held, and the rest of the case is dropped as full.
+  // V1 fills while east is held from power-up, and the rest of the case is dropped as full.
   task automatic run_overflow();
     int queue_cells;
     queue_cells = 39;
-    bus_write(CTRL, 32'h0000_013F);
-    hold_from = $realtime;
+    expect_read(CTRL, CTRL_RESET, "overflow CTRL after power-up");
+    hold_from = 0.0;
+    hold_expected = 2;
     play();
     wait (west_done);
     wait_rx_cycles(SETTLE_CYCLES);
@@ -1285,11 +1434,14 @@ module kerrera_rdp_tb;
       fail("bench: the frame after the last rx reset is not required");
   endtask
 
-  // The second of two tx resets falls while CTRL.TX_HOLD is set, and the hold must outlast it.
+  // The first of two tx resets falls while CTRL.TX_HOLD is clear, so the tx copy holds only until the
+  // register's value arrives. The second falls while CTRL.TX_HOLD is set, and the hold must outlast it.
   task automatic run_tx_reset();
     int low;
     int high;
     frame_limit = 12;
+    hold_expected = 1;
+    bring_up();
     play();
     wait_line(case_frame_line[1] + 700);
     pulse_tx_reset(150);
@@ -1327,13 +1479,45 @@ module kerrera_rdp_tb;
       fail("bench: the frames after the tx resets are not required");
   endtask
 
-  // hresetn alone restores the default CTRL, so tunnel 4 is delivered again.
-  task automatic run_h_reset();
-    logic [31:0] value;
+  // Counters of frames 0 to the last, with tunnel 4 disabled until the first hresetn
+  task automatic check_h_reset_counters(int last, int idle, string what);
     int low;
     int high;
     int dropped_low;
     int dropped_high;
+    expect_nothing();
+    expect_counter(RX_FRAMES, last + 1, last + 1);
+    for (int n = RX_FRAMES_ABORTED; n <= CELLS_RESERVED; n++)
+      expect_counter(n, 0, 0);
+    expect_counter(CELLS_IDLE_RX, idle, idle);
+    dropped_low = 0;
+    dropped_high = 0;
+    for (int q = 0; q < 6; q++) begin
+      entries_within(q, 0, last, low, high);
+      if (q == disabled_tunnel) begin
+        for (int k = 0; k < tunnel_size[q]; k++) begin
+          int n;
+          n = tunnel_entry[q][k];
+          dropped_low += expected_forbidden[n];
+          dropped_high += expected_forbidden[n] || (!expected_required[n] && last_frame_of(n) <= last);
+        end
+        expect_counter(CELLS_IN + q, east_tunnel_count[q], east_tunnel_count[q]);
+      end else begin
+        expect_counter(CELLS_IN + q, low, high);
+      end
+      expect_counter(CELLS_DROP_FULL + q, 0, 0);
+      expect_counter(CELLS_DROP_FLUSH + q, 0, 0);
+    end
+    expect_counter(CELLS_DISABLED, dropped_low, dropped_high);
+    check_counters(what);
+    if (dropped_low == 0)
+      fail("bench: no tunnel 4 cell fell before the hresetn");
+  endtask
+
+  // hresetn alone restores the default CTRL, so tunnel 4 is delivered again, and sets TX_HOLD, so the
+  // east port sends idle cells until software clears it.
+  task automatic run_h_reset();
+    logic [31:0] value;
     frame_limit = 10;
     disabled_tunnel = 4;
     bus_write(CTRL, 32'h0000_002F);
@@ -1347,7 +1531,8 @@ module kerrera_rdp_tb;
     bus_access(1'b1, IRQ_ENABLE, 3'd2, 32'h5, value);
     enable_restored_time = $realtime;
     expect_read(IRQ_ENABLE, 32'h5, "h_reset write in the first cycle after hresetn");
-    expect_read(CTRL, 32'h0000_003F, "h_reset CTRL after hresetn");
+    expect_read(CTRL, CTRL_RESET, "h_reset CTRL after hresetn");
+    bring_up();
     wait (west_done);
     drain();
 
@@ -1363,40 +1548,26 @@ module kerrera_rdp_tb;
     repeat (2) @(negedge hclk);
     hresetn = 1'b1;
     bus_access(1'b0, ID, 3'd2, 32'h0, value);
-    if (value !== 32'h4B52_0100)
+    if (value !== ID_VALUE)
       fail($sformatf("h_reset: ID read in the first cycle after hresetn gives %h", value));
-    expect_read(CTRL, 32'h0000_003F, "h_reset CTRL after the third hresetn");
+    expect_read(CTRL, CTRL_RESET, "h_reset CTRL after the third hresetn");
     expect_read(IRQ_ENABLE, 32'h0, "h_reset IRQ_ENABLE after hresetn");
     wait_shadows();
 
     // Link counters keep counting through hresetn
-    expect_nothing();
-    expect_counter(RX_FRAMES, 10, 10);
-    for (int n = RX_FRAMES_ABORTED; n <= CELLS_RESERVED; n++)
-      expect_counter(n, 0, 0);
-    expect_counter(CELLS_IDLE_RX, 0, 0);
-    dropped_low = 0;
-    dropped_high = 0;
-    for (int q = 0; q < 6; q++) begin
-      entries_within(q, 0, 9, low, high);
-      if (q == disabled_tunnel) begin
-        for (int k = 0; k < tunnel_size[q]; k++) begin
-          int n;
-          n = tunnel_entry[q][k];
-          dropped_low += expected_forbidden[n];
-          dropped_high += expected_forbidden[n] || (!expected_required[n] && last_frame_of(n) <= 9);
-        end
-        expect_counter(CELLS_IN + q, east_tunnel_count[q], east_tunnel_count[q]);
-      end else begin
-        expect_counter(CELLS_IN + q, low, high);
-      end
-      expect_counter(CELLS_DROP_FULL + q, 0, 0);
-      expect_counter(CELLS_DROP_FLUSH + q, 0, 0);
-    end
-    expect_counter(CELLS_DISABLED, dropped_low, dropped_high);
-    check_counters("h_reset");
-    if (dropped_low == 0)
-      fail("bench: no tunnel 4 cell fell before the hresetn");
+    check_h_reset_counters(9, 0, "h_reset");
+
+    // Frames 10 to 12 arrive while the third hresetn holds the east port. Once TX_HOLD is cleared
+    // every cell leaves in order, and none was dropped. The case's one idle cell is in frame 12.
+    hold_expected = 2;
+    frame_limit = 13;
+    play(10);
+    wait (west_done);
+    wait_rx_cycles(SETTLE_CYCLES);
+    bring_up();
+    drain();
+    wait_shadows();
+    check_h_reset_counters(12, 1, "h_reset after TX_HOLD from hresetn");
   endtask
 
   task automatic run_ahb();
@@ -1409,9 +1580,9 @@ module kerrera_rdp_tb;
     repeat (3) @(negedge hclk);
     hresetn = 1'b1;
     bus_access(1'b0, ID, 3'd2, 32'h0, value);
-    if (value !== 32'h4B52_0100)
+    if (value !== ID_VALUE)
       fail($sformatf("ahb: ID read in the first cycle after hresetn gives %h", value));
-    expect_read(CTRL, 32'h0000_003F, "ahb reset value");
+    expect_read(CTRL, CTRL_RESET, "ahb reset value");
     expect_read(STATUS, 32'h0, "ahb reset value");
     expect_read(IRQ_STATUS, 32'h0, "ahb reset value");
     expect_read(IRQ_ENABLE, 32'h0, "ahb reset value");
@@ -1424,7 +1595,7 @@ module kerrera_rdp_tb;
 
     // Access types
     bus_write(ID, 32'hFFFF_FFFF);
-    expect_read(ID, 32'h4B52_0100, "ahb ID is read-only");
+    expect_read(ID, ID_VALUE, "ahb ID is read-only");
     bus_write(CTRL, 32'hFFFF_FFFF);
     expect_read(CTRL, 32'h0000_013F, "ahb CTRL all ones");
     bus_write(CTRL, 32'h0000_0000);
@@ -1460,10 +1631,10 @@ module kerrera_rdp_tb;
     for (int size = 0; size < 2; size++) begin
       @(negedge hclk);
       bus_access(1'b0, ID, 3'(size), 32'h0, value);
-      if (value !== 32'h4B52_0100)
+      if (value !== ID_VALUE)
         fail($sformatf("ahb: ID read with hsize %0d gives %h", size, value));
     end
-    expect_read(12'h003, 32'h4B52_0100, "ahb haddr[1:0] ignored");
+    expect_read(12'h003, ID_VALUE, "ahb haddr[1:0] ignored");
     expect_read(12'h006, 32'h0000_003F, "ahb haddr[1:0] ignored");
 
     // IDLE, BUSY, unselected and oversized writes are ignored
@@ -1584,26 +1755,12 @@ module kerrera_rdp_tb;
   endtask
 
   // HAND-OVER RUN
-  localparam int MAX_MARKS = 256;
-  localparam int CTRL_BOUND = 16;                  // hclk cycles from a CTRL write to both link copies
-  localparam int TX_RESET_BOUND = 40;              // tx_clk cycles from a tx release to the tx copy
-  localparam int H_RESET_BOUND = 24;               // hclk cycles from hresetn to the reset value in both copies
   localparam int READ_LAG = 1024;                  // hclk cycles of the read bound
 
   int unsigned random_state = 1;
   int quiet_frame = 18;
   bit chaos_on = 1'b0;
-
-  // CTRL register value by time, and the times at which the tx copy may lag it
-  real ctrl_time [MAX_MARKS];
-  logic [8:0] ctrl_value [MAX_MARKS];
-  int ctrl_marks = 0;
-  real tx_upset_from [MAX_MARKS];
-  real tx_upset_to [MAX_MARKS];
-  int tx_upsets = 0;
-  real rx_upset_from [MAX_MARKS];
-  real rx_upset_to [MAX_MARKS];
-  int rx_upsets = 0;
+  int tx_events = 0;
 
   // Counter events at the ports, for the read bound
   real tx_frame_mark [MAX_MARKS];
@@ -1621,32 +1778,10 @@ module kerrera_rdp_tb;
   real tx_pin_changed = 0.0;
   int bound_checks = 0;
   int status_checks = 0;
-  int hold_checks = 0;
 
   function automatic int unsigned next_random(int unsigned span);
     random_state = random_state * 32'd1664525 + 32'd1013904223;
     return (random_state >> 8) % span;
-  endfunction
-
-  function automatic void mark_ctrl(logic [8:0] value);
-    if (ctrl_marks < MAX_MARKS) begin
-      ctrl_time[ctrl_marks] = $realtime;
-      ctrl_value[ctrl_marks] = value;
-      ctrl_marks++;
-    end
-  endfunction
-
-  function automatic void mark_upset(bit on_tx, real from, real to);
-    if (on_tx && tx_upsets < MAX_MARKS) begin
-      tx_upset_from[tx_upsets] = from;
-      tx_upset_to[tx_upsets] = to;
-      tx_upsets++;
-    end
-    if (!on_tx && rx_upsets < MAX_MARKS) begin
-      rx_upset_from[rx_upsets] = from;
-      rx_upset_to[rx_upsets] = to;
-      rx_upsets++;
-    end
   endfunction
 
   always @(rx_rst_n) begin
@@ -1756,7 +1891,6 @@ module kerrera_rdp_tb;
   task automatic handover_ctrl_write(logic [31:0] value);
     logic [31:0] seen;
     bus_write_read(CTRL, value, seen);
-    mark_ctrl({value[8], 2'b00, value[5:0]});
     if (seen !== (value & 32'h0000_013F))
       fail($sformatf("handover: CTRL reads %h right after %h was written", seen, value));
   endtask
@@ -1765,20 +1899,15 @@ module kerrera_rdp_tb;
   task automatic handover_h_reset();
     logic [31:0] value;
     int cycles;
-    real start;
     cycles = next_random(3);
     @(posedge hclk);
     #(h_period * (0.05 + 0.4 * next_random(100) / 100.0));
     hresetn = 1'b0;
-    start = $realtime;
-    mark_ctrl(9'h03F);
     repeat (cycles) @(posedge hclk);
     @(negedge hclk);
     hresetn = 1'b1;
-    mark_upset(1'b1, start, $realtime + H_RESET_BOUND * h_period);
-    mark_upset(1'b0, start, $realtime + H_RESET_BOUND * h_period);
     bus_access(1'b0, CTRL, 3'd2, 32'h0, value);
-    if (value !== 32'h0000_003F)
+    if (value !== CTRL_RESET)
       fail($sformatf("handover: CTRL reads %h in the first cycle after hresetn", value));
     expect_read(IRQ_ENABLE, 32'h0, "handover IRQ_ENABLE after hresetn");
   endtask
@@ -1812,14 +1941,13 @@ module kerrera_rdp_tb;
   task automatic handover_east();
     int action;
     int cycles;
-    real start;
     while (chaos_on) begin
       repeat (200 + next_random(3000)) @(posedge tx_clk);
       if (!chaos_on)
         break;
       action = next_random(3);
       cycles = 1 + next_random(60);
-      start = $realtime;
+      tx_events++;
       if (action == 0) begin
         pulse_tx_reset(cycles);
       end else begin
@@ -1844,62 +1972,15 @@ module kerrera_rdp_tb;
           bc_force = 4;
         end
       end
-      mark_upset(1'b1, start, $realtime + TX_RESET_BOUND * tx_period);
     end
   endtask
 
-  // CTRL value in force over a whole window, or -1
-  function automatic int ctrl_over(real from, real to);
-    logic [8:0] value;
-    value = 9'h03F;
-    for (int m = 0; m < ctrl_marks; m++) begin
-      if (ctrl_time[m] <= from)
-        value = ctrl_value[m];
-      else if (ctrl_time[m] < to)
-        return -1;
-    end
-    return int'(value);
-  endfunction
-
-  function automatic bit upset_within(bit on_tx, real from, real to);
-    int count;
-    for (int e = 0; e < reset_events; e++)
-      if (reset_on_tx[e] == on_tx && reset_assert_time[e] < to
-          && reset_release_time[e] + TX_RESET_BOUND * (on_tx ? tx_period : rx_period) > from)
-        return 1'b1;
-    count = on_tx ? tx_upsets : rx_upsets;
-    for (int e = 0; e < count; e++) begin
-      if (on_tx && tx_upset_from[e] < to && tx_upset_to[e] > from)
-        return 1'b1;
-      if (!on_tx && rx_upset_from[e] < to && rx_upset_to[e] > from)
-        return 1'b1;
-    end
-    return 1'b0;
-  endfunction
-
-  // A frame is built while the one before it is sent, so its slots are decided within the frame
-  // period before its start. Frames whose slots all fall under one held CTRL value, past its bound
-  // and clear of tx upsets, carry idle cells only.
-  function automatic void judge_hold();
-    real start;
-    real from;
-    int value;
-    for (int f = 0; f < east_frames && f < MAX_EAST_FRAMES; f++) begin
-      start = east_frame_start[f];
-      from = start - 2.0 * FRAME_CYCLES * tx_period;
-      value = ctrl_over(from - CTRL_BOUND * h_period, start);
-      if (value < 0 || value[8] != 1'b1 || upset_within(1'b1, from, start))
-        continue;
-      hold_checks++;
-      if (east_frame_busy[f] != 0)
-        fail($sformatf("handover: east frame %0d carried %0d cells under CTRL.TX_HOLD", f, east_frame_busy[f]));
-    end
-  endfunction
-
-  // Cells of tunnel 4 whose headers all fall under one CTRL value with TUNNEL_EN[4] clear must not
-  // leave, and no other cell is held to more than order and content until the quiet frames.
+  // Cells of tunnel 4 whose headers all fall where every value that the rx copy can hold has
+  // TUNNEL_EN[4] clear must not leave, and no other cell is held to more than order and content until
+  // the quiet frames.
   function automatic void handover_policy();
-    int value;
+    real from;
+    real to;
     bit forbidden;
     settle_policy();
     for (int n = 0; n < cell_total; n++) begin
@@ -1911,9 +1992,9 @@ module kerrera_rdp_tb;
           forbidden = 1'b0;
           continue;
         end
-        value = ctrl_over(frame_start_time[k] - CTRL_BOUND * h_period, frame_end_time[k] + SETTLE_CYCLES * rx_period);
-        if (value < 0 || value[4] != 1'b0
-            || upset_within(1'b0, frame_start_time[k] - CTRL_BOUND * h_period, frame_end_time[k] + SETTLE_CYCLES * rx_period))
+        from = frame_start_time[k];
+        to = frame_end_time[k] + SETTLE_CYCLES * rx_period;
+        if (!ctrl_bit_throughout(4, 1'b0, from, to) || link_reset_within(1'b0, from - CTRL_BOUND * h_period, to))
           forbidden = 1'b0;
       end
       expected_forbidden[n] = forbidden;
@@ -1931,14 +2012,14 @@ module kerrera_rdp_tb;
     longint expected_low;
     longint expected_high;
     disabled_tunnel = 4;
+    hold_expected = 2;
+    handover_ctrl_write(32'h0000_003F);
     for (int r = 0; r < 6; r++) begin
       offsets[r] = 40 + next_random(FRAME_CYCLES - 80);
       schedule_rx_reset(1 + 3 * r - (r == 5), offsets[r]);
     end
     $display("handover: rx resets at lines %0d %0d %0d %0d %0d %0d of frames 1 4 7 10 13 15",
              offsets[0], offsets[1], offsets[2], offsets[3], offsets[4], offsets[5]);
-    mark_upset(1'b0, 0.0, $realtime);
-    mark_upset(1'b1, 0.0, $realtime);
     chaos_on = 1'b1;
     play();
     fork
@@ -1995,9 +2076,8 @@ module kerrera_rdp_tb;
                        counter_value[CELLS_IN + q], counter_value[CELLS_DROP_FULL + q], counter_value[CELLS_DROP_FLUSH + q],
                        low, high));
     end
-    judge_hold();
-    $display("handover: %0d CTRL marks, %0d tx upsets, %0d rx resets, %0d read-bound checks, %0d STATUS checks, %0d held frames",
-             ctrl_marks, tx_upsets, rx_reset_marks, bound_checks, status_checks, hold_checks);
+    $display("handover: %0d CTRL marks, %0d tx resets and stops, %0d rx resets, %0d read-bound checks, %0d STATUS checks",
+             ctrl_marks, tx_events, rx_reset_marks, bound_checks, status_checks);
   endtask
 
   // MAIN
@@ -2035,6 +2115,8 @@ module kerrera_rdp_tb;
     east_state[0] = 3'd0;
     east_state[1] = 3'd0;
     expect_nothing();
+    ctrl_reset_mark = 0;
+    mark_ctrl(CTRL_RESET[8:0], 1.0e12);
 
     // Case and tx_clk offset in ppm
     ppm = 0.0;
@@ -2067,6 +2149,7 @@ module kerrera_rdp_tb;
     case (test_name)
       "workload": run_workload();
       "noise": begin
+        bring_up();
         run_plain();
         expect_case(6, 0, 0, 0, 0, 0, 0, 0);
         check_counters("noise");

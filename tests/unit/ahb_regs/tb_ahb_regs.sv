@@ -2,8 +2,8 @@
 
 module tb_ahb_regs;
 
-  localparam logic [31:0] ID_VALUE = 32'h4B52_0100;
-  localparam logic [31:0] CTRL_RESET = 32'h0000_003F;
+  localparam logic [31:0] ID_VALUE = 32'h4B52_0101;
+  localparam logic [31:0] CTRL_RESET = 32'h0000_013F;
   localparam logic [31:0] CTRL_MASK = 32'h0000_013F;
   localparam logic [26:0] RX_FAIL_MASK = 27'h000_0008;
   localparam logic [26:0] RX_DROP_MASK = 27'h7FF_8170;
