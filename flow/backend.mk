@@ -63,13 +63,13 @@ ECO_ROUND2_CLOCK_FANOUT = 8
 # CTS_TRIM_STEP.
 ECO_ROUND1_CLOCK_TRIM_SKEW = 0.35
 ECO_ROUND2_CLOCK_TRIM_SKEW = 0.35
-# The third round follows the SRAM clock stage and leaves the tree as that stage made it. It moves only
-# the cells that it adds or resizes (1: cells that keep their master are held in place, 0: the
-# legalizer may move any cell).
+# The third round follows the SRAM clock stage and leaves the tree as that stage made it. Every round
+# moves only the cells that it adds or resizes (1: cells that keep their master are held in place, 0:
+# the legalizer may move any cell), since in route-09 a round that moved every cell lost setup.
 ECO_ROUND3_CLOCK_FANOUT = 8
 ECO_ROUND3_CLOCK_TRIM_SKEW = 0
-ECO_ROUND1_HOLD_PLACED = 0
-ECO_ROUND2_HOLD_PLACED = 0
+ECO_ROUND1_HOLD_PLACED = 1
+ECO_ROUND2_HOLD_PLACED = 1
 ECO_ROUND3_HOLD_PLACED = 1
 
 # SRAM CLOCK ALIGNMENT
@@ -182,7 +182,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/stamps/gds.hash | $(FLOW_DIR)/12_final.odb
 	  > $(FLOW_DIR)/logs/13_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/13_gds.log; exit 1; }
 
 # CHECKS
-BACKEND_CHECKS = clock_skew hold_area utilization scan_shift reset_outputs unloaded_cells
+BACKEND_CHECKS = clock_skew hold_area utilization scan_shift reset_outputs spare_cells unloaded_cells
 
 # It reads the clock pins after the tree and after the finish, so it waits for the finish (under
 # make -j it once ran before the finish and failed on the missing file).
@@ -216,12 +216,23 @@ $(FLOW_DIR)/checks/reset_outputs.txt: $(FLOW_DIR)/12_final.odb flow/checks/reset
 	@mv -f $@.new $@
 	@cat $@
 
-$(FLOW_DIR)/checks/unloaded_cells.txt: $(FLOW_DIR)/12_final.odb flow/scripts/output_loads.py flow/checks/unloaded_cells.py
+# The base's spares are all unused, and unloaded_cells exempts exactly those that spare_cells lists.
+$(FLOW_DIR)/checks/spare_cells.txt: $(FLOW_DIR)/12_final.odb flow/scripts/spare_listing.py flow/checks/spare_cells.py
+	@mkdir -p $(@D) $(FLOW_DIR)/logs
+	$(OPENROAD) -no_init -no_splash -exit -python flow/scripts/spare_listing.py $(FLOW_DIR)/12_final.odb $(FLOW_DIR)/12_final_spares.txt \
+	  > $(FLOW_DIR)/logs/12_final_spares.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/12_final_spares.log; exit 1; }
+	$(PYTHON) flow/checks/spare_cells.py $(FLOW_DIR)/12_final_spares.txt --unused-out $(FLOW_DIR)/12_final_spares_unused.txt \
+	  > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv -f $@.new $@
+	@cat $@
+
+$(FLOW_DIR)/checks/unloaded_cells.txt: $(FLOW_DIR)/checks/spare_cells.txt flow/scripts/output_loads.py flow/checks/unloaded_cells.py
 	@mkdir -p $(@D) $(FLOW_DIR)/logs
 	@rm -f $(FLOW_DIR)/12_final_output_loads.txt
 	$(OPENROAD) -no_init -no_splash -exit -python flow/scripts/output_loads.py $(FLOW_DIR)/12_final.odb $(FLOW_DIR)/12_final_output_loads.txt \
 	  > $(FLOW_DIR)/logs/12_final_output_loads.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/12_final_output_loads.log; exit 1; }
-	$(PYTHON) flow/checks/unloaded_cells.py $(FLOW_DIR)/12_final_output_loads.txt > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	$(PYTHON) flow/checks/unloaded_cells.py $(FLOW_DIR)/12_final_output_loads.txt --spares $(FLOW_DIR)/12_final_spares_unused.txt \
+	  > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	@mv -f $@.new $@
 	@cat $@
 

@@ -28,6 +28,9 @@ CONSTRAINTS_ASYNC_INPUTS = rx_rst_n tx_rst_n
 
 # SYNTHESIS
 SURVIVOR_DEPTH ?= 24
+# The base layers keep the register values of release 1.1 (CTRL resets to 0x3F, ID reads 0x4B52_0100),
+# and change CR-1 is made on them in metal alone. Decimal, because the stamps quote the settings.
+SYNTH_PARAMETERS ?= CTRL_RESET=63 ID_VALUE=1263665408
 SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_antennanp
 SYNTH_KEEP_MODULES = kr_branch_metric* kr_viterbi* kr_cell_queue*
 SYNTH_ABC_SCRIPT = flow/abc.script
@@ -79,6 +82,26 @@ PLACE_PARTITION_FANOUT = 40
 # The link-domain parts of the register block stay in their own domain's channel: the rx counters and
 # control word go south with the rx tree, and the crossings to hclk take the wire.
 PLACE_SOUTH_PARTS = u_ahb_regs.u_rx_counters.* u_ahb_regs.u_rx_ctrl_take.* u_ahb_regs.rx_ctrl_word*
+
+# SPARE CELLS
+# Clusters on a square grid over the rows, placed before global placement (flow/scripts/spares.tcl).
+# At 180 um no row point lies further than 127 um from a grid point, which leaves room for half a
+# cluster (about 9 um) inside the 150 um reach of every gate kind. One cluster in four also holds the
+# flops, 360 um apart for a reach of 300 um.
+SPARE_PITCH = 180
+SPARE_FLOP_EVERY = 2
+SPARE_GATE_REACH = 150
+SPARE_FLOP_REACH = 300
+SPARE_SAMPLE = 10
+SPARE_GATES = sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nand3_1 sg13g2_nor2_1 sg13g2_nor3_1 sg13g2_a21oi_1 \
+  sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_buf_1
+SPARE_FLOPS = sg13g2_sdfrbp_1 sg13g2_sdfbbp_1
+SPARE_DIODE = sg13g2_antennanp
+SPARE_TIE_LOW = sg13g2_tielo
+SPARE_TIE_HIGH = sg13g2_tiehi
+SPARE_TIE_FANOUT = 8
+# The set flop's SET_B is held high, so that its reset, held low with every other input, wins cleanly.
+SPARE_HIGH_PINS = SET_B
 
 # REPAIR
 REPAIR_SETUP_MARGIN = 0.0

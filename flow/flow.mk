@@ -15,7 +15,7 @@ FLOW_SCRIPTS = flow/scripts/libraries.tcl flow/scripts/constraints.tcl flow/scri
   flow/scripts/cuts.tcl flow/scripts/rc.tcl flow/scripts/parasitics.tcl
 
 export FLOW_DIR TOP RTL_FILES SURVIVOR_DEPTH
-export $(filter KIT_% RC_% SRAM_% CONSTRAINTS_% SYNTH_% FLOORPLAN_% SCAN_% GRID_% PLACE_% REPAIR_%,$(.VARIABLES))
+export $(filter KIT_% RC_% SRAM_% CONSTRAINTS_% SYNTH_% FLOORPLAN_% SCAN_% GRID_% PLACE_% SPARE_% REPAIR_%,$(.VARIABLES))
 export YOSYS_MAX_THREADS = 1
 
 # STAMPS
@@ -49,8 +49,8 @@ $(FLOW_DIR)/stamps/scan.hash: $(FLOW_DIR)/stamps/floorplan.hash flow/scripts/sca
 $(FLOW_DIR)/stamps/grid.hash: $(FLOW_DIR)/stamps/scan.hash flow/scripts/grid.tcl FORCE
 	$(call flow_stamp,$< flow/scripts/grid.tcl $(FLOW_SCRIPTS),GRID_%)
 
-$(FLOW_DIR)/stamps/place.hash: $(FLOW_DIR)/stamps/grid.hash flow/scripts/place.tcl $(SDC_FILES) FORCE
-	$(call flow_stamp,$< flow/scripts/place.tcl $(FLOW_SCRIPTS) $(SDC_FILES),CONSTRAINTS_% PLACE_% FLOORPLAN_MACRO_HALO RC_%)
+$(FLOW_DIR)/stamps/place.hash: $(FLOW_DIR)/stamps/grid.hash flow/scripts/place.tcl flow/scripts/spares.tcl $(SDC_FILES) FORCE
+	$(call flow_stamp,$< flow/scripts/place.tcl flow/scripts/spares.tcl $(FLOW_SCRIPTS) $(SDC_FILES),CONSTRAINTS_% PLACE_% SPARE_% FLOORPLAN_MACRO_HALO RC_%)
 
 $(FLOW_DIR)/stamps/repair.hash: $(FLOW_DIR)/stamps/place.hash flow/scripts/repair.tcl $(SDC_FILES) FORCE
 	$(call flow_stamp,$< flow/scripts/repair.tcl $(FLOW_SCRIPTS) $(SDC_FILES),CONSTRAINTS_% REPAIR_% RC_%)

@@ -27,8 +27,12 @@ foreach lib $::env(SRAM_LIB_SLOW) {
 # read_slang elaborates at read time, so the survivor depth goes in as a top parameter here and not by chparam.
 # Arrays stay registers, because every memory is an SRAM behind kr_sram_2p and register banks with a
 # clock gate per word would otherwise become memories with several write clocks, which Yosys can't map.
+set parameters [list -G SURVIVOR_DEPTH=$::env(SURVIVOR_DEPTH)]
+foreach setting $::env(SYNTH_PARAMETERS) {
+  lappend parameters -G $setting
+}
 read_slang --top $::env(TOP) --threads 1 --ignore-assertions --no-implicit-memories --keep-hierarchy \
-  -G SURVIVOR_DEPTH=$::env(SURVIVOR_DEPTH) {*}$::env(RTL_FILES)
+  {*}$parameters {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $::env(TOP)
 

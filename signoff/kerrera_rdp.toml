@@ -141,6 +141,18 @@ command = "python3 flow/checks/unloaded_cells.py tests/cases/unloaded/outputs.tx
 says = "FAIL unloaded: load_slew11008 (sg13g2_buf_1) drives nothing on X"
 
 [[fault]]
+name = "spare_cells_untied"
+build = "cp tests/cases/spare_cells/spares_untied.txt tests/cases/spare_cells/spares.txt"
+command = "python3 flow/checks/spare_cells.py tests/cases/spare_cells/spares.txt"
+says = "FAIL spare inputs: spare_001_nand2_1 B has no net"
+
+[[fault]]
+name = "unloaded_cells_spares"
+build = "cp tests/cases/spare_cells/outputs_unloaded.txt tests/cases/spare_cells/outputs.txt"
+command = "python3 flow/checks/unloaded_cells.py tests/cases/spare_cells/outputs.txt --spares tests/cases/spare_cells/unused.txt"
+says = "FAIL unloaded: load_slew11008 (sg13g2_buf_1) drives nothing on X"
+
+[[fault]]
 name = "views_pg_vdd_on_vss"
 build = "cp tests/cases/views/case_pg_vdd_on_vss.v tests/cases/views/case.pg.v"
 command = "python3 flow/scripts/views_pg.py tests/cases/views/case.pg.v --logical tests/cases/views/case.v --top kr_views_case --lef $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --work build/cases/views_pg"

@@ -251,8 +251,26 @@ def main(path):
 
     # SCAN
     flops = [inst for inst in cells if inst.getMaster().getName().startswith(("sg13g2_sdf", "sg13g2_df"))]
+
+    # Spare flops stay off the chains: a spare's every input is held by a tie cell of the spares.
+    def tied_spare(inst):
+        if not re.match(r"spare_\d+_", inst.getName()):
+            return False
+        for term in inst.getITerms():
+            if not term.isInputSignal() and term.getSigType() != "CLOCK":
+                continue
+            net = term.getNet()
+            drivers = [other.getInst() for other in net.getITerms() if other.isOutputSignal()] if net else []
+            if len(drivers) != 1 or not drivers[0].getMaster().getName().startswith("sg13g2_tie") \
+                    or not re.match(r"spare_\d+_", drivers[0].getName()):
+                return False
+        return True
+
+    spares = {inst.getName() for inst in flops if tied_spare(inst)}
+    flops = [inst for inst in flops if inst.getName() not in spares]
     plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("sg13g2_sdf")]
-    verdict.check("scan flops", not plain, f"{len(flops) - len(plain)} scan flops, {len(plain)} plain")
+    verdict.check("scan flops", not plain, f"{len(flops) - len(plain)} scan flops, {len(plain)} plain, "
+                  f"{len(spares)} spare flops with every input tied")
     enable = block.findBTerm("scan_en").getNet().getName()
     sources = {}
 

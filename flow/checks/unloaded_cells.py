@@ -4,6 +4,7 @@ from pathlib import Path
 
 PIN = re.compile(r"(\S+)=(\d+)$")
 END = re.compile(r"# end (\d+) instances$")
+SPARES_END = re.compile(r"# end (\d+) spares$")
 
 
 def read_outputs(path):
@@ -27,27 +28,63 @@ def read_outputs(path):
     return cells
 
 
-def main(path):
-    if not Path(path).exists():
-        print(f"FAIL {path}: missing")
-        return 1
+def read_spares(path):
+    lines = Path(path).read_text().splitlines()
+    if not lines or not lines[0].startswith("# unused spares of "):
+        raise ValueError(f"{path}: no heading")
+    end = SPARES_END.match(lines[-1]) if len(lines) > 1 else None
+    if not end:
+        raise ValueError(f"{path}: no closing count, so the list is cut")
+    names = set()
+    for number, line in enumerate(lines[1:-1], start=2):
+        if len(line.split()) != 1 or line.startswith("#") or line.strip() in names:
+            raise ValueError(f"{path}:{number}: unreadable line '{line}'")
+        names.add(line.strip())
+    if int(end.group(1)) != len(names):
+        raise ValueError(f"{path}: {len(names)} names where the list closes on {end.group(1)}")
+    return names
+
+
+def main(path, spares_path=None):
+    for given in (path, spares_path):
+        if given is not None and not Path(given).exists():
+            print(f"FAIL {given}: missing")
+            return 1
     try:
         cells = read_outputs(path)
-    except ValueError as error:
+        spares = read_spares(spares_path) if spares_path is not None else set()
+    except (OSError, UnicodeDecodeError, ValueError) as error:
         print(f"FAIL {error}")
         return 1
 
-    unloaded = sorted(name for name, (master, pins) in cells.items() if not any(pins.values()))
+    # Unused spares are exempt only while every output of theirs is open.
+    wrong = []
+    for name in sorted(spares):
+        if name not in cells:
+            wrong.append(f"FAIL spares: {name} is not in {path}")
+            continue
+        master, pins = cells[name]
+        loaded = [f"{pin}={loads}" for pin, loads in sorted(pins.items()) if loads]
+        if loaded:
+            wrong.append(f"FAIL spares: {name} ({master}) is listed as unused but drives {' '.join(loaded)}")
+    for line in wrong:
+        print(line)
+
+    unloaded = sorted(name for name, (master, pins) in cells.items() if not any(pins.values()) and name not in spares)
     for name in unloaded:
         master, pins = cells[name]
         print(f"FAIL unloaded: {name} ({master}) drives nothing on {' '.join(sorted(pins))}")
-    good = not unloaded
-    print(f"{'PASS' if good else 'FAIL'} unloaded cells: {len(unloaded)} of {len(cells)} instances with outputs drive nothing")
+    good = not unloaded and not wrong
+    exempt = f", {len(spares)} unused spares exempt" if spares_path is not None else ""
+    print(f"{'PASS' if good else 'FAIL'} unloaded cells: {len(unloaded)} of {len(cells)} instances with outputs drive nothing{exempt}")
     return 0 if good else 1
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 2:
-        print("FAIL give the listing of output loads")
-        sys.exit(1)
-    sys.exit(main(sys.argv[1]))
+    arguments = sys.argv[1:]
+    if len(arguments) == 1:
+        sys.exit(main(arguments[0]))
+    if len(arguments) == 3 and arguments[1] == "--spares":
+        sys.exit(main(arguments[0], arguments[2]))
+    print("FAIL give the listing of output loads, and --spares with the list of unused spares")
+    sys.exit(1)

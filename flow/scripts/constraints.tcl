@@ -32,6 +32,14 @@ proc read_constraints {} {
           append problem "$name is unconstrained\n"
         }
       }
+    } elseif {[string match "*unclocked register/latch pins*" $heading]} {
+      # The spare flops' clock pins are tied low, and those alone may stay unclocked.
+      foreach name $names {
+        set net [get_full_name [get_nets -of_objects [get_pins $name]]]
+        if {![regexp {^spare_[0-9]+_sdf[a-z]+_[0-9]+/CLK$} $name] || ![regexp {^spare_[0-9]+_tie_[0-9]+$} $net]} {
+          append problem "$name is unclocked\n"
+        }
+      }
     } else {
       append problem "$heading\n"
     }

@@ -106,6 +106,9 @@ foreach inst [$block getInsts] {
 }
 puts "PLACE: cells north [dict get $counts north], south [dict get $counts south], gap [dict get $counts gap]"
 
+# SPARE CELLS
+source flow/scripts/spares.tcl
+
 # GLOBAL PLACEMENT
 # With PLACE_TIMING_DRIVEN set, the placer's trial buffering stops with RSZ-2008 on the reset and scan
 # enable nets, which fan out to thousands of flops, so they are left alone until repair_design buffers them.
