@@ -82,13 +82,15 @@ signoff-b: $(SIGNOFF_B)
 
 release: $(SIGNOFF_RELEASE)
 
-signoff-a-run: flow-gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D flow=$(FLOW_DIR) $(SIGNOFF_RECORD) --out build/signoff/full
+# Revision A is the base in FLOW_DIR with change CR-1 made in metal in METAL_DIR. The base's own checks
+# and revision A's both belong to its sign-off.
+signoff-a-run: metal-gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D base=$(FLOW_DIR) -D flow=$(METAL_DIR) $(SIGNOFF_RECORD) --out build/signoff/full
 
-signoff-a-checks: flow-backend-checks $(FLOW_DIR)/checks/power_sources.txt
+signoff-a-checks: flow-backend-checks metal-checks $(FLOW_DIR)/checks/power_sources.txt
 
-release-a: flow-gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D flow=$(FLOW_DIR) --release --out build/signoff/release
+release-a: metal-gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D base=$(FLOW_DIR) -D flow=$(METAL_DIR) --release --out build/signoff/release
 
 $(FLOW_DIR)/checks/power_sources.txt: $(FLOW_DIR)/12_final.odb flow/scripts/power_sources.py signoff/kerrera_rdp.power.toml
 	@mkdir -p $(@D)
@@ -109,6 +111,7 @@ ci:
 
 include flow/flow.mk
 include flow/backend.mk
+include flow/metal.mk
 include flow/revb.mk
 include flow/views.mk
 

@@ -1,9 +1,10 @@
 # REVISION B
-# The grade-1 stepping is an ECO on revision A's finished layout in REVA_DIR. When that is the flow's
-# own folder, make builds revision A first; a folder elsewhere is read as it is and never rebuilt.
+# The grade-1 stepping is an ECO on revision A's finished layout in REVA_DIR, the base with change
+# CR-1 made in metal. When that is the metal ECO's own folder, make builds revision A first; a folder
+# elsewhere is read as it is and never rebuilt.
 include eco/settings.mk
 
-REVA_DIR ?= $(FLOW_DIR)
+REVA_DIR ?= $(METAL_DIR)
 REVA_ODB = $(REVA_DIR)/final.odb
 REVB_DIR ?= build/revb
 REVB_SDC = $(REVB_SDC_FUNC) $(REVB_SDC_SHIFT)
@@ -11,8 +12,8 @@ REVB_SCRIPTS = $(BACKEND_SCRIPTS) flow/scripts/eco_edit.tcl
 REVB_CONFIG = signoff/kerrera_rdp_eco.toml
 REVB_SIGNOFF_VARS = -D reva=$(REVA_DIR) -D revb=$(REVB_DIR)
 
-ifeq ($(abspath $(REVA_DIR)),$(abspath $(FLOW_DIR)))
-REVA_BUILD = $(FLOW_DIR)/12_final.odb
+ifeq ($(abspath $(REVA_DIR)),$(abspath $(METAL_DIR)))
+REVA_BUILD = $(METAL_DIR)/final.gds
 endif
 
 export REVB_CHANGE_LIMIT REVB_DIODE_RESERVE REVB_NEIGHBOUR_MOVE REVB_SLEW_BUFFER REVB_SLEW_TARGET REVB_SLEW_HOLD_ROOM REVB_HOLD_MARGIN REVB_HOLD_CELL REVB_HOLD_SETUP_ROOM REVB_SETUP_MARGIN REVB_THREADS REVB_ANTENNA_ROUNDS
@@ -116,7 +117,7 @@ $(REVB_DIR)/final.png: $(REVB_DIR)/12_final.odb flow/scripts/picture.py
 # CHECKS
 # The ECO's own limits and SDC, then the flow's checks of skew, hold buffers, utilization, outline,
 # pin sides, feed points and unloaded cells on revision B.
-REVB_CHECKS = revb_changes revb_sdc clock_skew hold_area utilization power_sources unloaded_cells
+REVB_CHECKS = revb_changes revb_sdc clock_skew hold_area utilization power_sources spare_cells unloaded_cells
 
 $(REVB_DIR)/checks/revb_changes.txt: $(REVB_DIR)/12_final.odb flow/checks/revb_changes.py
 	$(call revb_check,$(PYTHON) flow/checks/revb_changes.py $(REVB_DIR)/11_start_cells.txt $(REVB_DIR)/12_final_cells.txt)
@@ -137,12 +138,20 @@ $(REVB_DIR)/checks/power_sources.txt: $(REVB_DIR)/12_final.odb flow/scripts/powe
 	$(call revb_check,$(OPENROAD) -no_init -no_splash -exit -python flow/scripts/power_sources.py $(REVB_DIR)/final.odb $(REVB_DIR)/power.toml \
 	  && cmp $(REVB_DIR)/power.toml signoff/kerrera_rdp.power.toml && echo "PASS feed points as signoff/kerrera_rdp.power.toml")
 
-$(REVB_DIR)/checks/unloaded_cells.txt: $(REVB_DIR)/12_final.odb flow/scripts/output_loads.py flow/checks/unloaded_cells.py
+# Revision B keeps revision A's spares as they are, those of the patch used and the rest unused.
+$(REVB_DIR)/checks/spare_cells.txt: $(REVB_DIR)/12_final.odb flow/scripts/spare_listing.py flow/checks/spare_cells.py $(METAL_DIR)/checks/spare_cells.txt
+	@mkdir -p $(REVB_DIR)/logs
+	$(OPENROAD) -no_init -no_splash -exit -python flow/scripts/spare_listing.py $(REVB_DIR)/12_final.odb $(REVB_DIR)/12_final_spares.txt \
+	  > $(REVB_DIR)/logs/12_final_spares.log 2>&1 || { tail -20 $(REVB_DIR)/logs/12_final_spares.log; exit 1; }
+	$(call revb_check,$(PYTHON) flow/checks/spare_cells.py $(REVB_DIR)/12_final_spares.txt --used $(METAL_DIR)/spares_used.txt \
+	  --unused-out $(REVB_DIR)/12_final_spares_unused.txt)
+
+$(REVB_DIR)/checks/unloaded_cells.txt: $(REVB_DIR)/checks/spare_cells.txt flow/scripts/output_loads.py flow/checks/unloaded_cells.py
 	@mkdir -p $(REVB_DIR)/logs
 	@rm -f $(REVB_DIR)/12_final_output_loads.txt
 	$(OPENROAD) -no_init -no_splash -exit -python flow/scripts/output_loads.py $(REVB_DIR)/12_final.odb $(REVB_DIR)/12_final_output_loads.txt \
 	  > $(REVB_DIR)/logs/12_final_output_loads.log 2>&1 || { tail -20 $(REVB_DIR)/logs/12_final_output_loads.log; exit 1; }
-	$(call revb_check,$(PYTHON) flow/checks/unloaded_cells.py $(REVB_DIR)/12_final_output_loads.txt)
+	$(call revb_check,$(PYTHON) flow/checks/unloaded_cells.py $(REVB_DIR)/12_final_output_loads.txt --spares $(REVB_DIR)/12_final_spares_unused.txt)
 
 # Each own check of revision B on its bad inputs, where it must fail: listings in tests/cases/revb
 # that break one limit each, revision A's SDCs and an SDC that loosens hold and the load, and the
@@ -150,6 +159,7 @@ $(REVB_DIR)/checks/unloaded_cells.txt: $(REVB_DIR)/12_final.odb flow/scripts/out
 REVB_BAD_LISTINGS = $(filter-out %/start_cells.txt %/final_cells.txt,$(wildcard tests/cases/revb/*_cells.txt))
 REVB_BAD_SDC = constraints/func.sdc:constraints/func.sdc constraints/shift.sdc:constraints/shift.sdc \
   tests/cases/revb/loose_hold.sdc:constraints/func.sdc
+REVB_SPARE_CASES = $(addprefix tests/cases/spare_cells/,spares_untied.txt spares_kind.txt spares_distant.txt spares_area.txt spares_used.txt spares_clock.txt)
 REVB_BAD_LAYOUTS = layout_hold:hold_area layout_sparse:utilization layout_outline:utilization layout_pins:utilization
 
 revb-check-cases:
@@ -163,6 +173,11 @@ revb-check-cases:
 	done; \
 	must_fail $(PYTHON) flow/checks/clock_skew.py tests/cases/clock_skew/clock_pins_spread.txt; \
 	must_fail $(PYTHON) flow/checks/unloaded_cells.py tests/cases/unloaded/outputs_unloaded.txt; \
+	must_fail $(PYTHON) flow/checks/unloaded_cells.py tests/cases/spare_cells/outputs_unloaded.txt --spares tests/cases/spare_cells/unused.txt; \
+	for listing in $(REVB_SPARE_CASES); do \
+	  must_fail $(PYTHON) flow/checks/spare_cells.py $$listing; \
+	done; \
+	must_fail $(PYTHON) flow/checks/spare_cells.py tests/cases/spare_cells/spares.txt --used tests/cases/spare_cells/used.txt; \
 	mkdir -p build/cases/revb; \
 	for pair in $(REVB_BAD_LAYOUTS); do \
 	  $(OPENROAD) -no_init -no_splash -exit -python tests/cases/layout/make_layout.py tests/cases/layout/$${pair%%:*}.txt \
@@ -173,6 +188,9 @@ revb-check-cases:
 	$(PYTHON) flow/checks/revb_changes.py tests/cases/revb/start_cells.txt tests/cases/revb/final_cells.txt || status=1; \
 	$(PYTHON) flow/checks/revb_sdc.py $(REVB_SDC_FUNC) constraints/func.sdc $(REVB_SDC_SHIFT) constraints/shift.sdc || status=1; \
 	$(PYTHON) flow/checks/unloaded_cells.py tests/cases/unloaded/outputs.txt || status=1; \
+	$(PYTHON) flow/checks/spare_cells.py tests/cases/spare_cells/spares.txt || status=1; \
+	$(PYTHON) flow/checks/spare_cells.py tests/cases/spare_cells/spares_used.txt --used tests/cases/spare_cells/used.txt || status=1; \
+	$(PYTHON) flow/checks/unloaded_cells.py tests/cases/spare_cells/outputs.txt --spares tests/cases/spare_cells/unused.txt || status=1; \
 	exit $$status
 
 # SIGN-OFF OF REVISION B

@@ -11,9 +11,9 @@ VIEWS_MODES = func shift
 # Largest difference allowed between a Liberty figure at a port and the same figure timed flat
 VIEWS_TOLERANCE_PS = 5
 
-# Revision A is the base revision. Revision B, the grade-1 stepping, has SDCs of its own that
-# tighten hold and transition limits.
-VIEWS_a_SOURCE = $(FLOW_DIR)
+# Revision A is the base with change CR-1 in metal. Revision B, the grade-1 stepping, has SDCs of its
+# own that tighten hold and transition limits.
+VIEWS_a_SOURCE = $(METAL_DIR)
 VIEWS_a_SPEF_STEM = 12_final
 VIEWS_a_SDC_func = constraints/func.sdc
 VIEWS_a_SDC_shift = constraints/shift.sdc

@@ -1,14 +1,26 @@
 include = ["signoff/kerrera_rdp.limits.toml", "signoff/kerrera_rdp.power.toml"]
 design = "design.json"
 
-# A trial layout is judged with -D flow=build/FOLDER.
+# Revision A is the base layout in base with change CR-1 made in metal alone in flow, whose
+# synthesized netlist is that of the changed RTL. A trial layout is judged with -D flow=build/FOLDER.
 [vars]
-flow = "build/flow"
+base = "build/flow"
+flow = "build/metal"
 
 [files]
 synth = "$flow/1_synth.v"
 odb = "$flow/final.odb"
 gds = "$flow/final.gds"
+
+# CHANGE CR-1
+# The change is made on the base's spare cells in metal: no cell is added, removed, moved or resized,
+# and only the patch's nets are routed again, on Metal1 to Metal4. The listed layers stay as the base
+# has them, with every base layer.
+[frozen]
+start = "$base/final.odb"
+keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
+reason = "change CR-1 is a metal-only ECO on the base's spare cells, whose routing uses Metal1 to Metal4 alone"
 
 # MODES
 [[mode]]

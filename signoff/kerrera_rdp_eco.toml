@@ -5,11 +5,12 @@ design = "design.json"
 # given with -D reva=build/FOLDER and -D revb=build/FOLDER, and -D sdc=constraints judges a
 # layout against revision A's constraints.
 [vars]
-reva = "build/flow"
+reva = "build/metal"
 revb = "build/revb"
 sdc = "eco"
 
-# The ECO changes no logic, so the final netlist is compared with revision A's synthesized one.
+# The ECO changes no logic, so the final netlist is compared with revision A's synthesized one, that of
+# the RTL with change CR-1.
 [files]
 synth = "$reva/1_synth.v"
 odb = "$revb/final.odb"

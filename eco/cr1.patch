@@ -1,0 +1,33 @@
+# CR-1 metal patch, written by flow/scripts/metal_patch.py from build/metal/1_synth.v
+# and the base's final netlist build/flow/final.v; 6 spares, 6 new nets
+# spare_116_inv_1 (sg13g2_inv_1, 49 um from u_ahb_regs.ctrl[6]$_DFF_PN0_): D of u_ahb_regs.ctrl[6], inverted
+connect spare_116_inv_1 A u_ahb_regs.ctrl_next[6]  # input
+connect spare_116_inv_1 Y new:eco_cr1_ctrl_6_d  # output
+connect u_ahb_regs.ctrl[6]$_DFF_PN0_ D new:eco_cr1_ctrl_6_d  # u_ahb_regs.ctrl[6] stores the inverse
+# spare_117_inv_1 (sg13g2_inv_1, 145 um from u_ahb_regs.ctrl[6]$_DFF_PN0_): value of u_ahb_regs.ctrl[6] from Q
+connect spare_117_inv_1 A u_ahb_regs.ctrl[6]  # input
+connect spare_117_inv_1 Y new:eco_cr1_ctrl_6_q  # output
+connect _13699_ A new:eco_cr1_ctrl_6_q  # functional load of u_ahb_regs.ctrl[6]
+connect u_ahb_regs.u_tx_ctrl_send.data_out[6]$_DFF_P_ D new:eco_cr1_ctrl_6_q  # functional load of u_ahb_regs.ctrl[6]
+# spare_123_a21oi_1 (sg13g2_a21oi_1, 69 um from u_ahb_regs.hrdata[0]$_DFF_PN0_): not (D of u_ahb_regs.hrdata[0] or the added term)
+connect spare_123_a21oi_1 A1 _9914_  # input
+connect spare_123_a21oi_1 A2 _2136_  # input
+connect spare_123_a21oi_1 B1 _9884_  # input
+connect spare_123_a21oi_1 Y new:eco_cr1_hrdata_0_n  # output
+# spare_123_inv_1 (sg13g2_inv_1, 68 um from u_ahb_regs.hrdata[0]$_DFF_PN0_): new D of u_ahb_regs.hrdata[0]
+connect spare_123_inv_1 A new:eco_cr1_hrdata_0_n  # input
+connect spare_123_inv_1 Y new:eco_cr1_hrdata_0_d  # output
+connect u_ahb_regs.hrdata[0]$_DFF_PN0_ D new:eco_cr1_hrdata_0_d  # u_ahb_regs.hrdata[0] takes the new next state
+# spare_081_inv_1 (sg13g2_inv_1, 96 um from u_ahb_regs.tx_ctrl_word[6]$_DFFE_PN0P_): D of u_ahb_regs.tx_ctrl_word[6], inverted
+connect spare_081_inv_1 A _8289_  # input
+connect spare_081_inv_1 Y new:eco_cr1_tx_ctrl_word_6_d  # output
+connect u_ahb_regs.tx_ctrl_word[6]$_DFFE_PN0P_ D new:eco_cr1_tx_ctrl_word_6_d  # u_ahb_regs.tx_ctrl_word[6] stores the inverse
+# spare_082_inv_1 (sg13g2_inv_1, 113 um from u_ahb_regs.tx_ctrl_word[6]$_DFFE_PN0P_): value of u_ahb_regs.tx_ctrl_word[6] from Q
+connect spare_082_inv_1 A tx_ctrl[8]  # input
+connect spare_082_inv_1 Y new:eco_cr1_tx_ctrl_word_6_q  # output
+connect _26995_ A0 new:eco_cr1_tx_ctrl_word_6_q  # functional load of u_ahb_regs.tx_ctrl_word[6]
+connect u_scheduler.hold$_DFF_PN0_ D new:eco_cr1_tx_ctrl_word_6_q  # functional load of u_ahb_regs.tx_ctrl_word[6]
+# u_ahb_regs.u_tx_counters.count[185]: its held wires left a patch net no legal way in an earlier routing
+reroute u_ahb_regs.u_tx_counters.count[185]
+# u_ahb_regs.rx_shadow[146]: its held wires left a patch net no legal way in an earlier routing
+reroute u_ahb_regs.rx_shadow[146]
