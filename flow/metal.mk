@@ -11,7 +11,7 @@ METAL_PATCH_FILE = eco/cr1.patch
 METAL_REROUTE = u_ahb_regs.u_tx_counters.count[185] u_ahb_regs.rx_shadow[146]
 METAL_LIBERTY = $(KIT_LIB_SLOW) $(SRAM_LIB_SLOW)
 METAL_SCRIPTS = flow/scripts/metal_eco.tcl flow/scripts/metal_route.tcl flow/scripts/metal_splice.py \
-  flow/scripts/metal_final.tcl flow/scripts/libraries.tcl
+  flow/scripts/metal_final.tcl flow/scripts/supply_pins.tcl flow/scripts/libraries.tcl
 
 define metal_step
 	@mkdir -p $(METAL_DIR)/logs

@@ -72,6 +72,10 @@ if {![llength $operations]} {
   error "METAL: $patch_file holds no operation"
 }
 
+# SUPPLY PINS
+source flow/scripts/supply_pins.tcl
+puts "METAL: [join_supply_pins $block] supply pins of the base joined to their nets"
+
 # RECONNECT
 set cells_before [cell_listing]
 set pins_before [net_pins]

@@ -14,6 +14,8 @@ set tech [ord::get_db_tech]
 set start_db [odb::dbDatabase_create]
 odb::read_db $start_db $::env(METAL_FROM)
 set start_block [[$start_db getChip] getBlock]
+source flow/scripts/supply_pins.tcl
+puts "METAL: [join_supply_pins $start_block] supply pins of the start joined to their nets for the comparison"
 
 set patch_nets [dict create]
 set in [open $out_dir/metal_nets.txt]
