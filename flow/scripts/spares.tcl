@@ -302,6 +302,17 @@ foreach cluster [lsort -integer -index 1 [lsort -integer -index 0 $clusters]] {
       lset loads $chosen [expr {[lindex $loads $chosen] + 1}]
     }
   }
+  # global_connect skips dont_touch cells, so their supply pins are joined first.
+  foreach inst $place {
+    foreach iterm [$inst getITerms] {
+      set kind [[$iterm getMTerm] getSigType]
+      if {$kind eq "POWER"} {
+        $iterm connect [$block findNet VDD]
+      } elseif {$kind eq "GROUND"} {
+        $iterm connect [$block findNet VSS]
+      }
+    }
+  }
   foreach inst $untouched {
     $inst setDoNotTouch 1
   }
