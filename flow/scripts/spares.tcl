@@ -303,7 +303,7 @@ foreach cluster [lsort -integer -index 1 [lsort -integer -index 0 $clusters]] {
     }
   }
   # global_connect skips dont_touch cells, so their supply pins are joined first.
-  foreach inst $place {
+  foreach inst $untouched {
     foreach iterm [$inst getITerms] {
       set kind [[$iterm getMTerm] getSigType]
       if {$kind eq "POWER"} {
