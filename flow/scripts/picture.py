@@ -1,5 +1,6 @@
 import fnmatch
 import os
+import re
 import subprocess
 import sys
 
@@ -36,6 +37,26 @@ for inst in block.getInsts():
         continue
     colour = "#e8a33d" if any(fnmatch.fnmatchcase(inst.getName(), pattern) for pattern in fenced) else "#3d6fb6"
     shapes.append(rect(inst.getBBox(), colour, opacity=0.8))
+
+# SPARE CLUSTERS
+# Drawn larger than they are, green, and magenta where a spare gate or flop drives a load (the tie
+# cells always do).
+clusters = {}
+for inst in block.getInsts():
+    match = re.match(r"(spare_\d+)_", inst.getName())
+    if not match:
+        continue
+    box = inst.getBBox()
+    used = not inst.getMaster().getName().startswith("sg13g2_tie") and any(
+        term.isOutputSignal() and term.getNet() is not None
+               and any(other.isInputSignal() for other in term.getNet().getITerms())
+               for term in inst.getITerms())
+    x, y, was_used = clusters.get(match.group(1), ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2, False))
+    clusters[match.group(1)] = (x, y, was_used or used)
+marker = 12 * block.getDbUnitsPerMicron()
+for x, y, used in clusters.values():
+    shapes.append(rect(odb.Rect(int(x - marker), int(y - marker), int(x + marker), int(y + marker)),
+                       "#c2185b" if used else "#2e9d4f", "#1b1b1b"))
 
 # SRAMS
 labels = []

@@ -135,6 +135,7 @@ proc pin_place {iterm} {
 # old extracted wire, so it cannot see the hold that this costs. Loads with little hold slack at the
 # start are kept for a delay cell after the hold repair (revb-01, trial 2).
 set slew_hold_pins {}
+set refused {}
 set count 0
 dict for {name net} $slew_nets {
   set loads [get_pins -of_objects $net -filter "direction == input"]
@@ -143,12 +144,18 @@ dict for {name net} $slew_nets {
       lappend slew_hold_pins [get_full_name $pin]
     }
   }
+  # The resizer refuses some loads (RSZ-3017 on a clock gate's GATE pin in revb-11), and such a net
+  # is left to the later repairs rather than stopping the ECO.
+  if {[catch {insert_buffer -buffer_cell $::env(REVB_SLEW_BUFFER) -net $net -load_pins $loads \
+      -location [pin_place [[sta::sta_to_db_net $net] getFirstOutput]] \
+      -buffer_name revb_slew_buffer_[expr {$count + 1}] -net_name revb_slew_net_[expr {$count + 1}]} message]} {
+    puts "REVB: no buffer on $name: $message"
+    lappend refused $name
+    continue
+  }
   incr count
-  insert_buffer -buffer_cell $::env(REVB_SLEW_BUFFER) -net $net -load_pins $loads \
-    -location [pin_place [[sta::sta_to_db_net $net] getFirstOutput]] \
-    -buffer_name revb_slew_buffer_$count -net_name revb_slew_net_$count
 }
-puts "REVB: $count nets over the slew limit get a buffer at their driver, [llength $slew_hold_pins] of their loads are short of hold room"
+puts "REVB: $count nets over the slew limit get a buffer at their driver, [llength $refused] refused, [llength $slew_hold_pins] of their loads are short of hold room"
 
 # SETUP
 # Sizing and pin swaps only, because buffering on a routed database stops this OpenROAD (see eco.tcl).
