@@ -13,12 +13,19 @@ floorplan was sized is given in the Kerrera-RDP specification, section
 Floorplan.
 
 Two revisions ship, and either fits the same place in the chip. Revision A is
-the base revision. Revision B, the grade-1 stepping, is an ECO on revision A's
-routed layout for tighter hold and transition limits. It keeps revision A's
+the base layout with change CR-1 made in metal alone on its spare cells.
+Revision B, the grade-1 stepping, is an ECO on revision A's routed layout for
+tighter hold and transition limits. It keeps revision A's
 outline, pins, clock trees, flops and SRAMs, so everything below holds for
 both unless the section on revisions says otherwise.
 
-Revision A's figures come from run route-10, the layout that ``make
+The figures of this document are release 1.1's unless a section names
+another run. The base with spare cells (run route-11) and its revision A with
+change CR-1 (run metal-02) keep the outline, pins, SRAM places and supply
+grid, but their clock trees, ports' timing, IR drop and views have not been
+measured for these notes yet.
+
+Release 1.1's revision A figures come from run route-10, the layout that ``make
 signoff`` built from a clean checkout of commit 3d64ce7 (release 1.1) and an
 empty build folder, from its database and final report, from its sign-off
 run signoff-13, and from run views-a on route-10. Revision B's figures come
@@ -589,6 +596,69 @@ so the order of flops within a chain can change from one build to the
 next. The flow writes each chain's order to 7_scan_order.txt in its build
 folder, and the netlists hold the stitched chains.
 
+Spare cells
+-----------
+
+The base layers carry spare cells, so that a late change can be made in
+metal alone (change CR-1 is the first, section Revisions). They stand in
+clusters of two abutting rows, placed and fixed before global placement, so
+that the logic is placed around them. flow/scripts/spares.tcl places them
+from the settings in flow/config.mk, section SPARE CELLS.
+
+* Every cluster holds one each of sg13g2_inv_1, nand2_1, nand3_1, nor2_1,
+  nor3_1, a21oi_1, o21ai_1, mux2_1, xor2_1 and buf_1, an antenna diode
+  (sg13g2_antennanp) and three tie cells (one tiehi, two tielo) that hold
+  every input, with at most 8 loads on each.
+* One cluster in four, every second one of the grid in x and in y, also
+  holds an sg13g2_sdfrbp_1 and an sg13g2_sdfbbp_1. Their clock, data and
+  scan inputs are tied low and SET_B high, so they are on no scan chain and
+  take no clock from the tree.
+* The clusters stand on a square grid of 180 um, each at the free spot
+  nearest its grid point, and one more goes wherever a row is left further
+  than the reach from every cluster. No row point then lies more than
+  127 um from a grid point, which leaves room for half a cluster within
+  the 150 um reach that every gate kind must meet, and the flop clusters,
+  360 um apart, meet the 300 um reach of each flop kind.
+* The gates and tie cells are dont_touch and every spare is FIRM, so that
+  placement repair, the flow's ECO rounds and revision B's ECO neither use,
+  resize nor move them.
+
+Run route-11, the first build of the base, placed 125 clusters (120 on the
+grid and 5 for coverage), 37 of them with flops: 1,898 spare cells of
+20,860 um2, 1.75% of its 1,191,311 um2 of standard cells. The own check
+flow/checks/spare_cells.py measures every kind's reach from every standard
+cell on the final database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (route-11)
+     - Value
+     - Limit
+   * - Clusters, with flops
+     - 125, 37
+     -
+   * - Spare area
+     - 20,860 um2, 1.75%
+     - 2%
+   * - Worst reach, gate kinds, ties and diode
+     - 133.8 um (nand2_1)
+     - 150 um
+   * - Worst reach, sdfrbp_1 and sdfbbp_1
+     - 271.3 um
+     - 300 um
+   * - Tie nets
+     - at most 8 loads
+     - 8
+
+Change CR-1 uses six of them in revision A (section Revisions), and the
+other 1,892 stay unused, with open outputs. In route-11 the dont_touch
+spares' supply pins were on no net, because global_connect skips dont_touch
+cells, although their rails abut the rows'. The metal ECO joins them to VDD
+and VSS in the database, and flow/scripts/spares.tcl now joins them when it
+places the spares, which route-11 predates.
+
 Back-channel bus
 ----------------
 
@@ -786,6 +856,19 @@ the latest and earliest latency of each clock tree. Its limits are these:
 Revisions
 ---------
 
+Revision A is the base layout of run route-11, built with release 1.1's
+register values, and change CR-1 (interface document, section Changes) made
+on six of its spare cells in metal alone (run metal-02, ``make metal-gds``).
+flow/scripts/metal_patch.py compares the base's synthesis with that of the
+changed RTL, finds the three registers that change, and maps the change onto
+the nearest spares: an inverter before D and one after Q of CTRL's TX_HOLD
+flop and of the tx copy's, which then store the inverse and reset to 1, and
+an a21oi_1 with an inverter that add the ID read to hrdata[0]. eco/cr1.patch
+lists each spare, its function and the pins that move. No cell is added,
+removed, moved or resized, and only the patch's 21 nets are routed again, on
+Metal1 to Metal4; every base layer, Metal5 and TopMetal1 are the base's.
+Software tells the two layouts apart by ID[7:0] (section Bring-up).
+
 Revision B differs from revision A only in two limits and in the cells that
 its ECO adds or resizes to meet them. The outline, pins, clock trees,
 flops, SRAMs and their places, and the function seen at the ports are the
@@ -922,3 +1005,9 @@ Open items
   (scan_en low with test_mode high) are not a mode of their own.
 * The static drop was measured with the feed points of an assumed chip
   grid (see Supply). Another chip grid needs its own run.
+* The layouts of this checkout (route-11, metal-02) are trial runs and not
+  signed off. Route-11's tx_clk tree has 0.609 ns of skew at the slow
+  corner and 20 clock pins over 150 ps of slew at the typical corner, after
+  its second ECO round trimmed 157 leaf nets with weak buffers. Revision B's
+  ECO on metal-02 did not route (run revb-11). Both revisions must be built
+  again by one clean make before these notes take their figures.

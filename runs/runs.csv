@@ -49,3 +49,8 @@ signoff-13,RTL 53347 cells (sorted synthesis),sign-off of route-10 with --record
 signoff-14,route-10 final,sign-off of revb-10 with --record in make signoff of 3d64ce7 against revision B's own locked limits (SIGNOFF PASS),0.091,0.000,0.028,0,pass,1168813
 release-a-06,RTL 53347 cells (sorted synthesis),release run of route-10 after the record in make signoff of 3d64ce7 (SIGNOFF PASS),0.159,0.000,0.050,0,pass,1159944
 release-b-06,route-10 final,release run of revb-10 after the record in make signoff of 3d64ce7 (SIGNOFF PASS),0.091,0.000,0.028,0,pass,1168813
+route-11,RTL 53347 cells (sorted synthesis; release 1.1's register values),the base with 125 spare clusters at cf98535 from empty; GDS (tx_clk skew 0.609 ns over 0.6),0.16,0.00,0.01,0,0,1191311
+metal-01,route-11 final,change CR-1 in metal on six spares (stopped: 4 shorts on Metal2 with held wires),,,,,4,
+metal-02,route-11 final,revision A: change CR-1 in metal on six spares at 76e9446 (0 cells changed; 21 nets rerouted on Metal1 to Metal4); GDS,0.16,0.00,0.01,0,0,1191311
+revb-11,metal-02 final,revision B ECO on metal-02 (stopped: detailed route stuck at 109 Metal2 violations; 521 cells added),,,,,109,
+signoff-15,RTL 53347 cells (CR-1),sign-off of metal-02 (SIGNOFF FAIL: clocks and record; mutants open; frozen pass),0.159,0.000,0.010,0,pass,1191311

@@ -8,23 +8,63 @@ that cross from rx_clk to tx_clk, and encodes them again onto the east port at f
 register stages. An AHB-Lite slave on hclk holds control, status and counters. The block is
 built flat with the kit's standard cells and eleven two-port SRAMs.
 
-![Routed layout](runs/route-10.png)
+![Routed layout](runs/metal-02.png)
 
-The picture shows revision A as routed in run route-10, without its fill: the three SRAM
-strips, the decoders (orange) at the west end of the rx channel, the tx channel under the
-north strip, and the middle gap through which every wire between the channels passes.
+The picture shows revision A of this checkout as made in run metal-02, the base of run
+route-11 with change CR-1 in metal, without its fill: the three SRAM strips, the decoders
+(orange) at the west end of the rx channel, the tx channel under the north strip, the middle
+gap, and the spare clusters drawn enlarged, green where unused and magenta where change CR-1
+uses a spare (five clusters by the register block in the north window).
+Release 1.1's layout is in runs/route-10.png.
 
 ## Revisions
 
 Two revisions are delivered, and either fits the same place in the chip.
 
-- Revision A is the base layout, built by `make flow-gds`.
+- Revision A is the base layout (`make flow-gds`, with spare cells in its base layers) with
+  change CR-1 made in metal alone on six of its spares (`make metal-gds`, patch in
+  eco/cr1.patch). The base is built with release 1.1's register values, and the changed RTL
+  is synthesized for the patch and for the sign-off's equivalence.
 - Revision B, the grade-1 stepping, is an ECO script on revision A's finished database
   (`make revb`, settings and SDCs in eco/) for a hold uncertainty of 0.06 ns on every clock
   and a maximum transition of 1.0 ns. It changes no logic, clock tree, SRAM, flop, pin or
   outline of revision A, and at most 1,500 cells.
 
 ## Status
+
+**Release 1.2 is not made yet.** This checkout holds change CR-1 and the spare cells
+(below), and its layouts were built once, in trial runs, not by one clean make. Release 1.1
+(commit 3d64ce7, below) is the last release that both revisions signed off.
+
+Change CR-1 (interface document and specification, section Changes) sets TX_HOLD from
+reset, so that CTRL and both link-domain copies reset to 0x0000_013F and no cell leaves east
+before software writes CTRL, and makes ID read 0x4B52_0101, whose low byte counts metal
+revisions. The bench holds east traffic from every reset until that write, and five of its
+twelve runs fail on release 1.1's RTL (record bench-cr1).
+
+The spare plan: 125 clusters of two rows on a 180 um grid over the standard-cell rows, each
+with one inv, nand2, nand3, nor2, nor3, a21oi, o21ai, mux2, xor2 and buf, an antenna diode
+and three tie cells, and 37 of them also with an sg13g2_sdfrbp_1 and an sg13g2_sdfbbp_1
+(integration notes, section Spare cells). They are placed and fixed before global placement.
+
+| Run | What | Result |
+|---|---|---|
+| route-11 | the base, `make flow-gds` at cf98535 | 1,898 spares, 20,860 um2 (1.75%), worst reach 133.8 um (gates) and 271.3 um (flops); setup +0.16 ns, hold +0.01 ns fast (flow's report); congestion as route-10, no overflow; tx_clk skew 0.609 ns, over the 0.6 ns target |
+| metal-01 | CR-1 in metal, first try | stopped: 4 shorts on Metal2 between two patch nets and held wires |
+| metal-02 | revision A, CR-1 in metal on route-11 | 6 spares used, 1,892 left; 0 cells added, removed, moved or resized; 21 nets rerouted (19 of the patch, 2 rerouted to free their way), all on Metal1 to Metal4 |
+| signoff-15 | revision A's sign-off run | SIGNOFF FAIL: 29 passed, clocks (20 clock pins up to 182 ps at typical, limit 150) and record (release 1.1's area and power) failed, mutants open; frozen 11 of 11 with 0 cells added, removed, moved or resized and 21 nets rerouted; equiv and rtl proved against the CR-1 RTL; setup +0.159 ns, hold +0.010 ns; DRC and LVS pass |
+| revb-11 | revision B's ECO on metal-02 | stopped: 521 cells added, 19 slew nets refused by the resizer; its detailed route stayed at 109 Metal2 violations |
+
+Revision B was not signed off on the changed revision A: its ECO did not route (record
+revb-11), so no sign-off run of kerrera_rdp_eco was made in this checkout. Open for release
+1.2: the base's second ECO round trimmed 157 clock leaf nets with 296 weak
+buffers on the first round's extraction, which left tx_clk's skew at 0.609 ns and 20 clock
+pins over the 150 ps slew at the typical corner (signoff/pending, record route-11). The base
+must be built again with that fixed, and then one clean `make -k -j4 signoff
+SIGNOFF_RECORD=--record` and `make views` must run. The mutant check counts 25 of 30 on the
+CR-1 RTL, as one equivalent mutant's proof is now undecided (signoff/pending, 'tool:' row).
+
+### Release 1.1
 
 **Release 1.1 is commit 3d64ce7.** One `make -k -j4 signoff SIGNOFF_RECORD=--record` in a
 clean checkout of that commit with an empty build folder, started at 22:56:16 on 2026-12-22,
@@ -62,8 +102,8 @@ What changed since release 1.0 (commit c1825ca, records release-1.0, route-08, r
 
 ## Targets
 
-Figures are from the runs named in the table (records in runs/), all of commit 3d64ce7 and
-the make above: revision A is route-10, judged by signoff-13; revision B is revb-10, judged by
+These are release 1.1's figures, of the RTL before change CR-1. Figures are from the runs
+named in the table (records in runs/), all of commit 3d64ce7 and the make above: revision A is route-10, judged by signoff-13; revision B is revb-10, judged by
 signoff-14. Sign-off timing uses extracted parasitics with 12% more or less capacitance at the
 slow and fast corners, and 5% OCV. Release 1.0's figures are in records signoff-11 and
 signoff-12.
@@ -106,8 +146,11 @@ own commit.
   test_mode high) are not a mode of their own.
 - The static IR drop is measured at the feed points of an assumed chip grid (integration
   notes, section Supply).
-- Nine mutants survive the mutant check. The bench's handover run was added for them and
-  catches none, and each line below says why the ports cannot tell it apart.
+- Release 1.2 is not made and nothing of this checkout's layouts is signed off (Status).
+- Nine mutants survive the mutant check, and on the CR-1 RTL a tenth, whose proof the
+  command decided on release 1.1's RTL and now leaves undecided. The bench's handover run was
+  added for them and catches none, and each line below says why the ports cannot tell it
+  apart.
 - The pg.v read-back checks the supply connections of the netlist, not the layout. LVS
   compares the layout with the logical netlist.
 
@@ -117,6 +160,14 @@ The mutant check of signoff-13 catches 26 of the 30 mutants drawn over the whole
 15 of the 20 in control logic, as in every sign-off run since signoff-03, and a repeat of the
 check on the same sources leaves the same nine. Its proof decided none of them. They are
 named here by place and change, because their numbers in mutants.csv move between runs.
+
+On the CR-1 RTL (two runs of `make mutants`, record bench-cr1) the check catches 25 of 30 and
+15 of 20. The same nine survive, and so does kr_cell_queue.sv:235 ('write_gray_seen == '0'
+stuck at 1 in u_queue_v1.read_clear), which signoff-13 proved equivalent and whose proof now
+stops at ABC's limit of 8 time frames. It cannot change an output, because a flush's
+acknowledge and the write pointer at zero pass equal two-stage synchronizers from the same
+rx_clk edge. It stands in signoff/pending as a 'tool:' row, and no own proof stands in for it
+yet. Each of the ten passes test=handover with seeds 1 to 6 of the changed bench.
 
 Since release 1.1 the bench has a twelfth run, test=handover with seed 1. It plays the
 workload case with tx_clk 400 ppm slow and hclk 400 ppm fast, six rx resets at random points
@@ -181,8 +232,9 @@ Other targets:
 | `make bench`, `make mutants` | the sign-off command's bench, and its mutant and coverage checks |
 | `make flow-place`, `make flow-check` | the flow to global placement and its floorplan check |
 | `make early` | `signoff run --early` on the placed database |
-| `make flow-gds` | revision A: every stage to the routed, repaired and filled layout and its GDS, with two ECO rounds on the routed database, the SRAM clock stage and a third ECO round |
-| `make flow-backend-checks` | revision A's own checks of skew, hold-buffer area, utilization, outline and pin sides, scan shift, four-state reset and unloaded cells |
+| `make flow-gds` | the base: every stage to the routed, repaired and filled layout and its GDS, with two ECO rounds on the routed database, the SRAM clock stage and a third ECO round |
+| `make metal-gds`, `make metal-checks` | revision A: change CR-1 on the base's spare cells in metal (patch written and compared with eco/cr1.patch, scratch routing of the patch's nets, splice, GDS, final report), and its own checks of spares, unloaded cells, scan shift and four-state reset |
+| `make flow-backend-checks` | the base's own checks of skew, hold-buffer area, utilization, outline and pin sides, scan shift, four-state reset, spare cells and unloaded cells |
 | `make revb` | revision B: the ECO on revision A's finished database, to its GDS |
 | `make signoff-a`, `make signoff-b` | one revision's sign-off run and own checks (hours, outside CI); `make -k -j4 signoff-a signoff-b` runs both in one make |
 | `make release` | `signoff run --release` on both revisions |
@@ -201,7 +253,7 @@ Other targets:
 | tests/cases/ | vectors written by model/gen_cases.py, and bad inputs of the own checks |
 | model/ | Python reference model and the Murphi model of the queue flush |
 | constraints/ | SDC for the func and shift modes of revision A |
-| eco/ | revision B's SDCs and ECO settings |
+| eco/ | revision B's SDCs and ECO settings, and change CR-1's metal patch (cr1.patch) |
 | flow/ | Yosys and OpenROAD scripts, one a stage, and our own checks |
 | signoff/ | sign-off configurations of both revisions, locked limits and open items |
 | doc/ | specification, interface, design review table, integration notes |
