@@ -46,6 +46,8 @@ The spare plan: 125 clusters of two rows on a 180 um grid over the standard-cell
 with one inv, nand2, nand3, nor2, nor3, a21oi, o21ai, mux2, xor2 and buf, an antenna diode
 and three tie cells, and 37 of them also with an sg13g2_sdfrbp_1 and an sg13g2_sdfbbp_1
 (integration notes, section Spare cells). They are placed and fixed before global placement.
+Every ECO round of the flow now holds the cells that keep their master, and in route-11 the
+three rounds moved 5, 0 and 3 cells (route-10's first round: 79).
 
 | Run | What | Result |
 |---|---|---|
