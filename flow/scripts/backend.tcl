@@ -173,6 +173,23 @@ proc clock_sinks {net} {
   return $sinks
 }
 
+# The input pin of the clock buffer that drives a leaf net, where the net's only loads are the given
+# register clock pins; "" where the driver is no buffer or the net has other loads.
+proc leaf_driver_input {net registers} {
+  set output [$net getFirstOutput]
+  if {$output eq "NULL"} { return "" }
+  set driver [$output getInst]
+  if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} { return "" }
+  set input [$driver findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  if {$loads != [llength $registers]} { return "" }
+  return $input
+}
+
 # One pass of the skew trim on the present parasitics. A gated branch or a leaf net whose registers
 # arrive more than skew (ns) before the latest clock pin of their clock gets a chain of buffers at its
 # start, one for every step (ns) that it is early, as long as its own latest register stays ahead of
@@ -247,7 +264,14 @@ proc trim_clock_branches {skew step master_name prefix} {
     set output [$net getFirstOutput]
     if {$output eq "NULL"} continue
     lassign [[$output getInst] getLocation] x y
-    insert_clock_chain $iterms $count $x $y $master $prefix
+    if {$kind eq "leaf" && [leaf_driver_input $net $iterms] ne ""} {
+      # The chain goes in front of the leaf's own buffer, which keeps driving its registers: a chain of
+      # trim buffers after it would leave a weak buffer to drive the whole leaf (route-11: 128 leaves so
+      # trimmed at the tree, 143 clock pins over ECO_CLOCK_SLEW in the first ECO round).
+      insert_clock_chain [list [leaf_driver_input $net $iterms]] $count $x $y $master $prefix
+    } else {
+      insert_clock_chain $iterms $count $x $y $master $prefix
+    }
     foreach sink $sinks {
       dict set done $sink 1
     }

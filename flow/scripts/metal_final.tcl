@@ -343,6 +343,73 @@ foreach start_net [$start_block getNets] {
 }
 puts "METAL: dont_touch set again on $kept_cells cells and $kept_nets nets"
 
+# ROUTING GUIDES
+# DEF carries no routing guides, and a later ECO's detailed router treats a net without guides as fixed
+# wiring that it cannot rip up (revb-11 stayed at 109 Metal2 violations with guides for 9,678 nets,
+# against 613,040 guides in revb-10). Every net that the patch left alone gets the start's guides again;
+# a patch net gets one guide for each gcell run that its wires cover, on their layers, and for each via
+# on both of its layers.
+proc layer_by_name {name} {
+  return [[ord::get_db_tech] findLayer $name]
+}
+set copied_guides 0
+foreach start_net [$start_block getNets] {
+  set name [$start_net getName]
+  if {[dict exists $patch_nets $name]} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  foreach guide [$start_net getGuides] {
+    set box [$guide getBox]
+    odb::dbGuide_create $net [layer_by_name [[$guide getLayer] getName]] \
+      [layer_by_name [[$guide getViaLayer] getName]] $box [$guide isCongested]
+    incr copied_guides
+  }
+}
+set gcell_grid [$block getGCellGrid]
+set grid_x [$gcell_grid getGridX]
+set grid_y [$gcell_grid getGridY]
+lappend grid_x [[$block getDieArea] xMax]
+lappend grid_y [[$block getDieArea] yMax]
+proc gcell_span {grid low high} {
+  set first 0
+  while {$first + 1 < [llength $grid] - 1 && [lindex $grid [expr {$first + 1}]] <= $low} {
+    incr first
+  }
+  set last $first
+  while {$last + 1 < [llength $grid] - 1 && [lindex $grid [expr {$last + 1}]] < $high} {
+    incr last
+  }
+  return [list [lindex $grid $first] [lindex $grid [expr {$last + 1}]]]
+}
+proc patch_guide {net layer via_layer x1 y1 x2 y2} {
+  lassign [gcell_span $::grid_x $x1 $x2] gx1 gx2
+  lassign [gcell_span $::grid_y $y1 $y2] gy1 gy2
+  odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $gx1 $gy1 $gx2 $gy2] 0
+  incr ::patch_guides
+}
+set patch_guides 0
+set routing_layers [lmap layer [$tech getLayers] {
+  expr {[$layer getType] eq "ROUTING" ? [$layer getName] : [continue]}
+}]
+dict for {name -} $patch_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  foreach shape [wire_shapes $net] {
+    lassign $shape shape_name x1 y1 x2 y2
+    set layers [lsearch -all -inline -exact -not [shape_layers $shape] {}]
+    set layers [lmap layer $layers {expr {$layer in $routing_layers ? $layer : [continue]}}]
+    if {[llength $layers] == 1} {
+      set layer [layer_by_name [lindex $layers 0]]
+      patch_guide $net $layer $layer $x1 $y1 $x2 $y2
+    } elseif {[llength $layers] == 2} {
+      lassign $layers bottom top
+      patch_guide $net [layer_by_name $bottom] [layer_by_name $top] $x1 $y1 $x2 $y2
+      patch_guide $net [layer_by_name $top] [layer_by_name $bottom] $x1 $y1 $x2 $y2
+    }
+  }
+}
+puts "METAL: $copied_guides guides of the start copied, $patch_guides guides made for the patch nets"
+
 # VIEWS
 # Written only once every check has passed, so that a failed patch leaves no final database.
 write_db $out_dir/12_final.odb
