@@ -106,7 +106,7 @@ power-sources: flow-finish
 ci:
 	@mkdir -p build
 	tests/ci_steps.sh flow-check early > build/ci_flow.log 2>&1 & flow=$$!; \
-	  tests/ci_steps.sh model-check check-cases unit bench mutants; status=$$?; \
+	  tests/ci_steps.sh model-check check-cases unit bench mutants mutant-proof; status=$$?; \
 	  wait $$flow || status=1; echo "== flow branch"; cat build/ci_flow.log; exit $$status
 
 include flow/flow.mk
@@ -114,6 +114,7 @@ include flow/backend.mk
 include flow/metal.mk
 include flow/revb.mk
 include flow/views.mk
+include flow/mutant.mk
 
 # INTEGRATION FIGURES
 # The outline, pins, supply straps and back-channel wire that the integration notes give, measured on
