@@ -9,13 +9,17 @@ METAL_PATCH_FILE = eco/cr1.patch
 # Nets of the base routed again with the patch: in metal-01 the patch nets eco_cr1_hrdata_0_d and
 # eco_cr1_tx_ctrl_word_6_q were left shorted to these two on Metal2, whose held wires cross the pins.
 METAL_REROUTE = u_ahb_regs.u_tx_counters.count[185] u_ahb_regs.rx_shadow[146]
+# Patch nets that reach Metal5 in the base and lose those wires when they are routed again on Metal1
+# to Metal4. In route-12 the flop output u_ahb_regs.ctrl[6] has three shapes on Via4 and Metal5, and
+# its two functional loads move to the patch's inverter, so its wiring cannot stay as it is.
+METAL_HIGH_NETS = u_ahb_regs.ctrl[6]
 METAL_LIBERTY = $(KIT_LIB_SLOW) $(SRAM_LIB_SLOW)
 METAL_SCRIPTS = flow/scripts/metal_eco.tcl flow/scripts/metal_route.tcl flow/scripts/metal_splice.py \
   flow/scripts/metal_final.tcl flow/scripts/supply_pins.tcl flow/scripts/libraries.tcl
 
 define metal_step
 	@mkdir -p $(METAL_DIR)/logs
-	METAL_DIR=$(METAL_DIR) METAL_FROM=$(FLOW_DIR)/final.odb METAL_PATCH=$(METAL_DIR)/cr1.patch \
+	METAL_DIR=$(METAL_DIR) METAL_FROM=$(FLOW_DIR)/final.odb METAL_PATCH=$(METAL_DIR)/cr1.patch METAL_HIGH_NETS='$(METAL_HIGH_NETS)' \
 	  /usr/bin/time -f '%e' -o $(METAL_DIR)/logs/$(1).time $(2) > $(METAL_DIR)/logs/$(1).log 2>&1 \
 	  || { tail -20 $(METAL_DIR)/logs/$(1).log; exit 1; }
 endef
@@ -28,7 +32,7 @@ $(METAL_DIR)/stamps/patch.hash: $(METAL_DIR)/stamps/synth.hash $(FLOW_DIR)/final
 	$(call flow_stamp,$(METAL_DIR)/stamps/synth.hash $(FLOW_DIR)/final.def flow/scripts/metal_patch.py flow/scripts/spare_listing.py $(METAL_PATCH_FILE),KIT_LIB_SLOW SRAM_% METAL_REROUTE)
 
 $(METAL_DIR)/stamps/eco.hash: $(METAL_DIR)/stamps/patch.hash $(METAL_SCRIPTS) FORCE
-	$(call flow_stamp,$< $(METAL_SCRIPTS),KIT_% SRAM_% ROUTE_%)
+	$(call flow_stamp,$< $(METAL_SCRIPTS),KIT_% SRAM_% ROUTE_% METAL_HIGH_NETS)
 
 $(METAL_DIR)/stamps/report.hash: $(METAL_DIR)/stamps/eco.hash flow/scripts/extract.tcl flow/scripts/final_report.tcl $(FLOW_SCRIPTS) $(SDC_FILES) FORCE
 	$(call flow_stamp,$< flow/scripts/extract.tcl flow/scripts/final_report.tcl flow/scripts/backend.tcl $(FLOW_SCRIPTS) $(SDC_FILES),RC_% CONSTRAINTS_%)

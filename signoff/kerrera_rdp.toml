@@ -19,8 +19,8 @@ gds = "$flow/final.gds"
 [frozen]
 start = "$base/final.odb"
 keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
-reason = "change CR-1 is a metal-only ECO on the base's spare cells, whose routing uses Metal1 to Metal4 alone"
+layers = ["TopVia1", "TopMetal1"]
+reason = "change CR-1 is a metal-only ECO on the base's spare cells, routed on Metal1 to Metal4; one patch net, u_ahb_regs.ctrl[6], loses its Via4 and Metal5 shapes because two of its loads move to the patch's inverter"
 
 # MODES
 [[mode]]

@@ -45,6 +45,36 @@ proc route_again {} {
   error "ROUTE: detailed route still stops with DRT-1231 after 3 attempts"
 }
 
+# A diode's pin is a load for the fanout limit of 8, and repair_antennas puts one on each gate of a
+# long net in every round (a trial of revision B's ECO left 8 diodes on a net of 4 buffers, fanout 12).
+# New diodes over the limit are removed again, and the net is left to the next round.
+proc limit_diode_fanout {before} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach name [lindex [changed_cells $before] 0] {
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] getName] ne $::env(ROUTE_DIODE)} continue
+    set net ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "" || $net eq "NULL"} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 8} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  return $removed
+}
+
 # DETAILED ROUTE
 route_global
 route_again
@@ -57,6 +87,7 @@ for {set round 1} {$round <= $::env(EDIT_ANTENNA_ROUNDS)} {incr round} {
   set before [cell_states]
   global_route -start_incremental -allow_congestion
   repair_antennas $::env(ROUTE_DIODE) -iterations 1 -ratio_margin $::env(ROUTE_ANTENNA_MARGIN)
+  puts "ROUTE: [limit_diode_fanout $before] diodes removed again over the fanout limit"
   set nets [unroute_changed_cells $before]
   puts "ROUTE: [llength [lindex [changed_cells $before] 0]] diodes added, $nets nets to route again"
   check_placement -verbose

@@ -216,7 +216,9 @@ foreach name $patch_nets {
       }
     }
   }
-  if {$high} {
+  if {$high && [string map {\\ {}} $name] in [split [string trim $::env(METAL_HIGH_NETS)]]} {
+    puts "METAL: patch net $name has $high wire shapes above Metal4, which METAL_HIGH_NETS lets it lose"
+  } elseif {$high} {
     puts "METAL: patch net $name has $high wire shapes above Metal4"
     incr high_nets
   }

@@ -175,6 +175,11 @@ proc shape_layers {shape} {
   return [list $name]
 }
 
+# A patch net that reaches Metal5 in the base loses those wires, as METAL_HIGH_NETS allows, and its
+# removed shapes there are counted apart.
+set high_nets [split [string trim $::env(METAL_HIGH_NETS)]]
+set high_removed {}
+
 set start_nets [dict create]
 foreach net [$start_block getNets] {
   dict set start_nets [$net getName] $net
@@ -219,7 +224,11 @@ foreach net [$block getNets] {
   }
   foreach shape $start_shapes {
     if {$shape ni $final_shapes} {
-      lappend changed_layers {*}[shape_layers $shape]
+      if {[string map {\\ {}} $name] in $high_nets} {
+        lappend high_removed {*}[shape_layers $shape]
+      } else {
+        lappend changed_layers {*}[shape_layers $shape]
+      }
     }
   }
 }
@@ -236,7 +245,9 @@ foreach layer $changed_layers {
   }
 }
 
+set high_removed [lsort -unique $high_removed]
 figure nets_rerouted $rerouted
+figure layers_removed_high [expr {[llength $high_removed] ? [join $high_removed ,] : "none"}]
 figure other_nets_rewired [llength $other_wiring] 0
 figure other_nets_reconnected [llength $other_pins] 0
 figure layers_changed [expr {[llength $changed_layers] ? [join $changed_layers ,] : "none"}]

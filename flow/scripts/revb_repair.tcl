@@ -144,10 +144,14 @@ dict for {name net} $slew_nets {
       lappend slew_hold_pins [get_full_name $pin]
     }
   }
-  # The resizer refuses some loads (RSZ-3017 on a clock gate's GATE pin in revb-11), and such a net
-  # is left to the later repairs rather than stopping the ECO.
+  # The resizer cannot move a frozen load to a new net (RSZ-3017 on a clock gate's GATE pin, RSZ-3006
+  # on a flop's SCE in revb-11), so such a net gets its buffer after the driver instead, which moves
+  # only the driver's pin. A net that is refused both ways is left to the later repairs.
+  set location [pin_place [[sta::sta_to_db_net $net] getFirstOutput]]
   if {[catch {insert_buffer -buffer_cell $::env(REVB_SLEW_BUFFER) -net $net -load_pins $loads \
-      -location [pin_place [[sta::sta_to_db_net $net] getFirstOutput]] \
+      -location $location -buffer_name revb_slew_buffer_[expr {$count + 1}] \
+      -net_name revb_slew_net_[expr {$count + 1}]} message]
+    && [catch {insert_buffer -buffer_cell $::env(REVB_SLEW_BUFFER) -net $net -location $location \
       -buffer_name revb_slew_buffer_[expr {$count + 1}] -net_name revb_slew_net_[expr {$count + 1}]} message]} {
     puts "REVB: no buffer on $name: $message"
     lappend refused $name
