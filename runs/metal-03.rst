@@ -2,7 +2,7 @@ Metal-03: revision A, change CR-1 made in metal on route-12
 ===========================================================
 
 ``make metal-patch`` and then ``make -k metal-gds metal-checks`` with the metal stage of commit
-9a40233 (as committed there) on route-12's final database, at 10:24 and 13:00 on 2026-12-23.
+9a40233 (as committed there) on route-12's final database, at 10:24 and 12:50 on 2026-12-23.
 Revision A is this layout. Its sign-off run is signoff-16.
 
 The patch

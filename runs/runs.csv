@@ -54,3 +54,5 @@ metal-01,route-11 final,change CR-1 in metal on six spares (stopped: 4 shorts on
 metal-02,route-11 final,revision A: change CR-1 in metal on six spares at 76e9446 (0 cells changed; 21 nets rerouted on Metal1 to Metal4); GDS,0.16,0.00,0.01,0,0,1191311
 revb-11,metal-02 final,revision B ECO on metal-02 (stopped: detailed route stuck at 109 Metal2 violations; 521 cells added),,,,,109,
 signoff-15,RTL 53347 cells (CR-1),sign-off of metal-02 (SIGNOFF FAIL: clocks and record; mutants open; frozen pass),0.159,0.000,0.010,0,pass,1191311
+route-12,RTL 53347 cells (release 1.1's values),the base at 5a7332c: leaf trim ahead of the leaf buffer; round 1 buffered 4 clock pins; tx_clk skew 0.563 ns; GDS,0.14,0.00,0.05,0,0,1182675
+metal-03,route-12 final,revision A: change CR-1 in metal on the same six spares (0 cells changed; 21 nets rerouted; ctrl[6] loses its Via4 and Metal5 shapes); GDS,,,,,0,1182675
