@@ -8,10 +8,10 @@ that cross from rx_clk to tx_clk, and encodes them again onto the east port at f
 register stages. An AHB-Lite slave on hclk holds control, status and counters. The block is
 built flat with the kit's standard cells and eleven two-port SRAMs.
 
-![Routed layout](runs/metal-02.png)
+![Routed layout](runs/metal-03.png)
 
-The picture shows revision A of this checkout as made in run metal-02, the base of run
-route-11 with change CR-1 in metal, without its fill: the three SRAM strips, the decoders
+The picture shows revision A as made in run metal-03, the base of run route-12 with change
+CR-1 in metal, without its fill: the three SRAM strips, the decoders
 (orange) at the west end of the rx channel, the tx channel under the north strip, the middle
 gap, and the spare clusters drawn enlarged, green where unused and magenta where change CR-1
 uses a spare (five clusters by the register block in the north window).
@@ -33,8 +33,10 @@ Two revisions are delivered, and either fits the same place in the chip.
 ## Status
 
 **Release 1.2 is not made yet.** This checkout holds change CR-1 and the spare cells
-(below), and its layouts were built once, in trial runs, not by one clean make. Release 1.1
-(commit 3d64ce7, below) is the last release that both revisions signed off.
+(below). Its base and revision A were built again in this checkout's build folder (route-12,
+metal-03), not by one clean make, and revision B's ECO on them stopped in its second route
+(record revb-12). Release 1.1 (commit 3d64ce7, below) is the last release that both
+revisions signed off.
 
 Change CR-1 (interface document and specification, section Changes) sets TX_HOLD from
 reset, so that CTRL and both link-domain copies reset to 0x0000_013F and no cell leaves east
@@ -45,26 +47,31 @@ twelve runs fail on release 1.1's RTL (record bench-cr1).
 The spare plan: 125 clusters of two rows on a 180 um grid over the standard-cell rows, each
 with one inv, nand2, nand3, nor2, nor3, a21oi, o21ai, mux2, xor2 and buf, an antenna diode
 and three tie cells, and 37 of them also with an sg13g2_sdfrbp_1 and an sg13g2_sdfbbp_1
-(integration notes, section Spare cells). They are placed and fixed before global placement.
-Every ECO round of the flow now holds the cells that keep their master, and in route-11 the
-three rounds moved 5, 0 and 3 cells (route-10's first round: 79).
+(integration notes, section Spare cells). They are placed and fixed before global placement,
+so they keep their names and places from one build of the base to the next. Every ECO round
+of the flow holds the cells that keep their master: in route-12 the three rounds moved 8, 0
+and 0 cells (route-10's first round: 79).
 
 | Run | What | Result |
 |---|---|---|
-| route-11 | the base, `make flow-gds` at cf98535 | 1,898 spares, 20,860 um2 (1.75%), worst reach 133.8 um (gates) and 271.3 um (flops); setup +0.16 ns, hold +0.01 ns fast (flow's report); congestion as route-10, no overflow; tx_clk skew 0.609 ns, over the 0.6 ns target |
-| metal-01 | CR-1 in metal, first try | stopped: 4 shorts on Metal2 between two patch nets and held wires |
-| metal-02 | revision A, CR-1 in metal on route-11 | 6 spares used, 1,892 left; 0 cells added, removed, moved or resized; 21 nets rerouted (19 of the patch, 2 rerouted to free their way), all on Metal1 to Metal4 |
-| signoff-15 | revision A's sign-off run | SIGNOFF FAIL: 29 passed, clocks (20 clock pins up to 182 ps at typical, limit 150) and record (release 1.1's area and power) failed, mutants open; frozen 11 of 11 with 0 cells added, removed, moved or resized and 21 nets rerouted; equiv and rtl proved against the CR-1 RTL; setup +0.159 ns, hold +0.010 ns; DRC and LVS pass |
-| revb-11 | revision B's ECO on metal-02 | stopped: 521 cells added, 19 slew nets refused by the resizer; its detailed route stayed at 109 Metal2 violations |
+| route-11 | the base, `make flow-gds` at cf98535 | tx_clk skew 0.609 ns, over the 0.6 ns target: the tree's skew trim left 128 leaves on one weak buffer each, and the ECO rounds then buffered 178 clock pins |
+| metal-02, signoff-15 | revision A on route-11 | SIGNOFF FAIL on clock-pin slew (20 pins up to 182 ps at typical) and release 1.1's record |
+| revb-11 | revision B's ECO on metal-02 | stopped: the DEF-built revision A had no routing guides, and the detailed route stayed at 109 violations |
+| route-12 | the base, `make flow-gds` at 5a7332c, the leaf trim ahead of the leaf's buffer | 1,898 spares, 20,860 um2 (1.76%), worst reach 135.9 um (gates) and 271.3 um (flops); setup +0.14 ns, hold +0.05 ns fast (flow's report); congestion 24.20%, no overflow (route-10: 24.09%); tx_clk skew 0.563 ns; every own check passes |
+| metal-03 | revision A, CR-1 in metal on route-12 | the committed patch on the same 6 spares, 1,892 left; 0 cells added, removed, moved or resized; 21 nets rerouted on Metal1 to Metal4, and u_ahb_regs.ctrl[6] loses its 3 shapes on Via4 and Metal5 |
+| signoff-16 | revision A's sign-off run on metal-03 | no verdict recorded (DRC still running when written); frozen 9 of 9, slack 42 of 42, equiv and rtl against the CR-1 RTL, electrical, LVS and IR pass; clocks failed only on its stale pending row and passed 22 of 22 in a run of that check alone (worst clock-pin slew 132.1 ps, skew 0.514 ns); mutants open |
+| revb-12 | revision B's ECO on metal-03 | stopped: the first route worked with the restored guides and every slow net got its buffer, but the second route's antenna repair crashed (signal 11 in repair_antennas) |
+| mutant-proof | own proof of mutant 10 | proved equal in 1.6 s (PDR), bad case fails; stands in for the sign-off's undecided proof |
 
-Revision B was not signed off on the changed revision A: its ECO did not route (record
-revb-11), so no sign-off run of kerrera_rdp_eco was made in this checkout. Open for release
-1.2: the base's second ECO round trimmed 157 clock leaf nets with 296 weak
-buffers on the first round's extraction, which left tx_clk's skew at 0.609 ns and 20 clock
-pins over the 150 ps slew at the typical corner (signoff/pending, record route-11). The base
-must be built again with that fixed, and then one clean `make -k -j4 signoff
-SIGNOFF_RECORD=--record` and `make views` must run. The mutant check counts 25 of 30 on the
-CR-1 RTL, as one equivalent mutant's proof is now undecided (signoff/pending, 'tool:' row).
+Revision B was not signed off on the changed revision A in this checkout. Its ECO now puts
+the slew buffer after the driver where the resizer cannot move a frozen load (a trial on
+metal-02 refused none and left 0 pins over 1.0 ns) and removes new antenna diodes that would
+take a net over a fanout of 8; revb-12 then crashed in the next session's antenna repair, and
+whether the removal caused it is not known. Open for release 1.2: revision B's build and
+sign-off on metal-03, signoff-16's verdict, then one clean `make -k -j4 signoff SIGNOFF_RECORD=--record` and `make views`. The
+mutant check counts 25 of 30 on the CR-1 RTL, as one equivalent mutant's proof is undecided
+by the command; `make mutant-proof` stands in for it (signoff/pending, 'tool:' row, record
+mutant-proof).
 
 ### Release 1.1
 
@@ -152,7 +159,9 @@ own commit.
 - Nine mutants survive the mutant check, and on the CR-1 RTL a tenth, whose proof the
   command decided on release 1.1's RTL and now leaves undecided. The bench's handover run was
   added for them and catches none, and each line below says why the ports cannot tell it
-  apart.
+  apart. The tenth is proved equal by the own check `make mutant-proof` (in CI), which stands
+  in for the command's proof; it assumes both resets held at power-up and models the
+  synchronizers without delay (record mutant-proof).
 - The pg.v read-back checks the supply connections of the netlist, not the layout. LVS
   compares the layout with the logical netlist.
 
@@ -220,7 +229,8 @@ Python 3 with NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`. The Murphi model nee
 
 `.ci/run` installs what it needs and runs `make ci`: the model's self-checks and a check that
 the committed vectors match their generator, the unit benches, `signoff run --only
-lock,design,bench`, the mutants and coverage, and beside them the flow to global placement
+lock,design,bench`, the mutants and coverage, the own proof of mutant 10 (`make
+mutant-proof`, with its failing case), and beside them the flow to global placement
 with its floorplan check and `signoff run --early` on the placed database. It ends with a
 line "N passed, M failed".
 
@@ -232,6 +242,7 @@ Other targets:
 | `make cases` | writes tests/cases from the model's generator |
 | `make unit` | the unit benches under tests/unit |
 | `make bench`, `make mutants` | the sign-off command's bench, and its mutant and coverage checks |
+| `make mutant-proof` | own proof that mutant 10 of the sign-off's draw equals kr_cell_queue, and a mutant that must fail the same proof |
 | `make flow-place`, `make flow-check` | the flow to global placement and its floorplan check |
 | `make early` | `signoff run --early` on the placed database |
 | `make flow-gds` | the base: every stage to the routed, repaired and filled layout and its GDS, with two ECO rounds on the routed database, the SRAM clock stage and a third ECO round |
