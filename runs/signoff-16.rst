@@ -7,7 +7,12 @@ CR-1 in metal), at commit 9a40233 less its signoff/pending change. It was run di
 make, because make would have rebuilt the base after flow/scripts/eco_route.tcl changed
 (record route-12). It was not a recording run.
 
-Results at the time of writing (DRC still running)::
+The run ended at 14:02 with::
+
+   SIGNOFF FAIL kerrera_rdp (not signed off): 29 passed; failed: clocks, record; open: mutants;
+        not applicable: rebuilt, levels
+
+Checks of note::
 
    PASS  frozen       9 of 9 items passed, 245 s
    PASS  slack        42 of 42 items passed, 161 s
@@ -31,6 +36,8 @@ Results at the time of writing (DRC still running)::
   gave ``PASS clocks 22 of 22 items passed``, with the worst clock-pin slew at 132.1 ps,
   clock skew 0.514 ns and port skew 0.229 ns by the command's measures.
 - mutants stays open under its 'tool:' row, 25 of 30, as in record mutant-proof.
-- drc, record, goals and faults had not reported when this was written, so the run has no
-  verdict here. The record check compares with release 1.1's record, which a recording run
-  of the release make renews.
+- drc passed in 3,117 s, goals 3 of 3, faults 12 of 12.
+- record failed 16 of 17 against release 1.1's record: ``fail excepted_endpoints: 11048,
+  recorded as 11054``. Area (1,182,700 um2) and power (97.49 mW) are within its bounds. A
+  recording run of the release make renews the record.
+- Setup +0.142 ns, hold +0.045 ns, power 97.49 mW at typical on the workload.

@@ -59,7 +59,7 @@ and 0 cells (route-10's first round: 79).
 | revb-11 | revision B's ECO on metal-02 | stopped: the DEF-built revision A had no routing guides, and the detailed route stayed at 109 violations |
 | route-12 | the base, `make flow-gds` at 5a7332c, the leaf trim ahead of the leaf's buffer | 1,898 spares, 20,860 um2 (1.76%), worst reach 135.9 um (gates) and 271.3 um (flops); setup +0.14 ns, hold +0.05 ns fast (flow's report); congestion 24.20%, no overflow (route-10: 24.09%); tx_clk skew 0.563 ns; every own check passes |
 | metal-03 | revision A, CR-1 in metal on route-12 | the committed patch on the same 6 spares, 1,892 left; 0 cells added, removed, moved or resized; 21 nets rerouted on Metal1 to Metal4, and u_ahb_regs.ctrl[6] loses its 3 shapes on Via4 and Metal5 |
-| signoff-16 | revision A's sign-off run on metal-03 | no verdict recorded (DRC still running when written); frozen 9 of 9, slack 42 of 42, equiv and rtl against the CR-1 RTL, electrical, LVS and IR pass; clocks failed only on its stale pending row and passed 22 of 22 in a run of that check alone (worst clock-pin slew 132.1 ps, skew 0.514 ns); mutants open |
+| signoff-16 | revision A's sign-off run on metal-03 | SIGNOFF FAIL, 29 passed: clocks (its stale pending row) and record (excepted endpoints 11,048 against release 1.1's 11,054) failed, mutants open; DRC and LVS pass; setup +0.142 ns, hold +0.045 ns; frozen 9 of 9, slack 42 of 42, equiv and rtl against the CR-1 RTL, electrical, LVS and IR pass; clocks failed only on its stale pending row and passed 22 of 22 in a run of that check alone (worst clock-pin slew 132.1 ps, skew 0.514 ns); mutants open |
 | revb-12 | revision B's ECO on metal-03 | stopped: the first route worked with the restored guides and every slow net got its buffer, but the second route's antenna repair crashed (signal 11 in repair_antennas) |
 | mutant-proof | own proof of mutant 10 | proved equal in 1.6 s (PDR), bad case fails; stands in for the sign-off's undecided proof |
 
@@ -68,7 +68,7 @@ the slew buffer after the driver where the resizer cannot move a frozen load (a 
 metal-02 refused none and left 0 pins over 1.0 ns) and removes new antenna diodes that would
 take a net over a fanout of 8; revb-12 then crashed in the next session's antenna repair, and
 whether the removal caused it is not known. Open for release 1.2: revision B's build and
-sign-off on metal-03, signoff-16's verdict, then one clean `make -k -j4 signoff SIGNOFF_RECORD=--record` and `make views`. The
+sign-off on metal-03, then one clean `make -k -j4 signoff SIGNOFF_RECORD=--record` and `make views`. The
 mutant check counts 25 of 30 on the CR-1 RTL, as one equivalent mutant's proof is undecided
 by the command; `make mutant-proof` stands in for it (signoff/pending, 'tool:' row, record
 mutant-proof).
