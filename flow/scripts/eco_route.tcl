@@ -75,6 +75,36 @@ proc limit_diode_fanout {before} {
   return $removed
 }
 
+# repair_antennas names its diodes ANTENNA_<n>, and a new run counts n up from the first free number
+# without looking again, so a gap that a removed diode leaves makes its next name collide with a
+# diode that stands: the database refuses the instance and the repair crashes (signal 11 in
+# RepairAntennas::setDiodeLoc, revision B's second route in record revb-12). The diodes are numbered
+# again without gaps before the database is written, in their order, so that names without a gap
+# keep their number.
+proc renumber_diodes {} {
+  set block [ord::get_db_block]
+  set numbered [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> n]} {
+      dict set numbered $n $inst
+    }
+  }
+  set next 1
+  set renamed {}
+  foreach n [lsort -integer [dict keys $numbered]] {
+    if {$n != $next} {
+      set inst [dict get $numbered $n]
+      $inst rename "ANTENNA_renumber_$next"
+      lappend renamed $inst $next
+    }
+    incr next
+  }
+  foreach {inst n} $renamed {
+    $inst rename "ANTENNA_$n"
+  }
+  return [expr {[llength $renamed] / 2}]
+}
+
 # DETAILED ROUTE
 route_global
 route_again
@@ -99,4 +129,5 @@ if {[antenna_violations $::env(FLOW_DIR)/${to}_antennas.rpt] > 0} {
   puts "ROUTE: antenna violations remain after $::env(EDIT_ANTENNA_ROUNDS) rounds"
 }
 
+puts "ROUTE: [renumber_diodes] diodes numbered again to close gaps"
 write_db $::env(FLOW_DIR)/$to.odb
