@@ -17,6 +17,31 @@ set start_block [[$start_db getChip] getBlock]
 source flow/scripts/supply_pins.tcl
 puts "METAL: [join_supply_pins $start_block] supply pins of the start joined to their nets for the comparison"
 
+# The kit's LEF marks no pin as a clock, and the base's database has its flops' clock pins marked
+# CLOCK. Read again from LEF and DEF, revision A lost those marks, and revision B's ECO, which
+# freezes every master with a clock pin, then found no register to freeze (its own check
+# revb_changes failed on 0 register cells in record revb-13). The masters get the base's pin types back.
+set pin_types 0
+foreach start_lib [$start_db getLibs] {
+  foreach start_master [$start_lib getMasters] {
+    set master [[ord::get_db] findMaster [$start_master getName]]
+    if {$master eq "NULL"} {
+      error "METAL: no master [$start_master getName] in revision A's libraries"
+    }
+    foreach start_mterm [$start_master getMTerms] {
+      set mterm [$master findMTerm [$start_mterm getName]]
+      if {$mterm eq "NULL"} {
+        error "METAL: no pin [$start_mterm getName] on [$start_master getName] in revision A's libraries"
+      }
+      if {[$mterm getSigType] ne [$start_mterm getSigType]} {
+        $mterm setSigType [$start_mterm getSigType]
+        incr pin_types
+      }
+    }
+  }
+}
+puts "METAL: $pin_types master pins given the base's signal type"
+
 set patch_nets [dict create]
 set in [open $out_dir/metal_nets.txt]
 foreach name [split [string trim [read $in]] \n] {

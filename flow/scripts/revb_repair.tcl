@@ -48,6 +48,9 @@ foreach library [[ord::get_db] getLibs] {
     }
   }
 }
+if {![dict size $clocked_masters]} {
+  error "REVB: no master has a pin of type CLOCK, so no register would be frozen"
+}
 set frozen [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
