@@ -118,9 +118,9 @@ include flow/mutant.mk
 
 # INTEGRATION FIGURES
 # The outline, pins, supply straps and back-channel wire that the integration notes give, measured on
-# each revision's finished database. It runs in seconds and always runs again. It follows the
-# includes, which define REVB_DIR.
+# each revision's finished database, revision A's being the metal ECO's. It runs in seconds and
+# always runs again. It follows the includes, which define METAL_DIR and REVB_DIR.
 .PHONY: integration-figures
-integration-figures: $(FLOW_DIR)/12_final.odb $(REVB_DIR)/12_final.odb
-	$(OPENROAD) -no_init -no_splash -exit -python flow/scripts/integration_figures.py $(FLOW_DIR)/12_final.odb $(FLOW_DIR)/integration_figures.txt
+integration-figures: $(METAL_DIR)/final.odb $(REVB_DIR)/12_final.odb
+	$(OPENROAD) -no_init -no_splash -exit -python flow/scripts/integration_figures.py $(METAL_DIR)/12_final.odb $(METAL_DIR)/integration_figures.txt
 	$(OPENROAD) -no_init -no_splash -exit -python flow/scripts/integration_figures.py $(REVB_DIR)/12_final.odb $(REVB_DIR)/integration_figures.txt
