@@ -42,6 +42,26 @@ foreach start_lib [$start_db getLibs] {
 }
 puts "METAL: $pin_types master pins given the base's signal type"
 
+# The supply rules of global_connect live in the database, and revision A read again from LEF and
+# DEF had none: revision B's fill and its new cells then stayed off VDD and VSS (349,894 supply
+# pins on no net, sign-off's grid check on revb-14). The block gets the base's rules back.
+set rules 0
+foreach rule [$start_block getGlobalConnects] {
+  set net [$block findNet [[$rule getNet] getName]]
+  if {$net eq "NULL"} {
+    error "METAL: no net [[$rule getNet] getName] for the base's supply rule"
+  }
+  if {[$rule getRegion] ne "NULL"} {
+    error "METAL: the base's supply rule on [$net getName] has a region, which is not copied"
+  }
+  odb::dbGlobalConnect_create $net NULL [$rule getInstPattern] [$rule getPinPattern]
+  incr rules
+}
+if {!$rules || [llength [$block getGlobalConnects]] != $rules} {
+  error "METAL: $rules supply rules copied from the base, [llength [$block getGlobalConnects]] in revision A"
+}
+puts "METAL: $rules supply rules of global_connect copied from the base"
+
 set patch_nets [dict create]
 set in [open $out_dir/metal_nets.txt]
 foreach name [split [string trim [read $in]] \n] {

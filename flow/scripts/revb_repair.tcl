@@ -48,6 +48,9 @@ foreach library [[ord::get_db] getLibs] {
     }
   }
 }
+if {![llength [$block getGlobalConnects]]} {
+  error "REVB: the database has no supply rules, so global_connect would leave new cells off VDD and VSS"
+}
 if {![dict size $clocked_masters]} {
   error "REVB: no master has a pin of type CLOCK, so no register would be frozen"
 }
