@@ -42,3 +42,14 @@ Not covered by the proof:
 - The proof is of zero-delay RTL, in which each two-flop synchronizer takes its bits at one
   instant. A capture that mixes a new acknowledge with old write-pointer bits, which is what the
   removed term guards against, is not modelled.
+
+Retries of the sign-off's proof on 2026-12-23
+---------------------------------------------
+
+``signoff run signoff/kerrera_rdp.toml -j 4 --only mutants`` with signoff 1.6d, to its own
+folder at 14:20: 25 of 30 caught, mutant 10 undecided as before (proofs/proof10.log: "No
+output failed in 7 frames ... Reached limit on the number of timeframes (8)"). A trial copy of
+the configuration with ``patience = 4``, run with ``--only mutants`` at 16:33 and stopped once
+its proof of mutant 10 was written, gave the same ABC command line (``dprove ... -F 2 -V 0 -A 8
+-E 500``) and the same stop at 8 time frames: patience scales the command's time-outs, not this
+limit. The copy was not kept.

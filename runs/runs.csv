@@ -59,3 +59,4 @@ metal-03,route-12 final,revision A: change CR-1 in metal on the same six spares 
 revb-12,metal-03 final,revision B ECO on metal-03 (stopped: signal 11 in the second route's antenna repair; 11_route clean),,,,,,
 signoff-16,RTL 53347 cells (CR-1),sign-off of metal-03 (SIGNOFF FAIL: clocks on its stale pending row and record; clocks passed alone after the row went; frozen pass),0.142,0.000,0.045,0,pass,1182700
 revb-13,metal-03 final,revision B ECO on metal-03 at 7c479ab: diodes numbered again; both routes finished; own check revb_changes failed on 0 register cells (clock pin marks lost in revision A),0.21,0.00,0.03,,,
+route-13,RTL 53347 cells (release 1.1's values),the base of the release 1.2 make (7c479ab): byte for byte route-12; GDS,0.14,0.00,0.05,0,0,1182675
