@@ -19,11 +19,18 @@ tighter hold and transition limits. It keeps revision A's
 outline, pins, clock trees, flops and SRAMs, so everything below holds for
 both unless the section on revisions says otherwise.
 
-The figures of this document are release 1.1's unless a section names
-another run. The base with spare cells (run route-11) and its revision A with
-change CR-1 (run metal-02) keep the outline, pins, SRAM places and supply
-grid, but their clock trees, ports' timing, IR drop and views have not been
-measured for these notes yet.
+Revision A's layout comes from the make of release 1.2 (record
+release-1.2). Its base is run route-13, and change CR-1 was made on it in
+metal in run metal-05. Route-13 equals route-12 byte for byte, with the same
+synthesized netlist, final netlist, DEF, final timing report and clock-pin
+listing (record route-13). The sections Spare cells and Revisions give the
+figures of these two runs. Route-13's DEF has the same die, pins,
+SRAM places and supply wiring as route-10's.
+
+Every other figure of this document is still release 1.1's unless its section
+names another run. This holds for the ports' timing tables, the clock
+arrivals, the views, the static IR drop and all of revision B. They have not
+been measured on route-13 and metal-05 yet.
 
 Release 1.1's revision A figures come from run route-10, the layout that ``make
 signoff`` built from a clean checkout of commit 3d64ce7 (release 1.1) and an
@@ -610,9 +617,9 @@ from the settings in flow/config.mk, section SPARE CELLS.
   (sg13g2_antennanp) and three tie cells (one tiehi, two tielo) that hold
   every input, with at most 8 loads on each.
 * One cluster in four, every second one of the grid in x and in y, also
-  holds an sg13g2_sdfrbp_1 and an sg13g2_sdfbbp_1. Their clock, data and
-  scan inputs are tied low and SET_B high, so they are on no scan chain and
-  take no clock from the tree.
+  holds an sg13g2_sdfrbp_1, an sg13g2_sdfbbp_1 and two more tielo cells for
+  their inputs. Every flop input is tied low except SET_B, which is tied
+  high, so the flops are on no scan chain and take no clock from the tree.
 * The clusters stand on a square grid of 180 um, each at the free spot
   nearest its grid point, and one more goes wherever a row is left further
   than the reach from every cluster. No row point then lies more than
@@ -623,41 +630,53 @@ from the settings in flow/config.mk, section SPARE CELLS.
   placement repair, the flow's ECO rounds and revision B's ECO neither use,
   resize nor move them.
 
-Run route-11, the first build of the base, placed 125 clusters (120 on the
-grid and 5 for coverage), 37 of them with flops: 1,898 spare cells of
-20,860 um2, 1.75% of its 1,191,311 um2 of standard cells. The own check
+Run route-13 placed 125 clusters (120 on the grid and 5 for coverage), 37
+of them with flops. They hold 1,898 spare cells of 20,860 um2, which is
+1.76% of route-13's 1,182,675 um2 of standard cells: 1,250 gates, 74 flops,
+125 diodes and 449 tie cells (125 tiehi, 324 tielo). The own check
 flow/checks/spare_cells.py measures every kind's reach from every standard
-cell on the final database.
+cell on the final database, and checks the ties, the open outputs and the
+flops' inputs.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (route-11)
+   * - Figure (route-13)
      - Value
      - Limit
    * - Clusters, with flops
      - 125, 37
      -
+   * - Spare kinds
+     - 15 of 15
+     -
    * - Spare area
-     - 20,860 um2, 1.75%
+     - 20,860 um2, 1.76%
      - 2%
    * - Worst reach, gate kinds, ties and diode
-     - 133.8 um (nand2_1)
+     - 135.9 um (inv_1)
      - 150 um
    * - Worst reach, sdfrbp_1 and sdfbbp_1
-     - 271.3 um
+     - 271.3 um (sdfrbp_1)
      - 300 um
    * - Tie nets
      - at most 8 loads
      - 8
+   * - Outputs of the 1,324 gates and flops
+     - all open
+     -
+   * - Flops off the clock nets, SET_B high
+     - 74 of 74
+     -
 
-Change CR-1 uses six of them in revision A (section Revisions), and the
-other 1,892 stay unused, with open outputs. In route-11 the dont_touch
-spares' supply pins were on no net, because global_connect skips dont_touch
-cells, although their rails abut the rows'. The metal ECO joins them to VDD
-and VSS in the database, and flow/scripts/spares.tcl now joins them when it
-places the spares, which route-11 predates.
+Change CR-1 uses six of them in revision A (run metal-05, section
+Revisions). In metal-05 the other 1,892 stay unused, each input on a tie
+cell of its cluster, and the outputs of the 1,318 unused gates and flops
+are open. Because global_connect skips dont_touch cells,
+flow/scripts/spares.tcl joins the spares' supply pins to VDD and VSS when it
+places them. In route-13 no supply pin was left for the metal ECO of
+metal-05 to join.
 
 Back-channel bus
 ----------------
@@ -713,7 +732,7 @@ Hand-off views
 --------------
 
 ``make views`` builds the views of both revisions from their routed
-folders, revision A from build/flow into build/views/a (``make views-a``)
+folders, revision A from build/metal into build/views/a (``make views-a``)
 and revision B from build/revb into build/views/b (``make views-b``). Each
 view is read back before it counts as built. Nothing that it builds is
 committed.
@@ -856,18 +875,34 @@ the latest and earliest latency of each clock tree. Its limits are these:
 Revisions
 ---------
 
-Revision A is the base layout of run route-11, built with release 1.1's
-register values, and change CR-1 (interface document, section Changes) made
-on six of its spare cells in metal alone (run metal-02, ``make metal-gds``).
+Revision A is the base layout of run route-13, built with release 1.1's
+register values, with change CR-1 (interface document, section Changes) made
+on six of its spare cells in metal alone (run metal-05, ``make metal-gds``).
 flow/scripts/metal_patch.py compares the base's synthesis with that of the
 changed RTL, finds the three registers that change, and maps the change onto
 the nearest spares: an inverter before D and one after Q of CTRL's TX_HOLD
-flop and of the tx copy's, which then store the inverse and reset to 1, and
-an a21oi_1 with an inverter that add the ID read to hrdata[0]. eco/cr1.patch
-lists each spare, its function and the pins that move. No cell is added,
-removed, moved or resized, and only the patch's 21 nets are routed again, on
-Metal1 to Metal4; every base layer, Metal5 and TopMetal1 are the base's.
-Software tells the two layouts apart by ID[7:0] (section Bring-up).
+flop (spare_116_inv_1, spare_117_inv_1) and of the tx copy's
+(spare_081_inv_1, spare_082_inv_1), which then store the inverse and reset
+to 1, and an a21oi_1 with an inverter (spare_123_a21oi_1, spare_123_inv_1)
+that add the ID read to hrdata[0]. The patch written in metal-05 equals
+eco/cr1.patch, which lists each spare, its function and the pins that move.
+
+In metal-05 no cell was added, removed, resized or moved, and only the
+patch's 21 nets were routed again, on Metal1 to Metal4 and Via1 to Via3. One
+of them, the register output u_ahb_regs.ctrl[6], lost its three shapes on
+Via4 and Metal5, because its two functional loads move to the output of
+spare_117_inv_1. Nothing was added on Via4 or above, and TopMetal1 is the
+base's. The metal ECO's final check found no DRC or antenna violation in the
+patch area or on the patch nets, and the spare, unloaded-cell, scan shift and
+four-state reset checks of metal-05 pass.
+
+Revision A's database is read again from LEF and DEF, and it then lacks what
+only the base's database held. The metal ECO therefore gives 28 master pins
+the base's CLOCK pin type back and copies the base's five global_connect
+supply rules (metal-05). Without the pin types revision B's ECO froze no
+register (run revb-13), and without the supply rules it left its new cells
+and fill off VDD and VSS (run revb-14). Software tells the two layouts apart
+by ID[7:0] (section Bring-up).
 
 Revision B differs from revision A only in two limits and in the cells that
 its ECO adds or resizes to meet them. The outline, pins, clock trees,
@@ -898,7 +933,7 @@ for both.
      - signoff/kerrera_rdp.toml
      - signoff/kerrera_rdp_eco.toml, with a [frozen] table
    * - Build folder
-     - build/flow
+     - build/metal (the base in build/flow)
      - build/revb
 
 Revision B is made by an ECO script on revision A's routed database
@@ -916,16 +951,18 @@ models, SPEFs and netlists differ from revision A's in the added delay cells
 and buffers. Its port figures and mean clock arrivals must be taken from its
 own views, since a repaired net near a port or a clock pin can move them.
 
-Revision B was built from route-10 in run revb-10, in two repair rounds,
-each on the extraction of the layout before it. Its ECO added 521 buffers,
-63 delay cells and 51 antenna diodes and resized none (635 changes), moved
-no other cell, and left every register, SRAM and clock cell as it was. Each
-net with a pin over 0.75 ns at a round's start got a buffer beside its
-driver, so that the nets rerouted beside it could not take it over 1.0 ns.
-It meets setup (+0.09 ns) and hold at 0.06 ns (func +0.08 ns slow, +0.03 ns
-fast; shift +0.11 and +0.03 ns), and no pin exceeds 1.0 ns at either corner.
-Its own checks give hold buffers 1.30%, utilization 52.31% and skew 0.469,
-0.450 and 0.376 ns (rx_clk, tx_clk, hclk).
+Revision B of release 1.2's make was built from metal-05 in run revb-15, in
+two repair rounds, each on the extraction of the layout before it. Its ECO
+added 547 buffers, 113 delay cells and 61 antenna diodes and resized none
+(721 changes), moved no other cell, and left every register, SRAM and clock
+cell as it was. Each net with a pin over 0.75 ns at a round's start got a
+buffer beside its driver, so that the nets rerouted beside it could not take
+it over 1.0 ns. Its sign-off run signoff-18 gives setup +0.210 ns, hold
++0.016 ns at the fast corner with 0.06 ns of uncertainty and a worst
+transition of 0.950 ns. Its own checks give hold buffers 1.30%, utilization
+52.76% and skew 0.450, 0.581 and 0.363 ns (rx_clk, tx_clk, hclk). Release
+1.1's revision B was revb-10, on route-10 (635 changes, setup +0.091 ns,
+hold +0.028 ns in signoff-14).
 
 Run views-b on revb-10 passed every read-back: the GDS with 423 signal and
 2 supply pins, 71,714 instances linked under the harness, the physical
@@ -937,9 +974,8 @@ at the slow corner. Their worst func slacks are +0.091 ns setup and
 +0.075 ns hold at slow, and +0.046 ns hold at fast with the 0.06 ns
 uncertainty.
 
-The final report of route-10 counts what the ECO must mend. At the slow
-corner 376 pins exceed 1.0 ns of transition, and no endpoint at either
-corner has less than +0.020 ns of hold slack.
+The final report of route-13 counts what the ECO must mend. At the slow
+corner 466 pins exceed 1.0 ns of transition (route-10: 376).
 
 Rebuilding
 ----------
@@ -953,10 +989,14 @@ Both revisions build from a clean checkout with the installed tools.
    * - Target
      - What it does
    * - ``make flow-gds``
-     - revision A's layout and GDS in build/flow
+     - the base's layout with its spare cells and its GDS in build/flow
+   * - ``make metal-gds``
+     - revision A in build/metal, change CR-1 made in metal on the base in
+       build/flow (built first if need be), and its GDS
    * - ``make revb``
-     - revision B's ECO on build/flow/final.odb to its GDS in build/revb
-       (another revision A folder can be given with REVA_DIR)
+     - revision B's ECO on build/metal/final.odb to its GDS in build/revb
+       (another revision A folder can be given with REVA_DIR, and is used
+       as it stands)
    * - ``make signoff-a``
      - revision A's sign-off run and its own checks: skew, hold-buffer
        area, utilization, outline, pin sides, scan shift, four-state reset,
@@ -976,9 +1016,12 @@ Both revisions build from a clean checkout with the installed tools.
    * - ``make views``
      - the hand-off views of both revisions, each read back
 
-From an empty build folder, ``make -k -j4 signoff SIGNOFF_RECORD=--record``
-at commit 3d64ce7 took 2 h 57 min (10,609 s) on this machine, within one
-six-hour window: revision A's flow 1 h 16 min (route-10), revision B's ECO
+From an empty build folder, the same make of release 1.2 (record
+release-1.2) took 1 h 32 min for the base (route-13), under 4 min for the
+metal ECO (metal-05), 41 min for revision B's ECO (revb-15) beside revision
+A's sign-off run of 55 min (signoff-17), 57 min for revision B's sign-off run
+(signoff-18) and 17 min for each release run. At commit 3d64ce7 it took
+2 h 57 min (10,609 s) on this machine, within one six-hour window: revision A's flow 1 h 16 min (route-10), revision B's ECO
 35 min (revb-10) beside revision A's sign-off run of 53 min (signoff-13),
 revision B's sign-off run 51 min (signoff-14), and the release runs 13 and
 13 min (release-a-06, release-b-06). With SIGNOFF_RECORD set, each release
@@ -988,7 +1031,7 @@ its figures with runs/signoff.csv. The same make at commit c1825ca took
 one make at a time in a build folder: two makes that check the same stage's
 inputs at once can both rewrite its stamp, and the stage then runs again.
 
-Revision A's folder can be given to ``make views-a`` with FLOW_DIR, and
+Revision A's folder can be given to ``make views-a`` with METAL_DIR, and
 revision B's to ``make views-b`` with REVB_DIR. Give either as a path
 relative to the checkout. With an absolute path, make takes the views'
 sources for the flow's own targets and runs the flow's stage rules in that
@@ -1005,9 +1048,9 @@ Open items
   (scan_en low with test_mode high) are not a mode of their own.
 * The static drop was measured with the feed points of an assumed chip
   grid (see Supply). Another chip grid needs its own run.
-* The layouts of this checkout (route-11, metal-02) are trial runs and not
-  signed off. Route-11's tx_clk tree has 0.609 ns of skew at the slow
-  corner and 20 clock pins over 150 ps of slew at the typical corner, after
-  its second ECO round trimmed 157 leaf nets with weak buffers. Revision B's
-  ECO on metal-02 did not route (run revb-11). Both revisions must be built
-  again by one clean make before these notes take their figures.
+* Revision A's layouts are the release make's runs, route-13 for the base
+  and metal-05 for change CR-1. Route-13's tx_clk skew at the slow corner is
+  0.563 ns, against route-11's 0.609 ns.
+* Revision B's ECO now routes. Run revb-14, on revision A as metal-04 made
+  it, passed every own check of revision B. Revision B's run in the release
+  make is revb-15, and its figures will follow.

@@ -1,5 +1,5 @@
 Revb-13: revision B's ECO on metal-03, antenna diodes numbered again (stopped at its own check)
-=============================================================================================
+===============================================================================================
 
 ``make REVA_DIR=<copy of build/metal/final.odb> build/revb/final.gds`` at commit 7c479ab,
 from 14:19 on 2026-12-23, on revision A as metal-03 made it, then ``make -k
@@ -15,7 +15,7 @@ Stage              Time (s)  Result
                              the fanout limit; 52 diodes numbered again to close the gaps
 11_repair2         68        36 slow nets buffered, 11 delay cells: 47 cells, 720 changes in all
 11_route2          789       antenna rounds: 4, 1 and 0 nets; no diode removed
-12_final ... gds   72 + 20 + 50 + 8  finished
+12_final to gds    150       finish 72, extraction 20, report 50, GDS 8
 =================  ========  =================================================================
 
 Cause of revb-12's crash: repair_antennas names a diode ANTENNA_<n>. A new session starts n at

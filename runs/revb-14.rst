@@ -20,7 +20,7 @@ Stage              Time (s)  Result
                              the fanout limit; 35 diodes numbered again
 11_repair2         81        35 slow nets buffered, 10 delay cells: 45 cells added
 11_route2          1,085     antenna rounds: 4, 1 and 0 nets; no diode removed
-12_final ... gds   91 + 26 + 64 + 10  finished
+12_final to gds    191       finish 91, extraction 26, report 64, GDS 10
 =================  ========  =================================================================
 
 Flow report of 12_final::

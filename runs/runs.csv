@@ -60,3 +60,7 @@ revb-12,metal-03 final,revision B ECO on metal-03 (stopped: signal 11 in the sec
 signoff-16,RTL 53347 cells (CR-1),sign-off of metal-03 (SIGNOFF FAIL: clocks on its stale pending row and record; clocks passed alone after the row went; frozen pass),0.142,0.000,0.045,0,pass,1182700
 revb-13,metal-03 final,revision B ECO on metal-03 at 7c479ab: diodes numbered again; both routes finished; own check revb_changes failed on 0 register cells (clock pin marks lost in revision A),0.21,0.00,0.03,,,
 route-13,RTL 53347 cells (release 1.1's values),the base of the release 1.2 make (7c479ab): byte for byte route-12; GDS,0.14,0.00,0.05,0,0,1182675
+metal-05,route-13 final,revision A of the release 1.2 make at 62b5980: CR-1 in metal on the same six spares (0 cells changed; 21 nets rerouted); pin types and supply rules of the base; GDS,,,,,0,1182675
+revb-15,metal-05 final,revision B ECO of the release 1.2 make at 62b5980 (721 cells added; every own check passes); GDS,0.21,0.00,0.03,,0,1191192
+signoff-17,RTL 53433 cells (CR-1),sign-off of metal-05 with --record in the release 1.2 make (SIGNOFF OPEN: mutants on its tool row; release-a-07 FAIL on mutants alone),0.142,0.000,0.045,0,pass,1182675
+signoff-18,metal-05 final,sign-off of revb-15 with --record in the release 1.2 make (SIGNOFF OPEN: mutants on its tool row; release-b-07 FAIL on mutants alone),0.210,0.000,0.016,0,pass,1192792

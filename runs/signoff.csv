@@ -1,31 +1,31 @@
 name,figure,value
-kerrera_rdp,bench_cycles,36437
+kerrera_rdp,bench_cycles,36431
 kerrera_rdp,bench_line_bits_per_cycle,12
-kerrera_rdp,cell_area_um2,1.15994e+06
+kerrera_rdp,cell_area_um2,1.18267e+06
 kerrera_rdp,core_area_um2,5.17743e+06
 kerrera_rdp,die_area_um2,5.28385e+06
-kerrera_rdp,excepted_endpoints,11054
+kerrera_rdp,excepted_endpoints,11048
 kerrera_rdp,exceptions,10
-kerrera_rdp,hold_slack_ns,0.050101
+kerrera_rdp,hold_slack_ns,0.045377
 kerrera_rdp,max_delays_ns,48.331
 kerrera_rdp,period_ns,8.331
-kerrera_rdp,power_mw,96.0686
-kerrera_rdp,setup_slack_ns,0.158788
-kerrera_rdp,synth_cells,53336
-kerrera_rdp,timed_endpoints,40254
-kerrera_rdp,wire_length_um,4.77691e+06
-kerrera_rdp_eco,bench_cycles,36437
+kerrera_rdp,power_mw,97.4865
+kerrera_rdp,setup_slack_ns,0.142306
+kerrera_rdp,synth_cells,53433
+kerrera_rdp,timed_endpoints,40251
+kerrera_rdp,wire_length_um,4.79964e+06
+kerrera_rdp_eco,bench_cycles,36431
 kerrera_rdp_eco,bench_line_bits_per_cycle,12
-kerrera_rdp_eco,cell_area_um2,1.16881e+06
+kerrera_rdp_eco,cell_area_um2,1.19279e+06
 kerrera_rdp_eco,core_area_um2,5.17743e+06
 kerrera_rdp_eco,die_area_um2,5.28385e+06
-kerrera_rdp_eco,excepted_endpoints,11058
+kerrera_rdp_eco,excepted_endpoints,11056
 kerrera_rdp_eco,exceptions,10
-kerrera_rdp_eco,hold_slack_ns,0.027791
+kerrera_rdp_eco,hold_slack_ns,0.016491
 kerrera_rdp_eco,max_delays_ns,48.331
 kerrera_rdp_eco,period_ns,8.331
-kerrera_rdp_eco,power_mw,96.3207
-kerrera_rdp_eco,setup_slack_ns,0.090901
-kerrera_rdp_eco,synth_cells,53336
-kerrera_rdp_eco,timed_endpoints,40256
-kerrera_rdp_eco,wire_length_um,4.78494e+06
+kerrera_rdp_eco,power_mw,97.8056
+kerrera_rdp_eco,setup_slack_ns,0.209614
+kerrera_rdp_eco,synth_cells,53433
+kerrera_rdp_eco,timed_endpoints,40255
+kerrera_rdp_eco,wire_length_um,4.80789e+06

@@ -1,0 +1,94 @@
+Release 1.2 make
+================
+
+Release 1.2 would be named only when ``signoff run --release`` gives SIGNOFF PASS for both
+kerrera_rdp and kerrera_rdp_eco on layouts that one commit rebuilds. Its make did rebuild
+both revisions from an empty build folder and ran every check, but both release runs end
+SIGNOFF FAIL on the mutant check alone, which the recording runs leave open on a 'tool:' row
+(signoff/pending). Release 1.2 is therefore not signed off, and release 1.1 (commit 3d64ce7)
+stays the last release.
+
+The make
+--------
+
+``make -k -j4 signoff SIGNOFF_RECORD=--record`` in a clean clone of the repository, with
+build/ a link to an empty folder under /var/cache, started at 14:52:11 on 2026-12-23 at commit
+7c479ab, timed by ``/usr/bin/time``. Threads pinned as the Makefile sets them: 4 to global
+route, 8 for routing and the ECO rounds, 4 for revision B's repair, 8 sign-off jobs a run.
+
+- While the base was routing, the clone was checked out at 42c5b62 (15:16:47) and 21496fa
+  (15:21:39). Both commits changed only the metal ECO's final stage, revision B's repair, the
+  rule of ``make integration-figures`` and records, which no stage of the base reads.
+- At 16:24, with the base finished and its own checks passed, the make was stopped in the
+  metal ECO's first step, because a trial of revision B (record revb-14) had shown revision
+  A's database without the base's supply rules. The clone was checked out at commit 62b5980,
+  which copies them, and the same make was started again in the same build folder at
+  16:24:52. The base's stages hashed the same inputs and did not run again; everything from
+  the metal ECO on ran at 62b5980. This is the commit of the layouts below.
+
+====================================  ==================  ===========================
+Step                                  From, to            Time
+====================================  ==================  ===========================
+The base (route-13)                   14:52:11, 16:23:48  1 h 31 min 37 s
+The base's own checks                 16:23:48, 16:24:26  beside
+Revision A's metal ECO (metal-05)     16:24:52, 16:28:42  3 min 50 s
+Revision A's own checks               16:28:42, 16:29:40  beside
+Revision A's sign-off (signoff-17)    16:29, 17:24:34     55 min
+Revision B's ECO (revb-15)            16:28:42, 17:10:09  41 min 27 s
+Revision B's own checks               17:10:09, 17:10:20  beside
+Revision B's sign-off (signoff-18)    17:10:20, 18:06:58  56 min 38 s
+Revision A's release (release-a-07)   17:24:34, 17:41:21  16 min 47 s
+Revision B's release (release-b-07)   18:06:58, 18:23:45  16 min 47 s
+The make, as started again            16:24:52, 18:23:51  1 h 59 min (7,139 s)
+From the first start to the end       14:52:11, 18:23:51  3 h 31 min 40 s
+====================================  ==================  ===========================
+
+Stage times of the base, the metal ECO and revision B's ECO are in records route-13, metal-05
+and revb-15.
+
+Verdicts::
+
+   SIGNOFF OPEN kerrera_rdp (not signed off): 30 passed; open: mutants; not applicable: rebuilt, levels, record
+   SIGNOFF FAIL kerrera_rdp (not signed off): 31 passed; failed: mutants; not applicable: rebuilt, levels
+   SIGNOFF OPEN kerrera_rdp_eco (not signed off): 30 passed; open: mutants; not applicable: rebuilt, levels, record
+   SIGNOFF FAIL kerrera_rdp_eco (not signed off): 31 passed; failed: mutants; not applicable: rebuilt, levels
+
+- signoff-17 and signoff-18 wrote runs/signoff.csv anew.
+- The mutant check of each run: 25 of 30 (at least 85% needed) and 15 of 20 in control logic,
+  with the same ten survivors as on the CR-1 RTL before (README, section Surviving mutants).
+  Mutant 10 is proved equal by ``make mutant-proof`` (record mutant-proof), which the
+  command's own proof leaves undecided.
+- release-a-07: DRC 986 s and LVS 954 s; record 17 of 17 within bounds; frozen passes.
+- release-b-07: DRC 993 s and LVS 971 s; record within bounds; equivalence and frozen pass.
+- Every own check of the base, revision A and revision B passed.
+- make ended with status 2: the targets release-a and release-b failed, and nothing else.
+
+Views and integration figures
+-----------------------------
+
+``make -j4 views`` in the same clone after the make, from 18:23:51 to 18:30:03 (372 s),
+exit status 0::
+
+   views-a: 20 views in build/views/a, read back
+   views-a: func Liberty against flat timing, largest difference -2.0 ps at typ (clock to output, latest, bc_out_data[72]), 0 figures outside the tolerance or missing
+   views-a: shift Liberty against flat timing, largest difference -2.1 ps at fast (clock to output, latest, bc_out_data[72]), 0 figures outside the tolerance or missing
+   views-a: pg.v, 248179 instances of 59 cells read by yosys, 496369 supply pins, 0 problems
+   views-b: 20 views in build/views/b, read back
+   views-b: func Liberty against flat timing, largest difference -2.0 ps at slow (clock to output, latest, bc_out_data[45]), 0 figures outside the tolerance or missing
+   views-b: pg.v, 248443 instances of 59 cells read by yosys, 496897 supply pins, 0 problems
+
+``make integration-figures`` then ran in 7 s, on metal-05's and revb-15's final databases
+(423 signal pins, TopMetal1 straps of 6.0 um on a 151.2 um pitch, 21 VDD and 22 VSS).
+
+What changed since release 1.1
+------------------------------
+
+- Change CR-1 in the RTL, the documents, the model and the bench (record bench-cr1).
+- Spare cells in the base layers (records route-11 to route-13), and revision A as the base
+  with CR-1 made in metal on six of them (records metal-01 to metal-05; metal-04 is in record
+  revb-14).
+- The flow's ECO rounds hold the cells that keep their master; the clock tree's skew trim goes
+  ahead of a leaf's own buffer (record route-12).
+- Revision B's ECO buffers after the driver where a frozen load cannot move, removes new
+  diodes that would break the fanout limit and numbers the diodes again; revision A's database
+  carries the base's clock pin types and supply rules (records revb-11 to revb-15).

@@ -8,13 +8,13 @@ that cross from rx_clk to tx_clk, and encodes them again onto the east port at f
 register stages. An AHB-Lite slave on hclk holds control, status and counters. The block is
 built flat with the kit's standard cells and eleven two-port SRAMs.
 
-![Routed layout](runs/metal-03.png)
+![Routed layout](runs/metal-05.png)
 
-The picture shows revision A as made in run metal-03, the base of run route-12 with change
-CR-1 in metal, without its fill: the three SRAM strips, the decoders
-(orange) at the west end of the rx channel, the tx channel under the north strip, the middle
-gap, and the spare clusters drawn enlarged, green where unused and magenta where change CR-1
-uses a spare (five clusters by the register block in the north window).
+The picture shows revision A of release 1.2's make, run metal-05 (the base of run route-13
+with change CR-1 in metal), without its fill: the three SRAM strips, the decoders (orange) at
+the west end of the rx channel, the tx channel under the north strip, the middle gap, and the
+spare clusters drawn enlarged, green where unused and magenta where change CR-1 uses a spare
+(five clusters by the register block in the north window).
 Release 1.1's layout is in runs/route-10.png.
 
 ## Revisions
@@ -32,11 +32,25 @@ Two revisions are delivered, and either fits the same place in the chip.
 
 ## Status
 
-**Release 1.2 is not made yet.** This checkout holds change CR-1 and the spare cells
-(below). Its base and revision A were built again in this checkout's build folder (route-12,
-metal-03), not by one clean make, and revision B's ECO on them stopped in its second route
-(record revb-12). Release 1.1 (commit 3d64ce7, below) is the last release that both
-revisions signed off.
+**Release 1.2 is not signed off.** Its make (record release-1.2) rebuilt the base, revision
+A and revision B from an empty build folder at commit 62b5980 and ran both recording
+sign-off runs, every own check and both release runs. Every check of the sign-off passes on
+both revisions but one: the mutant check counts 25 of 30 on the CR-1 RTL, because the
+command leaves the proof of one equivalent mutant undecided. That item is open in
+signoff/pending as a 'tool:' row for both levels, and `make mutant-proof` (in CI) stands in for
+it. The recording runs therefore end SIGNOFF OPEN, and both release runs, which allow
+nothing open, end SIGNOFF FAIL on that check alone. Release 1.1 (commit 3d64ce7, below) stays
+the last release that both revisions signed off.
+
+| Run | What | Result |
+|---|---|---|
+| route-13 | the base, in the release make | byte for byte route-12: 1,898 spares (1.76%); setup +0.14 ns, hold +0.05 ns fast (flow's report); tx_clk skew 0.563 ns; every own check passes |
+| metal-05 | revision A: CR-1 in metal on route-13 | the committed patch on 6 spares, 1,892 left unused; 0 cells added, removed, moved or resized; 21 nets rerouted on Metal1 to Metal4; every own check passes |
+| revb-15 | revision B: its ECO on metal-05 | 721 cells added (547 buffers, 113 delay cells, 61 diodes), none resized or moved; 0 pins over 1.0 ns; every own check passes |
+| signoff-17 | revision A, recording | SIGNOFF OPEN: 30 passed, mutants open; frozen 9 of 9, equiv and rtl against the CR-1 RTL, DRC and LVS pass; setup +0.142 ns, hold +0.045 ns |
+| signoff-18 | revision B, recording | SIGNOFF OPEN: 30 passed, mutants open; frozen 4 of 4, equiv, DRC and LVS pass; setup +0.210 ns, hold +0.016 ns at 0.06 ns uncertainty |
+| release-a-07, release-b-07 | `--release` on both | SIGNOFF FAIL: 31 passed each, mutants failed; record within bounds |
+| mutant-proof | own proof of mutant 10 | proved equal in 1.6 s (PDR), bad case fails |
 
 Change CR-1 (interface document and specification, section Changes) sets TX_HOLD from
 reset, so that CTRL and both link-domain copies reset to 0x0000_013F and no cell leaves east
@@ -48,30 +62,33 @@ The spare plan: 125 clusters of two rows on a 180 um grid over the standard-cell
 with one inv, nand2, nand3, nor2, nor3, a21oi, o21ai, mux2, xor2 and buf, an antenna diode
 and three tie cells, and 37 of them also with an sg13g2_sdfrbp_1 and an sg13g2_sdfbbp_1
 (integration notes, section Spare cells). They are placed and fixed before global placement,
-so they keep their names and places from one build of the base to the next. Every ECO round
-of the flow holds the cells that keep their master: in route-12 the three rounds moved 8, 0
-and 0 cells (route-10's first round: 79).
+so they keep their names and places from one build of the base to the next. Change CR-1
+uses six of them (spare_116_inv_1, spare_117_inv_1, spare_081_inv_1, spare_082_inv_1,
+spare_123_a21oi_1, spare_123_inv_1, listed in eco/cr1.patch), and 1,892 are left. Every ECO
+round of the flow holds the cells that keep their master: in route-13 the three rounds moved
+8, 0 and 0 cells (route-10's first round: 79).
 
-| Run | What | Result |
+The base beside release 1.1's revision A (route-13 equals route-12, whose record compares
+the two in full):
+
+| Figure | Release 1.1 (route-10) | Base of release 1.2 (route-13) |
 |---|---|---|
-| route-11 | the base, `make flow-gds` at cf98535 | tx_clk skew 0.609 ns, over the 0.6 ns target: the tree's skew trim left 128 leaves on one weak buffer each, and the ECO rounds then buffered 178 clock pins |
-| metal-02, signoff-15 | revision A on route-11 | SIGNOFF FAIL on clock-pin slew (20 pins up to 182 ps at typical) and release 1.1's record |
-| revb-11 | revision B's ECO on metal-02 | stopped: the DEF-built revision A had no routing guides, and the detailed route stayed at 109 violations |
-| route-12 | the base, `make flow-gds` at 5a7332c, the leaf trim ahead of the leaf's buffer | 1,898 spares, 20,860 um2 (1.76%), worst reach 135.9 um (gates) and 271.3 um (flops); setup +0.14 ns, hold +0.05 ns fast (flow's report); congestion 24.20%, no overflow (route-10: 24.09%); tx_clk skew 0.563 ns; every own check passes |
-| metal-03 | revision A, CR-1 in metal on route-12 | the committed patch on the same 6 spares, 1,892 left; 0 cells added, removed, moved or resized; 21 nets rerouted on Metal1 to Metal4, and u_ahb_regs.ctrl[6] loses its 3 shapes on Via4 and Metal5 |
-| signoff-16 | revision A's sign-off run on metal-03 | SIGNOFF FAIL, 29 passed: clocks (its stale pending row) and record (excepted endpoints 11,048 against release 1.1's 11,054) failed, mutants open; DRC and LVS pass; setup +0.142 ns, hold +0.045 ns; frozen 9 of 9, slack 42 of 42, equiv and rtl against the CR-1 RTL, electrical, LVS and IR pass; clocks failed only on its stale pending row and passed 22 of 22 in a run of that check alone (worst clock-pin slew 132.1 ps, skew 0.514 ns); mutants open |
-| revb-12 | revision B's ECO on metal-03 | stopped: the first route worked with the restored guides and every slow net got its buffer, but the second route's antenna repair crashed (signal 11 in repair_antennas) |
-| mutant-proof | own proof of mutant 10 | proved equal in 1.6 s (PDR), bad case fails; stands in for the sign-off's undecided proof |
+| Global route use, overflow | 24.09%, 0 | 24.20%, 0 |
+| Setup slow, hold fast (flow's report) | +0.16 ns, +0.05 ns | +0.14 ns, +0.05 ns |
+| Add-compare-select loops | +0.38 / +0.45 ns | +0.14 / +0.32 ns |
+| Skew rx_clk, tx_clk, hclk | 0.469, 0.449, 0.378 ns | 0.440, 0.563, 0.367 ns |
+| Standard-cell area, utilization | 1,159,269 um2, 52.15% | 1,182,675 um2 with 20,860 um2 of spares, 52.57% |
+| Hold buffers | 1.22% | 1.15% |
+| Revision B's exposure, pins over 1.0 ns | 376 | 466 |
 
-Revision B was not signed off on the changed revision A in this checkout. Its ECO now puts
-the slew buffer after the driver where the resizer cannot move a frozen load (a trial on
-metal-02 refused none and left 0 pins over 1.0 ns) and removes new antenna diodes that would
-take a net over a fanout of 8; revb-12 then crashed in the next session's antenna repair, and
-whether the removal caused it is not known. Open for release 1.2: revision B's build and
-sign-off on metal-03, then one clean `make -k -j4 signoff SIGNOFF_RECORD=--record` and `make views`. The
-mutant check counts 25 of 30 on the CR-1 RTL, as one equivalent mutant's proof is undecided
-by the command; `make mutant-proof` stands in for it (signoff/pending, 'tool:' row, record
-mutant-proof).
+The tx channel's detour of route-09 did not return: its net u_queue_e1._502_ measures 44.0 um
+of wire centre line in route-12, and so in route-13 (route-09: 450.9 um).
+
+Found and fixed on the way to this make: revision B's second route crashed when diodes
+removed over the fanout limit left gaps in the names that repair_antennas counts on (revb-12,
+revb-13), and revision A's database, read again from LEF and DEF, had lost the base's clock
+pin types and supply rules, so revision B froze no register (revb-13) and left its new cells
+and fill off the supply (revb-14).
 
 ### Release 1.1
 
@@ -111,43 +128,47 @@ What changed since release 1.0 (commit c1825ca, records release-1.0, route-08, r
 
 ## Targets
 
-These are release 1.1's figures, of the RTL before change CR-1. Figures are from the runs
-named in the table (records in runs/), all of commit 3d64ce7 and the make above: revision A is route-10, judged by signoff-13; revision B is revb-10, judged by
-signoff-14. Sign-off timing uses extracted parasitics with 12% more or less capacitance at the
-slow and fast corners, and 5% OCV. Release 1.0's figures are in records signoff-11 and
+These are the figures of release 1.2's make at commit 62b5980 (record release-1.2), of the
+CR-1 RTL: revision A is metal-05 on the base route-13, judged by signoff-17; revision B is
+revb-15, judged by signoff-18. Sign-off timing uses extracted parasitics with 12% more or less
+capacitance at the slow and fast corners, and 5% OCV. Release 1.1's figures (route-10,
+revb-10) are in records signoff-13 and signoff-14, and release 1.0's in signoff-11 and
 signoff-12.
 
 | Target | Specification | Revision A | Revision B | Runs |
 |---|---|---|---|---|
-| Throughput | 12 bits per rx_clk cycle | 12.0 | 12.0 | signoff-13, signoff-14 (bench) |
-| Setup, both modes, every corner | met | +0.159 ns | +0.091 ns | signoff-13, signoff-14 |
-| Hold, both modes, every corner | met with 0.04 ns (A), 0.06 ns (B) uncertainty | +0.050 ns (fast corner) | +0.028 ns (fast corner) | signoff-13, signoff-14 |
-| Add-compare-select loops | met | +0.38 / +0.45 ns | +0.23 / +0.39 ns | route-10, revb-10 (flow's reports) |
-| Transition | 1.5 ns (A), 1.0 ns (B) | 0 pins over, worst 0.486 ns | 0 pins over, worst 0.491 ns | signoff-13, signoff-14 |
-| Fanout, capacitance, clock-pin slew at typical | 8, Liberty, 150 ps | pass, clock pins 137 ps | pass, clock pins 131 ps | signoff-13, signoff-14 |
-| Skew within each domain | 0.6 ns | rx_clk 0.469, tx_clk 0.449, hclk 0.378 ns | rx_clk 0.469, tx_clk 0.450, hclk 0.376 ns | route-10, revb-10 (flow/checks/clock_skew.py) |
-| Port registers near the mean clock arrival | 500 ps | worst 0.187 ns | worst 0.187 ns | signoff-13, signoff-14 |
-| Hold buffers | under 8% of cell area | 1.22% | 1.30% | route-10, revb-10 (flow/checks/hold_area.py) |
-| Utilization | 52% | 52.15% | 52.31% | route-10, revb-10 (flow/checks/utilization.py) |
-| Outline | 2:1 die, 5.16 to 5.30 mm2 | 3,250.80 x 1,625.40 um, aspect 2.0000, 5.284 mm2 | same | route-10, revb-10 |
-| Pin sides | AHB-Lite and scan north, rx west, tx east | met | met | route-10, revb-10 |
-| Static IR drop | 3% on each rail | VDD 0.176%, VSS 0.215% (2.58 mV) | VDD 0.176%, VSS 0.204% (2.45 mV) | signoff-13, signoff-14 |
-| Power at typical, workload | under 150 mW planned | 96.07 mW | 96.32 mW | signoff-13, signoff-14 |
-| DRC, LVS, routing, antennas | clean | pass (DRC 3,170 s, LVS 847 s) | pass (DRC 3,073 s, LVS 850 s) | signoff-13, signoff-14 |
-| Equivalence with the synthesized netlist | proved | proved | proved | signoff-13, signoff-14 |
-| Scan shift through all 8 chains | passes | 7,732 flops, 0 bits wrong | not run (same flops and chains) | route-10 (flow/checks/scan_shift.py) |
-| No unknown control output after reset | passes | 68 samples of 7 outputs | not run (same logic) | route-10 (flow/checks/reset_outputs.py) |
-| No cell whose outputs drive nothing | none | 0 of 71,130 | 0 of 71,714 | route-10, revb-10 (flow/checks/unloaded_cells.py) |
-| ECO size | at most 1,500 cells added or resized, no other cell moved over 10 um | | 635 changes (521 buffers, 63 delay cells, 51 diodes); largest move of another cell 0 um | revb-10 (flow/checks/revb_changes.py) |
-| Revision B's exposure on revision A | | 376 pins over 1.0 ns, 0 hold endpoints under +0.020 ns (route-08: 358 and 0) | | route-10 (final report) |
-| Cells after synthesis | about 33,000 planned | 53,347 | same netlist | route-10 |
-| Line and branch coverage | 90% | 99.78% of lines, 98.68% of branches | same RTL | signoff-13 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 86.7% of 30, 75% of 20 | same RTL | signoff-13 |
+| Throughput | 12 bits per rx_clk cycle | 12.0 | 12.0 | signoff-17, signoff-18 (bench) |
+| Setup, both modes, every corner | met | +0.142 ns | +0.210 ns | signoff-17, signoff-18 |
+| Hold, both modes, every corner | met with 0.04 ns (A), 0.06 ns (B) uncertainty | +0.045 ns (fast corner) | +0.016 ns (fast corner) | signoff-17, signoff-18 |
+| Add-compare-select loops | met | +0.14 / +0.32 ns | +0.21 / +0.34 ns | metal-05, revb-15 (flow's reports) |
+| Transition | 1.5 ns (A), 1.0 ns (B) | 0 pins over, worst 0.461 ns | 0 pins over, worst 0.950 ns | signoff-17, signoff-18 |
+| Fanout, capacitance, clock-pin slew at typical | 8, Liberty, 150 ps | pass, clock pins 132 ps | pass, clock pins 110 ps | signoff-17, signoff-18 |
+| Skew within each domain | 0.6 ns | rx_clk 0.440, tx_clk 0.563, hclk 0.367 ns | rx_clk 0.450, tx_clk 0.581, hclk 0.363 ns | route-13, revb-15 (flow/checks/clock_skew.py) |
+| Port registers near the mean clock arrival | 500 ps | worst 0.229 ns | worst 0.213 ns | signoff-17, signoff-18 |
+| Hold buffers | under 8% of cell area | 1.15% | 1.30% | route-13, revb-15 (flow/checks/hold_area.py) |
+| Utilization | 52% | 52.57% | 52.76% | route-13, revb-15 (flow/checks/utilization.py) |
+| Outline | 2:1 die, 5.16 to 5.30 mm2 | 3,250.80 x 1,625.40 um, aspect 2.0000, 5.284 mm2 | same | route-13, revb-15 |
+| Pin sides | AHB-Lite and scan north, rx west, tx east | met | met | route-13, revb-15 |
+| Static IR drop | 3% on each rail | VDD 0.180%, VSS 0.225% (2.69 mV) | VDD 0.180%, VSS 0.225% (2.70 mV) | signoff-17, signoff-18 |
+| Power at typical, workload | under 150 mW planned | 97.49 mW | 97.81 mW | signoff-17, signoff-18 |
+| DRC, LVS, routing, antennas | clean | pass (DRC 3,267 s, LVS 974 s) | pass (DRC 3,402 s, LVS 824 s) | signoff-17, signoff-18 |
+| Equivalence with the CR-1 synthesized netlist | proved | proved | proved | signoff-17, signoff-18 |
+| Base layers, placement, pins unchanged by the metal ECO | frozen | 9 of 9 items, 0 changes | | signoff-17 |
+| Scan shift through all 8 chains | passes | 7,732 flops, 0 bits wrong | not run (same flops and chains) | metal-05 (flow/checks/scan_shift.py) |
+| No unknown control output after reset | passes | 68 samples of 7 outputs | not run (same logic) | metal-05 (flow/checks/reset_outputs.py) |
+| No cell whose outputs drive nothing | none | 0 of 73,263, 1,318 unused spares exempt | 0 of 73,923, the same spares exempt | metal-05, revb-15 (flow/checks/unloaded_cells.py) |
+| Spare cells | within 150 um (gates) and 300 um (flops), at most 2% | 135.9 and 271.3 um, 1.76% | the same spares | route-13, metal-05, revb-15 (flow/checks/spare_cells.py) |
+| ECO size | at most 1,500 cells added or resized, no other cell moved over 10 um | | 721 changes (547 buffers, 113 delay cells, 61 diodes); largest move of another cell 0 um | revb-15 (flow/checks/revb_changes.py) |
+| Revision B's exposure on revision A | | 466 pins over 1.0 ns (route-10: 376) | | route-13 (final report) |
+| Cells after synthesis | about 33,000 planned | 53,433 (CR-1 netlist) | same netlist | signoff-17 |
+| Line and branch coverage | 90% | 99.78% of lines, 98.68% of branches | same RTL | signoff-17 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 83.3% of 30 (open, 'tool:' row), 75% of 20 | same RTL | signoff-17, signoff-18 |
 
-Earlier layouts stay recorded in runs/: route-08 and revb-08 (release 1.0, commit c1825ca,
+Earlier layouts stay recorded in runs/: route-10 and revb-10 (release 1.1, commit 3d64ce7,
+judged by signoff-13, signoff-14, release-a-06 and release-b-06), route-08 and revb-08 (release 1.0, commit c1825ca,
 judged by signoff-11, signoff-12, release-a-05 and release-b-05), route-07 and revb-07
 (commit 4388a98), and route-04 and revb-04 (commit 509f0fe). Release 1.0 still builds from its
-own commit.
+own commit, as does release 1.1 from its commit.
 
 ## What is not signed off
 
@@ -155,7 +176,9 @@ own commit.
   test_mode high) are not a mode of their own.
 - The static IR drop is measured at the feed points of an assumed chip grid (integration
   notes, section Supply).
-- Release 1.2 is not made and nothing of this checkout's layouts is signed off (Status).
+- Neither revision of release 1.2's make is signed off: signoff-17 and signoff-18 end
+  SIGNOFF OPEN and both release runs SIGNOFF FAIL, on the mutant check alone (Status).
+  Release 1.1 is the last signed-off release.
 - Nine mutants survive the mutant check, and on the CR-1 RTL a tenth, whose proof the
   command decided on release 1.1's RTL and now leaves undecided. The bench's handover run was
   added for them and catches none, and each line below says why the ports cannot tell it
@@ -177,8 +200,10 @@ On the CR-1 RTL (two runs of `make mutants`, record bench-cr1) the check catches
 stuck at 1 in u_queue_v1.read_clear), which signoff-13 proved equivalent and whose proof now
 stops at ABC's limit of 8 time frames. It cannot change an output, because a flush's
 acknowledge and the write pointer at zero pass equal two-stage synchronizers from the same
-rx_clk edge. It stands in signoff/pending as a 'tool:' row, and no own proof stands in for it
-yet. Each of the ten passes test=handover with seeds 1 to 6 of the changed bench.
+rx_clk edge. It stands in signoff/pending as a 'tool:' row for both levels. The own check
+`make mutant-proof` proves it equal to the original by PDR in 1.6 s and stands in for the
+command's proof (record mutant-proof). In signoff-17 and signoff-18 the check again catches 25
+of 30 and 15 of 20, and the same ten survive. Each of the ten passes test=handover with seeds 1 to 6 of the changed bench.
 
 Since release 1.1 the bench has a twelfth run, test=handover with seed 1. It plays the
 workload case with tx_clk 400 ppm slow and hclk 400 ppm fast, six rx resets at random points
@@ -251,7 +276,7 @@ Other targets:
 | `make revb` | revision B: the ECO on revision A's finished database, to its GDS |
 | `make signoff-a`, `make signoff-b` | one revision's sign-off run and own checks (hours, outside CI); `make -k -j4 signoff-a signoff-b` runs both in one make |
 | `make release` | `signoff run --release` on both revisions |
-| `make signoff` | both revisions to their GDS, both sign-off runs, every own check and both release runs; `make -k -j4 signoff SIGNOFF_RECORD=--record` from an empty folder took 2 h 57 min (10,609 s) at commit 3d64ce7 (record release-1.1) |
+| `make signoff` | both revisions to their GDS, both sign-off runs, every own check and both release runs; `make -k -j4 signoff SIGNOFF_RECORD=--record` from an empty folder took 2 h 57 min (10,609 s) at commit 3d64ce7 (record release-1.1), and at release 1.2's make 1 h 32 min for the base and 2 h (7,139 s) from the metal ECO on (record release-1.2) |
 | `make integration-figures` | the outline, pins, first cells, supply straps and back-channel wire of both finished layouts, as the integration notes give them |
 | `make views` | the hand-off views of both revisions (GDS, LEF, Liberty of func and shift modes at three corners, netlists, SPEF, SDC), each read back, pg.v with its supply pins |
 | `make power-sources` | writes the IR-drop feed points of signoff/kerrera_rdp.power.toml from the final database |
