@@ -27,10 +27,13 @@ listing (record route-13). The sections Spare cells and Revisions give the
 figures of these two runs. Route-13's DEF has the same die, pins,
 SRAM places and supply wiring as route-10's.
 
-Every other figure of this document is still release 1.1's unless its section
-names another run. This holds for the ports' timing tables, the clock
-arrivals, the views, the static IR drop and all of revision B. They have not
-been measured on route-13 and metal-05 yet.
+The ports' timing tables come from run views-a on metal-05, and revision B's
+build from run revb-15 (section Revisions), both of the same make. Every
+other figure of this document is still release 1.1's unless its section
+names another run. This holds for the clock arrivals, the views' read-back
+figures, the static IR drop and revision B's views. Release 1.2's sign-off
+runs signoff-17 and signoff-18 give the IR drop and clock figures of the
+new layouts (README, section Targets).
 
 Release 1.1's revision A figures come from run route-10, the layout that ``make
 signoff`` built from a clean checkout of commit 3d64ce7 (release 1.1) and an
@@ -405,88 +408,88 @@ The tables below give the block's own side of each port group as the Liberty
 models state it, against the clock pin, for func mode and for shift mode.
 Setup and hold are the worst over the group's pins, and clock to output is
 the latest and the earliest. They are taken from the harness figures of
-views-a on route-10 by flow/scripts/views_port_table.py. The models are
-within 2.2 ps of the flat timing in both modes.
+views-a on metal-05 (release 1.2's make) by flow/scripts/views_port_table.py.
+The models are within 2.1 ps of the flat timing in both modes.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 14 14 14
 
-   * - Ports, func (views-a on route-10)
+   * - Ports, func (views-a on metal-05)
      - Figure
      - Slow
      - Typical
      - Fast
    * - rx_symbols, rx_valid, rx_frame
      - setup, hold
-     - -1.632, 2.033 ns
-     - -1.092, 1.316 ns
-     - -0.792, 0.937 ns
+     - -1.688, 2.079 ns
+     - -1.132, 1.345 ns
+     - -0.822, 0.957 ns
    * - bc_in_data, bc_in_valid, bc_in_last
      - setup, hold
-     - -1.027, 1.878 ns
-     - -0.641, 1.236 ns
-     - -0.444, 0.903 ns
+     - -1.178, 2.259 ns
+     - -0.770, 1.425 ns
+     - -0.547, 0.987 ns
    * - AHB-Lite inputs
      - setup, hold
-     - 5.948, 0.387 ns
-     - 3.400, 0.265 ns
-     - 1.985, 0.206 ns
+     - 6.225, 0.360 ns
+     - 3.496, 0.250 ns
+     - 2.070, 0.198 ns
    * - tx_symbols, tx_valid, tx_frame
      - clock to output
-     - 3.130 to 3.531 ns
-     - 2.000 to 2.221 ns
-     - 1.382 to 1.509 ns
+     - 3.187 to 3.838 ns
+     - 2.031 to 2.395 ns
+     - 1.403 to 1.608 ns
    * - bc_out_data, bc_out_valid, bc_out_last
      - clock to output
-     - 3.331 to 4.344 ns
-     - 2.125 to 2.689 ns
-     - 1.467 to 1.818 ns
+     - 3.481 to 4.511 ns
+     - 2.212 to 2.787 ns
+     - 1.522 to 1.837 ns
    * - hrdata, hreadyout, hresp, irq
      - clock to output
-     - 1.432 to 1.580 ns
-     - 0.914 to 0.999 ns
-     - 0.633 to 0.683 ns
+     - 1.436 to 1.706 ns
+     - 0.917 to 1.073 ns
+     - 0.635 to 0.729 ns
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 14 14 14
 
-   * - Ports, shift (views-a on route-10)
+   * - Ports, shift (views-a on metal-05)
      - Figure
      - Slow
      - Typical
      - Fast
    * - scan_in, chains 0 to 4 (rx_clk)
      - setup, hold
-     - -1.458, 2.049 ns
-     - -0.982, 1.317 ns
-     - -0.715, 0.931 ns
+     - -1.529, 2.191 ns
+     - -1.025, 1.413 ns
+     - -0.743, 1.005 ns
    * - scan_in, chains 5 and 6 (tx_clk)
      - setup, hold
-     - -1.618, 2.020 ns
-     - -1.049, 1.298 ns
-     - -0.742, 0.924 ns
+     - -1.788, 2.259 ns
+     - -1.150, 1.468 ns
+     - -0.804, 1.043 ns
    * - scan_in, chain 7 (hclk)
      - setup, hold
-     - -0.452, 0.569 ns
-     - -0.307, 0.373 ns
-     - -0.234, 0.280 ns
+     - -0.474, 0.590 ns
+     - -0.321, 0.386 ns
+     - -0.242, 0.288 ns
    * - scan_out, chains 0 to 4 (rx_clk)
      - clock to output
-     - 3.937 to 4.535 ns
-     - 2.529 to 2.889 ns
-     - 1.736 to 1.987 ns
+     - 3.804 to 4.486 ns
+     - 2.429 to 2.863 ns
+     - 1.661 to 1.972 ns
    * - scan_out, chains 5 and 6 (tx_clk)
      - clock to output
-     - 3.461 to 4.511 ns
-     - 2.227 to 2.868 ns
-     - 1.552 to 1.954 ns
+     - 3.449 to 4.670 ns
+     - 2.183 to 2.952 ns
+     - 1.497 to 2.000 ns
    * - scan_out, chain 7 (hclk)
      - clock to output
-     - 1.920 to 2.021 ns
-     - 1.222 to 1.284 ns
-     - 0.828 to 0.865 ns
+     - 1.848 to 1.934 ns
+     - 1.175 to 1.227 ns
+     - 0.798 to 0.832 ns
 
 A negative setup means that data may reach the pin after the clock edge
 reaches the clock pin, because the tree delays the capturing registers.
