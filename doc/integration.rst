@@ -27,27 +27,26 @@ listing (record route-13). The sections Spare cells and Revisions give the
 figures of these two runs. Route-13's DEF has the same die, pins,
 SRAM places and supply wiring as route-10's.
 
-The ports' timing tables come from run views-a on metal-05, and revision B's
-build from run revb-15 (section Revisions), both of the same make. Every
-other figure of this document is still release 1.1's unless its section
-names another run. This holds for the clock arrivals, the views' read-back
-figures, the static IR drop and revision B's views. Release 1.2's sign-off
-runs signoff-17 and signoff-18 give the IR drop and clock figures of the
-new layouts (README, section Targets).
+The same make gives the other figures of revision A. The ports' timing
+tables, the mean clock arrivals and the views' read-back figures come from
+run views-a on metal-05, the clock skew from metal-05's final clock-pin
+listing, and the static drop and power from its sign-off run signoff-17.
+Revision B's figures come from run revb-15 (section Revisions), from its
+sign-off run signoff-18 and from run views-b on it.
 
-Release 1.1's revision A figures come from run route-10, the layout that ``make
-signoff`` built from a clean checkout of commit 3d64ce7 (release 1.1) and an
-empty build folder, from its database and final report, from its sign-off
-run signoff-13, and from run views-a on route-10. Revision B's figures come
-from run revb-10, its ECO on route-10 in the same make, from its sign-off
-run signoff-14, and from run views-b on it. Both view runs were made in the
-same checkout while that make ran. The outline, pins, first cells, supply
-straps and back-channel wire were measured by
-flow/scripts/integration_figures.py, the script of ``make
+Only the section Back-channel bus still gives release 1.1's figures, the
+segments of run route-10 and of run revb-10. Route-10 is the layout that
+``make signoff`` built from a clean checkout of commit 3d64ce7 (release 1.1)
+and an empty build folder, and revb-10 is its ECO in the same make. The
+outline, pins, first cells, supply straps and back-channel wire were
+measured by flow/scripts/integration_figures.py, the script of ``make
 integration-figures``, on route-10's and revb-10's final databases. Except
 for the back-channel wire, it gives the same figures as on route-08 and
-revb-08 (release 1.0), which the tables below name. Figures of other runs
-name their run.
+revb-08 (release 1.0), which the tables below name. Elsewhere release
+1.1's runs appear only beside release 1.2's, for comparison, and are named
+there: route-10 and revb-10 in the sections Supply, Revisions and
+Rebuilding, and signoff-13 and signoff-14 in the sections Revisions and
+Rebuilding. Figures of other runs name their run.
 
 Outline
 -------
@@ -147,8 +146,10 @@ last at the north end. The third north group holds the scan inputs and the
 28 AHB-Lite inputs that no register reads (see the interface document,
 section Register port).
 
-Each pin meets exactly one cell inside the block, except the unread inputs,
-hclk and scan_en. The table counts them in route-08.
+Each pin meets exactly one cell inside the block, except the unread inputs
+and hclk. The table counts them in metal-05 and revb-15, which agree. In
+release 1.0 and 1.1 (route-08, route-10) scan_en met two sg13g2_buf_4, and
+352 pins met one.
 
 .. list-table::
    :header-rows: 1
@@ -157,12 +158,9 @@ hclk and scan_en. The table counts them in route-08.
    * - Pins
      - Count
      - First cell inside
-   * - every other input and output
-     - 352
+   * - every other input and output, scan_en among them
+     - 353
      - sg13g2_buf_4
-   * - scan_en
-     - 1
-     - two sg13g2_buf_4
    * - rx_symbols, rx_valid, rx_frame, scan_in[1], scan_in[4], scan_in[5]
      - 37
      - sg13g2_dlygate4sd3_1 (hold delay)
@@ -219,7 +217,8 @@ database into signoff/kerrera_rdp.power.toml, and ``make signoff`` stops when
 the file that it writes differs from the committed one.
 
 On route-03, route-04, revb-04, route-07, revb-07, route-08, revb-08,
-route-10 and revb-10 the script gives exactly the committed file, 231 VDD and 220 VSS feed points.
+route-10, revb-10, route-13 and revb-15 the script gives exactly the
+committed file, 231 VDD and 220 VSS feed points.
 
 A chip grid with another pitch or offset gives other feed points. Its
 values then go into power_sources.py, and the drop below must be measured
@@ -236,6 +235,9 @@ grid's drop at the crossing above it plus ours, so the chip must hold its
 own drop at every crossing to its budget less our 3%. The block has no
 hardened partition of its own, so the 3% is not divided further.
 
+Both sign-off runs below fed VDD at the 231 and VSS at the 220 points of the
+committed power file.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
@@ -245,21 +247,21 @@ hardened partition of its own, so the 3% is not divided further.
      - VSS
      - Run
    * - Static drop, typical corner, workload, revision A
-     - 0.176% (2.12 mV)
-     - 0.215% (2.58 mV)
-     - signoff-13 (route-10)
+     - 0.1795% (2.15 mV)
+     - 0.2245% (2.69 mV)
+     - signoff-17 (metal-05)
    * - Power, typical corner, workload, revision A
-     - 96.07 mW
+     - 97.49 mW
      -
-     - signoff-13 (route-10)
+     - signoff-17 (metal-05)
    * - Static drop, typical corner, workload, revision B
-     - 0.175% (2.10 mV)
-     - 0.197% (2.37 mV)
-     - signoff-12 (revb-08)
+     - 0.1798% (2.16 mV)
+     - 0.2246% (2.69 mV)
+     - signoff-18 (revb-15)
    * - Power, typical corner, workload, revision B
-     - 96.28 mW
+     - 97.81 mW
      -
-     - signoff-12 (revb-08)
+     - signoff-18 (revb-15)
 
 Clocks
 ------
@@ -279,7 +281,8 @@ The mean arrival is the mean clock latency from the pin to our registers
 pin, extracted parasitics and the 5% derates. The hand-off SDCs carry these
 values. The Liberty models see the bare pin without the driving cell, which
 gives the smaller figure in brackets. The table gives run views-a on
-route-10 (its arrivals files and hand-off SDCs).
+metal-05 (its arrivals files and hand-off SDCs). Revision A's sign-off run
+signoff-17 measured the same mean arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -294,39 +297,40 @@ route-10 (its arrivals files and hand-off SDCs).
    * - rx_clk
      - west
      - 8.331 ns
-     - 2.976 (2.800) ns
-     - 1.900 (1.800) ns
-     - 1.305 (1.253) ns
+     - 3.012 (2.853) ns
+     - 1.921 (1.831) ns
+     - 1.320 (1.272) ns
    * - tx_clk
      - east
      - 8.331 ns
-     - 2.754 (2.637) ns
-     - 1.760 (1.694) ns
-     - 1.217 (1.181) ns
+     - 2.931 (2.828) ns
+     - 1.866 (1.808) ns
+     - 1.286 (1.254) ns
    * - hclk
      - north
      - 16.666 ns
-     - 1.225 (1.040) ns
-     - 0.782 (0.675) ns
-     - 0.525 (0.466) ns
+     - 1.222 (1.053) ns
+     - 0.781 (0.684) ns
+     - 0.525 (0.473) ns
 
 Both link clocks are constrained at their fastest, 120 MHz plus 200 ppm. The
 corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
 -40 C, with the SRAMs' fast view at -55 C).
 
-The project's skew check (flow/checks/clock_skew.py) on the final report of
-route-10 reads the spread of register and SRAM clock arrivals below. Every
-clock is within the 0.6 ns at both corners. The SRAM clocks arrive before
-the register mean, as planned, except one rx_clk SRAM pin 0.010 ns after
-it, within the spread. On route-03, without the SRAM clock stage, routing
-had left five tx_clk SRAMs before the earliest register and the tx_clk
-spread at 0.693 ns (record route-04).
+The project's skew check (flow/checks/clock_skew.py) on the final clock-pin
+listing of metal-05 reads the spread of register and SRAM clock arrivals
+below. Every clock is within the 0.6 ns at both corners, and every SRAM
+clock arrives before the register mean, as planned. On route-13 the check
+gives the same figures, except that the latest tx_clk register is at
+3.457 ns. On route-03, without the SRAM clock stage, routing had left five
+tx_clk SRAMs before the earliest register and the tx_clk spread at
+0.693 ns (record route-04).
 
 .. list-table::
    :header-rows: 1
    :widths: 16 14 22 16 16 16
 
-   * - Clock
+   * - Clock (metal-05)
      - Registers
      - Arrival, slow
      - Skew, slow
@@ -334,21 +338,21 @@ spread at 0.693 ns (record route-04).
      - SRAM clocks
    * - rx_clk
      - 4,496
-     - 2.906 to 3.375 ns
-     - 0.469 ns
-     - 0.205 ns
-     - 0.219 ns early to 0.010 ns late
+     - 2.939 to 3.380 ns
+     - 0.440 ns
+     - 0.185 ns
+     - 0.027 to 0.223 ns early
    * - tx_clk
      - 2,036
-     - 2.675 to 3.124 ns
-     - 0.449 ns
-     - 0.217 ns
-     - 0.032 to 0.217 ns early
+     - 2.895 to 3.458 ns
+     - 0.563 ns
+     - 0.224 ns
+     - 0.023 to 0.183 ns early
    * - hclk
      - 1,200
-     - 1.008 to 1.386 ns
-     - 0.378 ns
-     - 0.154 ns
+     - 1.014 to 1.382 ns
+     - 0.367 ns
+     - 0.155 ns
      -
 
 Port timing
@@ -799,54 +803,53 @@ kerrera_rdp.pg.v may add to kerrera_rdp.v, and VDD and VSS the only nets.
 among them a netlist with one instance's VDD on VSS and one with a VDD pin
 left open.
 
-Run views-a on route-10 (``make views-a VIEWS_THREADS=4`` in the checkout
-of commit 3d64ce7 that built route-10 and revb-10, started once route-10
-was finished, beside that checkout's ``make signoff``; 173 s) gave the
-results below. views-b on revb-10 followed once revb-10 was finished
-(175 s). The finish stage renames the ECO rounds' clock-trim buffers and
-their nets, whose names began with a digit, before the netlists are
-written.
+Runs views-a on metal-05 and views-b on revb-15 were made together by
+``make -j4 views`` in the clone of commit 62b5980 that built both layouts,
+once that clone's ``make signoff`` had ended (372 s for both). views-a gave
+the results below. The finish stage renames the ECO rounds' clock-trim
+buffers and their nets, whose names began with a digit, before the
+netlists are written.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 18 52
 
-   * - Step (views-a on route-10)
+   * - Step (views-a on metal-05)
      - Time
      - Result
    * - abstract and netlists
-     - 8.5 s
-     - written, 71,130 instances in the logical netlist
+     - 8.7 s
+     - written, 73,263 instances in the logical netlist
    * - Liberty models and arrivals
-     - 49 to 54 s each
+     - 51 to 59 s each
      - func and shift at slow, typical and fast, each in a session of
        its own
    * - GDS
-     - 2.1 s
+     - 2.6 s
      - top cell kerrera_rdp, 423 signal and 2 supply pins, 0 problems
    * - abstract and model in the harness
-     - 0.4 to 1.1 s a model
+     - 0.5 to 0.6 s a model
      - linked as one instance, 423 signal pins agree, 780 figures
    * - logical netlist under the harness
-     - 2.4 s
-     - 71,130 instances of 49 cells linked, no physical cell
+     - 2.5 s
+     - 73,263 instances of 54 cells linked, no physical cell
    * - physical netlist (pg.v)
-     - 39.8 s
-     - 247,376 instances of 54 cells read by Yosys, 494,763 supply pins
-       on VDD or VSS, 0 problems; 71,130 logical instances and 71,635
+     - 41.6 s
+     - 248,179 instances of 59 cells read by Yosys, 496,369 supply pins
+       on VDD or VSS, 0 problems; 73,263 logical instances and 72,450
        nets as in the logical netlist
    * - SPEF annotation and flat timing
-     - 27 to 30 s each
+     - 28 to 31 s each
      - every net with a load annotated at each corner in both modes
    * - Liberty against flat timing
      -
      - 201 input and 189 output arcs at each corner, largest difference
-       2.2 ps in func and in shift against the tolerance of 5 ps
+       2.0 ps in func and 2.1 ps in shift against the tolerance of 5 ps
    * - hand-off SDCs
-     - 20 to 22 s each
+     - 21 to 23 s each
      - read back for func and shift at each corner, mean arrivals as
-       written (rx_clk 2.976, tx_clk 2.754, hclk 1.225 ns at slow), worst
-       func slack +0.159 ns setup and +0.084 ns hold at slow, +0.050 ns
+       written (rx_clk 3.012, tx_clk 2.931, hclk 1.222 ns at slow), worst
+       func slack +0.142 ns setup and +0.088 ns hold at slow, +0.039 ns
        hold at fast
 
 Each Liberty model holds one cell, kerrera_rdp, with the setup and hold of
@@ -967,15 +970,14 @@ transition of 0.950 ns. Its own checks give hold buffers 1.30%, utilization
 1.1's revision B was revb-10, on route-10 (635 changes, setup +0.091 ns,
 hold +0.028 ns in signoff-14).
 
-Run views-b on revb-10 passed every read-back: the GDS with 423 signal and
-2 supply pins, 71,714 instances linked under the harness, the physical
-netlist with 247,631 instances and every supply pin on VDD or VSS, every
-loaded net annotated at each corner, the Liberty models within 2.0 ps
-(func) and 2.1 ps (shift) of the flat timing, and the hand-off SDCs with
-mean arrivals of 2.977 ns (rx_clk), 2.758 ns (tx_clk) and 1.225 ns (hclk)
-at the slow corner. Their worst func slacks are +0.091 ns setup and
-+0.075 ns hold at slow, and +0.046 ns hold at fast with the 0.06 ns
-uncertainty.
+Run views-b on revb-15 passed every read-back: the GDS with 423 signal and
+2 supply pins, 73,923 instances linked under the harness, the physical
+netlist with 248,443 instances and every supply pin on VDD or VSS, every
+loaded net annotated at each corner, the Liberty models within 2.0 ps of
+the flat timing in func and in shift, and the hand-off SDCs with mean
+arrivals of 3.009 ns (rx_clk), 2.939 ns (tx_clk) and 1.229 ns (hclk) at the
+slow corner. Their worst func slacks are +0.210 ns setup and +0.066 ns hold
+at slow, and +0.021 ns hold at fast with the 0.06 ns uncertainty.
 
 The final report of route-13 counts what the ECO must mend. At the slow
 corner 466 pins exceed 1.0 ns of transition (route-10: 376).
