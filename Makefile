@@ -115,6 +115,7 @@ include flow/metal.mk
 include flow/revb.mk
 include flow/views.mk
 include flow/mutant.mk
+include flow/antenna.mk
 
 # INTEGRATION FIGURES
 # The outline, pins, supply straps and back-channel wire that the integration notes give, measured on

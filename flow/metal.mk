@@ -86,8 +86,9 @@ $(METAL_DIR)/final.png: $(METAL_DIR)/final.odb flow/scripts/picture.py
 
 # CHECKS
 # Revision A's own checks: the spares, with those of the patch used, cells without a load, the scan
-# chains through the changed registers and the outputs after reset.
-METAL_CHECKS = spare_cells unloaded_cells scan_shift reset_outputs
+# chains through the changed registers, the outputs after reset and the antenna ratios of the GDS by
+# the strict copy of the kit's deck.
+METAL_CHECKS = spare_cells unloaded_cells scan_shift reset_outputs antenna_strict
 
 $(METAL_DIR)/checks/spare_cells.txt: $(METAL_DIR)/final.odb flow/scripts/spare_listing.py flow/checks/spare_cells.py $(METAL_DIR)/cr1.patch
 	@mkdir -p $(@D)
@@ -118,6 +119,13 @@ $(METAL_DIR)/checks/reset_outputs.txt: $(METAL_DIR)/final.odb flow/checks/reset_
 	$(PYTHON) flow/checks/reset_outputs.py $(METAL_DIR)/final.v > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	@mv -f $@.new $@
 	@cat $@
+
+$(METAL_DIR)/checks/antenna_strict.txt: $(METAL_DIR)/final.gds flow/checks/antenna_strict.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/checks/antenna_strict.py $< --top kerrera_rdp --work $(METAL_DIR)/antenna_strict \
+	  --threads $(ANTENNA_THREADS) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv -f $@.new $@
+	@tail -1 $@
 
 .PHONY: metal-synth metal-patch metal-eco metal-gds metal-checks metal-times
 metal-synth: $(METAL_DIR)/1_synth.v

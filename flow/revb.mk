@@ -116,8 +116,8 @@ $(REVB_DIR)/final.png: $(REVB_DIR)/12_final.odb flow/scripts/picture.py
 
 # CHECKS
 # The ECO's own limits and SDC, then the flow's checks of skew, hold buffers, utilization, outline,
-# pin sides, feed points and unloaded cells on revision B.
-REVB_CHECKS = revb_changes revb_sdc clock_skew hold_area utilization power_sources spare_cells unloaded_cells
+# pin sides, feed points and unloaded cells on revision B, and the strict antenna check of its GDS.
+REVB_CHECKS = revb_changes revb_sdc clock_skew hold_area utilization power_sources spare_cells unloaded_cells antenna_strict
 
 $(REVB_DIR)/checks/revb_changes.txt: $(REVB_DIR)/12_final.odb flow/checks/revb_changes.py
 	$(call revb_check,$(PYTHON) flow/checks/revb_changes.py $(REVB_DIR)/11_start_cells.txt $(REVB_DIR)/12_final_cells.txt)
@@ -152,6 +152,9 @@ $(REVB_DIR)/checks/unloaded_cells.txt: $(REVB_DIR)/checks/spare_cells.txt flow/s
 	$(OPENROAD) -no_init -no_splash -exit -python flow/scripts/output_loads.py $(REVB_DIR)/12_final.odb $(REVB_DIR)/12_final_output_loads.txt \
 	  > $(REVB_DIR)/logs/12_final_output_loads.log 2>&1 || { tail -20 $(REVB_DIR)/logs/12_final_output_loads.log; exit 1; }
 	$(call revb_check,$(PYTHON) flow/checks/unloaded_cells.py $(REVB_DIR)/12_final_output_loads.txt --spares $(REVB_DIR)/12_final_spares_unused.txt)
+
+$(REVB_DIR)/checks/antenna_strict.txt: $(REVB_DIR)/final.gds flow/checks/antenna_strict.py
+	$(call revb_check,$(PYTHON) flow/checks/antenna_strict.py $< --top kerrera_rdp --work $(REVB_DIR)/antenna_strict --threads $(ANTENNA_THREADS))
 
 # Each own check of revision B on its bad inputs, where it must fail: listings in tests/cases/revb
 # that break one limit each, revision A's SDCs and an SDC that loosens hold and the load, and the

@@ -169,3 +169,9 @@ name = "views_pg_vdd_on_vss"
 build = "cp tests/cases/views/case_pg_vdd_on_vss.v tests/cases/views/case.pg.v"
 command = "python3 flow/scripts/views_pg.py tests/cases/views/case.pg.v --logical tests/cases/views/case.v --top kr_views_case --lef $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --work build/cases/views_pg"
 says = "FAIL u_out (sg13g2_buf_1): VDD is on VSS"
+
+[[fault]]
+name = "antenna_strict_late_diode"
+build = "cp tests/cases/antenna_strict/case_late_diode.txt tests/cases/antenna_strict/case.txt"
+command = "rm -rf build/cases/antenna_strict && mkdir -p build/cases/antenna_strict && python3 tests/cases/antenna_strict/make_gds.py $(cat tests/cases/antenna_strict/case.txt) build/cases/antenna_strict/case.gds && python3 flow/checks/antenna_strict.py build/cases/antenna_strict/case.gds --top antenna_case --work build/cases/antenna_strict/work --threads 2"
+says = "FAIL Ant.b_Metal1: 1 markers"

@@ -146,3 +146,9 @@ name = "revb_sdc_load"
 build = "echo 'set_load 0.02 [all_outputs]' >> eco/func.sdc"
 command = "python3 flow/checks/revb_sdc.py eco/func.sdc constraints/func.sdc eco/shift.sdc constraints/shift.sdc"
 says = "FAIL eco/func.sdc as constraints/func.sdc otherwise"
+
+[[fault]]
+name = "antenna_strict_late_diode"
+build = "cp tests/cases/antenna_strict/case_late_diode.txt tests/cases/antenna_strict/case.txt"
+command = "rm -rf build/cases/antenna_strict && mkdir -p build/cases/antenna_strict && python3 tests/cases/antenna_strict/make_gds.py $(cat tests/cases/antenna_strict/case.txt) build/cases/antenna_strict/case.gds && python3 flow/checks/antenna_strict.py build/cases/antenna_strict/case.gds --top antenna_case --work build/cases/antenna_strict/work --threads 2"
+says = "FAIL Ant.b_Metal1: 1 markers"
