@@ -19,6 +19,11 @@ RC_CLOCK_WIRE = 0.9e-3 1.6e-4
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 SRAM_LEF = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+# OpenROAD's antenna checker divides only the routed metal of a net by an SRAM pin's gate area and
+# leaves out the macro's own metal behind the pin, which the LEF gives as ANTENNAPARTIALMETALAREA.
+# The flow reads run-time copies whose gate areas allow for it (flow/scripts/sram_antenna_lef.py,
+# record antenna-strict); GDS, views and sign-off read the kit's LEFs.
+SRAM_LEF_FLOW = $(foreach macro,$(SRAM_MACROS),build/lef/$(macro).lef)
 SRAM_LIB_SLOW = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 SRAM_LIB_FAST = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 

@@ -40,8 +40,13 @@ endef
 $(FLOW_DIR)/stamps/synth.hash: $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/abc.script flow/scripts/sort_rtlil.py FORCE
 	$(call flow_stamp,$(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/abc.script flow/scripts/sort_rtlil.py,KIT_% SRAM_% SYNTH_% SURVIVOR_DEPTH TOP)
 
-$(FLOW_DIR)/stamps/floorplan.hash: $(FLOW_DIR)/stamps/synth.hash flow/scripts/floorplan.tcl $(FLOW_SCRIPTS) FORCE
-	$(call flow_stamp,$< flow/scripts/floorplan.tcl $(FLOW_SCRIPTS),KIT_% SRAM_% FLOORPLAN_% PLACE_PADDING)
+$(FLOW_DIR)/stamps/floorplan.hash: $(FLOW_DIR)/stamps/synth.hash flow/scripts/floorplan.tcl $(FLOW_SCRIPTS) $(SRAM_LEF_FLOW) FORCE
+	$(call flow_stamp,$< flow/scripts/floorplan.tcl $(FLOW_SCRIPTS) $(SRAM_LEF_FLOW),KIT_% SRAM_% FLOORPLAN_% PLACE_PADDING)
+
+# The SRAM LEFs that OpenROAD reads, with gate areas that allow for each macro's own metal
+build/lef/%.lef: $(SRAM_DIR)/lef/%.lef flow/scripts/sram_antenna_lef.py
+	@mkdir -p $(@D)
+	python3 flow/scripts/sram_antenna_lef.py $< $@
 
 $(FLOW_DIR)/stamps/scan.hash: $(FLOW_DIR)/stamps/floorplan.hash flow/scripts/scan.tcl $(SDC_FILES) FORCE
 	$(call flow_stamp,$< flow/scripts/scan.tcl $(FLOW_SCRIPTS) $(SDC_FILES),CONSTRAINTS_% SCAN_%)

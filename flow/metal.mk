@@ -31,8 +31,8 @@ $(METAL_DIR)/stamps/synth.hash: $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/
 $(METAL_DIR)/stamps/patch.hash: $(METAL_DIR)/stamps/synth.hash $(FLOW_DIR)/final.gds flow/scripts/metal_patch.py flow/scripts/spare_listing.py $(METAL_PATCH_FILE) FORCE
 	$(call flow_stamp,$(METAL_DIR)/stamps/synth.hash $(FLOW_DIR)/final.def flow/scripts/metal_patch.py flow/scripts/spare_listing.py $(METAL_PATCH_FILE),KIT_LIB_SLOW SRAM_% METAL_REROUTE)
 
-$(METAL_DIR)/stamps/eco.hash: $(METAL_DIR)/stamps/patch.hash $(METAL_SCRIPTS) FORCE
-	$(call flow_stamp,$< $(METAL_SCRIPTS),KIT_% SRAM_% ROUTE_% METAL_HIGH_NETS)
+$(METAL_DIR)/stamps/eco.hash: $(METAL_DIR)/stamps/patch.hash $(METAL_SCRIPTS) $(SRAM_LEF_FLOW) FORCE
+	$(call flow_stamp,$< $(METAL_SCRIPTS) $(SRAM_LEF_FLOW),KIT_% SRAM_% ROUTE_% METAL_HIGH_NETS)
 
 $(METAL_DIR)/stamps/report.hash: $(METAL_DIR)/stamps/eco.hash flow/scripts/extract.tcl flow/scripts/final_report.tcl $(FLOW_SCRIPTS) $(SDC_FILES) FORCE
 	$(call flow_stamp,$< flow/scripts/extract.tcl flow/scripts/final_report.tcl flow/scripts/backend.tcl $(FLOW_SCRIPTS) $(SDC_FILES),RC_% CONSTRAINTS_%)

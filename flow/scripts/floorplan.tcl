@@ -1,7 +1,7 @@
 # INPUTS
 read_lef $::env(KIT_TECH_LEF)
 read_lef $::env(KIT_CELL_LEF)
-foreach lef $::env(SRAM_LEF) {
+foreach lef $::env(SRAM_LEF_FLOW) {
   read_lef $lef
 }
 source flow/scripts/libraries.tcl

@@ -3,7 +3,7 @@
 set out_dir $::env(METAL_DIR)
 read_lef $::env(KIT_TECH_LEF)
 read_lef $::env(KIT_CELL_LEF)
-foreach lef $::env(SRAM_LEF) {
+foreach lef $::env(SRAM_LEF_FLOW) {
   read_lef $lef
 }
 read_def $out_dir/metal_patched.def
