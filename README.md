@@ -185,6 +185,11 @@ own commit, as does release 1.1 from its commit.
   apart. The tenth is proved equal by the own check `make mutant-proof` (in CI), which stands
   in for the command's proof; it assumes both resets held at power-up and models the
   synchronizers without delay (record mutant-proof).
+- Release 1.2's layouts (route-13, metal-05, revb-15) break the kit's cumulative antenna
+  limit of 200 at Metal3 on 14 SRAM input nets (ratios 209.5 to 276.1), which the sign-off's
+  check_antennas and the kit's deck both pass. The own check antenna_strict, a stricter copy
+  of the kit's deck, finds them; the flow since commit e93e6ae repairs them (record
+  antenna-strict). Release 1.1's layouts were not checked by it.
 - The pg.v read-back checks the supply connections of the netlist, not the layout. LVS
   compares the layout with the logical netlist.
 
@@ -271,7 +276,7 @@ Other targets:
 | `make flow-place`, `make flow-check` | the flow to global placement and its floorplan check |
 | `make early` | `signoff run --early` on the placed database |
 | `make flow-gds` | the base: every stage to the routed, repaired and filled layout and its GDS, with two ECO rounds on the routed database, the SRAM clock stage and a third ECO round |
-| `make metal-gds`, `make metal-checks` | revision A: change CR-1 on the base's spare cells in metal (patch written and compared with eco/cr1.patch, scratch routing of the patch's nets, splice, GDS, final report), and its own checks of spares, unloaded cells, scan shift and four-state reset |
+| `make metal-gds`, `make metal-checks` | revision A: change CR-1 on the base's spare cells in metal (patch written and compared with eco/cr1.patch, scratch routing of the patch's nets, splice, GDS, final report), and its own checks of spares, unloaded cells, scan shift, four-state reset and antenna ratios by the strict copy of the kit's deck |
 | `make flow-backend-checks` | the base's own checks of skew, hold-buffer area, utilization, outline and pin sides, scan shift, four-state reset, spare cells and unloaded cells |
 | `make revb` | revision B: the ECO on revision A's finished database, to its GDS |
 | `make signoff-a`, `make signoff-b` | one revision's sign-off run and own checks (hours, outside CI); `make -k -j4 signoff-a signoff-b` runs both in one make |
@@ -279,6 +284,7 @@ Other targets:
 | `make signoff` | both revisions to their GDS, both sign-off runs, every own check and both release runs; `make -k -j4 signoff SIGNOFF_RECORD=--record` from an empty folder took 2 h 57 min (10,609 s) at commit 3d64ce7 (record release-1.1), and at release 1.2's make 1 h 32 min for the base and 2 h (7,139 s) from the metal ECO on (record release-1.2) |
 | `make integration-figures` | the outline, pins, first cells, supply straps and back-channel wire of both finished layouts, as the integration notes give them |
 | `make views` | the hand-off views of both revisions (GDS, LEF, Liberty of func and shift modes at three corners, netlists, SPEF, SDC), each read back, pg.v with its supply pins |
+| `make antenna-check-cases` | the strict antenna check on four generated one-gate layouts and on a deck that its substitutions miss, and the kit's deck on the layout that only the strict copy fails |
 | `make power-sources` | writes the IR-drop feed points of signoff/kerrera_rdp.power.toml from the final database |
 
 ## Layout of the repository
