@@ -127,7 +127,8 @@ where route-13 has 108. The flow's final report::
 Setup is 0.10 ns below route-13's (0.14), from the third ECO round on (round 3 and 4 end at
 +0.05 where route-13's end at +0.15 and +0.14); the paths were not compared. Every own check of
 the base passes (skew rx_clk 0.484, tx_clk 0.545, hclk 0.366 ns; hold buffers 1.14%; 1,898
-spares, 1,324 unused outside the tie cells; feed points equal to signoff/kerrera_rdp.power.toml).
+spares, of which unloaded_cells exempts 1,324; feed points equal to
+signoff/kerrera_rdp.power.toml).
 
 Metal-06, revision A: the committed patch again (the written patch equals eco/cr1.patch), 0
 cells added, removed, resized or moved, 21 nets rerouted on Metal1 to Metal4, 0 antenna nets.
@@ -139,3 +140,22 @@ Layout                 Strict antenna check       Time
 base (route-14)        PASS: 0 of 31 rules failed 974 s
 revision A (metal-06)  PASS: 0 of 31 rules failed in the make
 =====================  =========================  ===============
+
+Signoff-19 (revision A on metal-06, no ``--record``, 8 jobs, beside revision B's ECO and a CI
+dry run): SIGNOFF FAIL, 30 checks passed, the mutant check open on its 'tool:' row (25 of 30,
+as before), and the record check failed on one figure: excepted_endpoints 11,046 against 11,048
+in runs/signoff.csv, which holds release 1.2's layouts (signoff-17). Antenna, DRC (3,590 s),
+LVS, frozen, equiv and rtl pass; setup +0.042 ns, hold +0.047 ns, 97.434 mW (signoff-17:
++0.142 ns, +0.045 ns, 97.486 mW). A recording run would write the new figures into
+runs/signoff.csv; none was made, since revision B below is not clean.
+
+Revb-16, revision B on metal-06: 703 cells added, none resized, removed or moved; registers,
+SRAMs and clock cells frozen; setup +0.18 ns, hold +0.03 ns fast (flow's report). Stage times:
+first route 1,480 s and second route 1,289 s, with the strict checks and signoff-19 beside
+them. Every own check that had run by 00:28 passed. Its second route left one antenna
+violation: repair_antennas put a diode on revb_slew_net_9393, which already drives the
+fanout limit of 8, the flow took the diode away again over the limit in each of its three
+rounds, and the stage ended with "ROUTE: antenna violations remain after 3 rounds" without
+failing. Sign-off's antenna check fails that net (ratio 373.09 on Metal2 at fanout9194/A,
+limit 200). This is a fault of the revision B flow: a net at the fanout limit gets no diode,
+and the stage does not stop. It is open.

@@ -64,3 +64,7 @@ metal-05,route-13 final,revision A of the release 1.2 make at 62b5980: CR-1 in m
 revb-15,metal-05 final,revision B ECO of the release 1.2 make at 62b5980 (721 cells added; every own check passes); GDS,0.21,0.00,0.03,,0,1191192
 signoff-17,RTL 53433 cells (CR-1),sign-off of metal-05 with --record in the release 1.2 make (SIGNOFF OPEN: mutants on its tool row; release-a-07 FAIL on mutants alone),0.142,0.000,0.045,0,pass,1182675
 signoff-18,metal-05 final,sign-off of revb-15 with --record in the release 1.2 make (SIGNOFF OPEN: mutants on its tool row; release-b-07 FAIL on mutants alone),0.210,0.000,0.016,0,pass,1192792
+route-14,RTL 53347 cells (release 1.1's values),the base at e93e6ae: SRAM LEF copies for the antenna checker; strict antenna check passes; GDS,0.04,0.00,0.05,0,0,
+metal-06,route-14 final,revision A at e93e6ae: the committed patch on the same six spares (0 cells changed; 21 nets rerouted); strict antenna check passes; GDS,,,,,0,
+signoff-19,RTL 53433 cells (CR-1),sign-off of metal-06 without --record (SIGNOFF FAIL: record on excepted_endpoints 11046 against 11048; mutants open on its tool row),0.042,0.000,0.047,0,pass,
+revb-16,metal-06 final,revision B ECO on metal-06 at e93e6ae (703 cells added); one antenna net left after its second route (diode over the fanout limit); GDS,0.18,0.00,0.03,,0,

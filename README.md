@@ -52,6 +52,19 @@ the last release that both revisions signed off.
 | release-a-07, release-b-07 | `--release` on both | SIGNOFF FAIL: 31 passed each, mutants failed; record within bounds |
 | mutant-proof | own proof of mutant 10 | proved equal in 1.6 s (PDR), bad case fails |
 
+Since that make, the own check antenna_strict, a stricter copy of the kit's antenna deck, found
+14 SRAM input nets of route-13, metal-05 and revb-15 over the cumulative limit of 200 at Metal3
+(209.5 to 276.1), which sign-off's check_antennas passes because it leaves out the SRAMs' own
+metal behind their pins. The flow now reads SRAM LEF copies that allow for that metal (commit
+e93e6ae, record antenna-strict). Its make at e93e6ae gave:
+
+| Run | What | Result |
+|---|---|---|
+| route-14 | the base at e93e6ae | strict antenna check passes; setup +0.04 ns, hold +0.05 ns fast (flow's report); every own check passes |
+| metal-06 | revision A on route-14 | the committed patch, 0 cells changed, 21 nets rerouted; every own check passes, the strict antenna check among them |
+| signoff-19 | revision A, not recording | SIGNOFF FAIL: 30 passed, mutants open, record failed on excepted_endpoints (11,046 against release 1.2's 11,048); antenna, DRC, LVS, frozen and equiv pass; setup +0.042 ns, hold +0.047 ns |
+| revb-16 | revision B on metal-06 | 703 cells added; one antenna violation left after its second route (a diode over the fanout limit taken away again), which sign-off's antenna check fails: open |
+
 Change CR-1 (interface document and specification, section Changes) sets TX_HOLD from
 reset, so that CTRL and both link-domain copies reset to 0x0000_013F and no cell leaves east
 before software writes CTRL, and makes ID read 0x4B52_0101, whose low byte counts metal
