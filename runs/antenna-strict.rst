@@ -159,3 +159,24 @@ rounds, and the stage ended with "ROUTE: antenna violations remain after 3 round
 failing. Sign-off's antenna check fails that net (ratio 373.09 on Metal2 at fanout9194/A,
 limit 200). This is a fault of the revision B flow: a net at the fanout limit gets no diode,
 and the stage does not stop. It is open.
+
+The strict check on revb-16's GDS (in the make, 00:17 to 00:33) fails on that net alone: one
+gate pair at (2126.5, 519) um with a cumulative ratio of 373.8 from Metal2 on; none of the SRAM
+input nets breaks the limit. Revision B's sign-off run (signoff-20, not recording) failed its
+antenna check on the same net and was still in DRC when this record was written; its verdict
+cannot be SIGNOFF PASS.
+
+=====================  ====================================================  =============
+Layout                 Strict antenna check                                  Time
+=====================  ====================================================  =============
+revision B (revb-16)   FAIL: 2 markers, one net (revb_slew_net_9393), 373.8  about 16 min
+=====================  ====================================================  =============
+
+Still open after this record:
+
+- Revision B's ECO must protect a net that is at the fanout limit (for example by moving a
+  load to a new buffer before the diode, or by a jumper), and its last route must stop when
+  antenna violations remain. Then revision B is run again on metal-06.
+- A recording make of both revisions at that commit, so that runs/signoff.csv holds the new
+  layouts, and the release runs; release 1.2 is still held by the mutant check's 'tool:' row.
+- Release 1.1's layouts were not checked with antenna_strict.

@@ -63,7 +63,7 @@ e93e6ae, record antenna-strict). Its make at e93e6ae gave:
 | route-14 | the base at e93e6ae | strict antenna check passes; setup +0.04 ns, hold +0.05 ns fast (flow's report); every own check passes |
 | metal-06 | revision A on route-14 | the committed patch, 0 cells changed, 21 nets rerouted; every own check passes, the strict antenna check among them |
 | signoff-19 | revision A, not recording | SIGNOFF FAIL: 30 passed, mutants open, record failed on excepted_endpoints (11,046 against release 1.2's 11,048); antenna, DRC, LVS, frozen and equiv pass; setup +0.042 ns, hold +0.047 ns |
-| revb-16 | revision B on metal-06 | 703 cells added; one antenna violation left after its second route (a diode over the fanout limit taken away again), which sign-off's antenna check fails: open |
+| revb-16 | revision B on metal-06 | 703 cells added, none moved; setup +0.18 ns, hold +0.03 ns fast (flow's report); one antenna violation left after its second route (a diode over the fanout limit taken away again, ratio 373.8 on Metal2), which both sign-off's antenna check and antenna_strict fail: open |
 
 Change CR-1 (interface document and specification, section Changes) sets TX_HOLD from
 reset, so that CTRL and both link-domain copies reset to 0x0000_013F and no cell leaves east
@@ -165,6 +165,7 @@ signoff-12.
 | Static IR drop | 3% on each rail | VDD 0.180%, VSS 0.225% (2.69 mV) | VDD 0.180%, VSS 0.225% (2.70 mV) | signoff-17, signoff-18 |
 | Power at typical, workload | under 150 mW planned | 97.49 mW | 97.81 mW | signoff-17, signoff-18 |
 | DRC, LVS, routing, antennas | clean | pass (DRC 3,267 s, LVS 974 s) | pass (DRC 3,402 s, LVS 824 s) | signoff-17, signoff-18 |
+| Antenna ratios of the GDS, strict copy of the kit's deck | 200 cumulative (the kit's rule) | fails: 14 SRAM input nets, 209.5 to 276.1 at Metal3 | fails: the same 14 nets | metal-05, revb-15 (flow/checks/antenna_strict.py, record antenna-strict) |
 | Equivalence with the CR-1 synthesized netlist | proved | proved | proved | signoff-17, signoff-18 |
 | Base layers, placement, pins unchanged by the metal ECO | frozen | 9 of 9 items, 0 changes | | signoff-17 |
 | Scan shift through all 8 chains | passes | 7,732 flops, 0 bits wrong | not run (same flops and chains) | metal-05 (flow/checks/scan_shift.py) |
