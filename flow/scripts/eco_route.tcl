@@ -68,6 +68,7 @@ proc limit_diode_fanout {before} {
       }
     }
     if {$loads > 8} {
+      puts "ROUTE: diode [$inst getName] removed again from net [$net getName] of $loads loads"
       odb::dbInst_destroy $inst
       incr removed
     }
@@ -125,8 +126,13 @@ for {set round 1} {$round <= $::env(EDIT_ANTENNA_ROUNDS)} {incr round} {
   global_route -end_incremental -allow_congestion
   route_again
 }
-if {[antenna_violations $::env(FLOW_DIR)/${to}_antennas.rpt] > 0} {
-  puts "ROUTE: antenna violations remain after $::env(EDIT_ANTENNA_ROUNDS) rounds"
+# A violation that the rounds leave stops the stage: revision B's second route of revb-16 left one
+# net unprotected, said so only in its log, and the GDS failed the antenna checks of sign-off. The
+# database goes to ${to}_failed.odb for the analysis.
+set remaining [antenna_violations $::env(FLOW_DIR)/${to}_antennas.rpt]
+if {$remaining > 0} {
+  write_db $::env(FLOW_DIR)/${to}_failed.odb
+  error "ROUTE: $remaining antenna violations remain after $::env(EDIT_ANTENNA_ROUNDS) rounds, see ${to}_antennas.rpt"
 }
 
 puts "ROUTE: [renumber_diodes] diodes numbered again to close gaps"

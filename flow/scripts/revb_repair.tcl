@@ -154,7 +154,21 @@ dict for {name net} $slew_nets {
   # on a flop's SCE in revb-11), so such a net gets its buffer after the driver instead, which moves
   # only the driver's pin. A net that is refused both ways is left to the later repairs.
   set location [pin_place [[sta::sta_to_db_net $net] getFirstOutput]]
-  if {[catch {insert_buffer -buffer_cell $::env(REVB_SLEW_BUFFER) -net $net -load_pins $loads \
+  # A diode's pin is a load under the fanout limit of 8 (constraints/common.sdc), so the buffer takes
+  # at most 7 loads: on a net of 8, the load nearest the driver stays on it, and both nets keep a
+  # place for a diode from the route's antenna repair. In revb-16 the buffer took all 8 fanout
+  # buffers of a net, the fanout guard of eco_route.tcl removed that net's diode in each of six
+  # rounds, and one antenna violation went into the GDS.
+  set moved $loads
+  if {[llength $loads] >= 8} {
+    set by_distance {}
+    foreach pin $loads {
+      lassign [pin_place [sta::sta_to_db_pin $pin]] x y
+      lappend by_distance [list [expr {abs($x - [lindex $location 0]) + abs($y - [lindex $location 1])}] $pin]
+    }
+    set moved [lmap entry [lrange [lsort -real -index 0 $by_distance] end-6 end] {lindex $entry 1}]
+  }
+  if {[catch {insert_buffer -buffer_cell $::env(REVB_SLEW_BUFFER) -net $net -load_pins $moved \
       -location $location -buffer_name revb_slew_buffer_[expr {$count + 1}] \
       -net_name revb_slew_net_[expr {$count + 1}]} message]
     && [catch {insert_buffer -buffer_cell $::env(REVB_SLEW_BUFFER) -net $net -location $location \
