@@ -68,3 +68,6 @@ route-14,RTL 53347 cells (release 1.1's values),the base at e93e6ae: SRAM LEF co
 metal-06,route-14 final,revision A at e93e6ae: the committed patch on the same six spares (0 cells changed; 21 nets rerouted); strict antenna check passes; GDS,,,,,0,
 signoff-19,RTL 53433 cells (CR-1),sign-off of metal-06 without --record (SIGNOFF FAIL: record on excepted_endpoints 11046 against 11048; mutants open on its tool row),0.042,0.000,0.047,0,pass,
 revb-16,metal-06 final,revision B ECO on metal-06 at e93e6ae (703 cells added); one antenna net left after its second route (diode over the fanout limit); GDS,0.18,0.00,0.03,,0,
+signoff-20,revb-16 final,sign-off of revb-16 without --record (stopped in DRC at landing; its antenna net cannot pass),,,,,,
+revb-17,metal-06 final,revision B ECO on metal-06 at 9bcf3ea: slew buffers take at most 7 loads; antenna rounds end at 0 nets (712 cells added); every own check passes; GDS,0.18,0.00,0.03,,0,1190956
+signoff-21,metal-06 final,sign-off of revb-17 without --record (SIGNOFF OPEN: mutants on its tool row; antenna and DRC pass),0.182,0.000,0.018,0,pass,1192605
