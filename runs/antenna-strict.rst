@@ -180,3 +180,24 @@ Still open after this record:
 - A recording make of both revisions at that commit, so that runs/signoff.csv holds the new
   layouts, and the release runs; release 1.2 is still held by the mutant check's 'tool:' row.
 - Release 1.1's layouts were not checked with antenna_strict.
+
+The fix and the release make
+----------------------------
+
+Commit 9bcf3ea gives each slew buffer of revision B's ECO at most seven loads, so that a net at
+the fanout limit keeps room for a diode, and stops an ECO route whose last antenna round
+leaves a violation (record revb-17). Revision B on metal-06 (revb-17) then ended both routes
+at 0 antenna nets, and its sign-off run signoff-21 passed the antenna check.
+
+The make of release 1.2 at 9bcf3ea (record release-1.2) ran the strict check on both
+revisions' GDS:
+
+=====================  ====================================================  =============
+Layout                 Strict antenna check                                  Time
+=====================  ====================================================  =============
+revision A (metal-07)  PASS: 0 of 31 rules failed                            about 16 min
+revision B (revb-18)   PASS: 0 of 31 rules failed                            about 15 min
+=====================  ====================================================  =============
+
+signoff-22 and signoff-23 pass sign-off's antenna check. Release 1.1's layouts were still not
+checked with antenna_strict.

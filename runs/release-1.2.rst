@@ -2,14 +2,91 @@ Release 1.2 make
 ================
 
 Release 1.2 would be named only when ``signoff run --release`` gives SIGNOFF PASS for both
-kerrera_rdp and kerrera_rdp_eco on layouts that one commit rebuilds. Its make did rebuild
-both revisions from an empty build folder and ran every check, but both release runs end
-SIGNOFF FAIL on the mutant check alone, which the recording runs leave open on a 'tool:' row
-(signoff/pending). Release 1.2 is therefore not signed off, and release 1.1 (commit 3d64ce7)
-stays the last release.
+kerrera_rdp and kerrera_rdp_eco on layouts that one commit rebuilds. Its make at commit
+9bcf3ea rebuilt both revisions from an empty build folder and ran every check; both release
+runs end SIGNOFF FAIL on the mutant check alone, which the recording runs leave open on a
+'tool:' row (signoff/pending). Release 1.2 is therefore not signed off, and release 1.1
+(commit 3d64ce7) stays the last release.
 
-The make
---------
+The first make of release 1.2, at commit 62b5980, is kept below. Its layouts (route-13,
+metal-05, revb-15) break the kit's cumulative antenna limit on 14 SRAM input nets (record
+antenna-strict), and are superseded by this make's.
+
+The make at commit 9bcf3ea
+--------------------------
+
+``make -k -j4 signoff SIGNOFF_RECORD=--record`` in a clean clone of the repository at commit
+9bcf3ea, with build/ a link to an empty folder under /var/cache and an empty HOME, started at
+00:49:58 on 2026-12-24, timed by ``/usr/bin/time``. Threads pinned as the Makefile sets them:
+4 to global route, 8 for routing and the ECO rounds, 4 for revision B's repair, 4 for the
+strict antenna check, 8 sign-off jobs a run. The clone was not touched while it ran.
+
+Beside it, in another build folder, revision B's ECO at the same commit ran on metal-06
+(record revb-17), with its sign-off signoff-21, from 00:49 to 02:34.
+
+====================================  ==================  ===========================
+Step                                  From, to            Time
+====================================  ==================  ===========================
+The base (route-15)                   00:49:58, 02:15:33  1 h 25 min 35 s
+The base's own checks                 02:15:25, 02:16:15  beside
+Revision A's metal ECO (metal-07)     02:15:33, 02:20:54  5 min 21 s
+Revision A's own checks               02:19:41, 02:37:25  beside (antenna_strict 16 min)
+Revision A's sign-off (signoff-22)    02:20:54, 03:18:08  57 min
+Revision B's ECO (revb-18)            02:20:45, 02:57:51  37 min 6 s
+Revision B's own checks               02:57:41, 03:13:23  beside (antenna_strict 15 min)
+Revision B's sign-off (signoff-23)    02:57:51, 03:55:25  57 min 34 s
+Revision A's release (release-a-08)   03:18:08, 03:34:56  16 min 48 s
+Revision B's release (release-b-08)   03:55:25, 04:12:10  16 min 45 s
+The make                              00:49:58, 04:12:18  3 h 22 min 20 s (12,140 s)
+====================================  ==================  ===========================
+
+Stage times of the base (seconds): synthesis 52, floorplan 5, scan 6, grid 15, placement 253,
+repair 466, stitch 68, clock tree 228 and its repair 222, global route 407, detailed route 837,
+ECO rounds 947, 338, 573 (with the SRAM clock stage, 67) and 369, finish 102, report 56, GDS 8.
+Revision B's: start 3 + 23, repair 92, route 1,060, repair2 22 + 73, route2 627, finish 108,
+extraction 24, report 60, GDS 10.
+
+What the layouts are
+~~~~~~~~~~~~~~~~~~~~
+
+- route-15, the base, equals route-14 (the make at e93e6ae) byte for byte in its final DEF
+  and in its timing report (record route-14 compares route-14 with route-13). Its third ECO
+  round ran the changed eco_route.tcl and ended its antenna rounds at 0 nets, taking no diode
+  away.
+- metal-07, revision A, equals metal-06 byte for byte in its final DEF: the committed patch on
+  six spares, 0 cells added, removed, moved or resized, 21 nets rerouted.
+- revb-18, revision B, equals revb-17 byte for byte in its final DEF: 712 cells added (541
+  buffers, 106 delay cells, 65 diodes), none resized or moved, both routes ending at 0
+  antenna nets.
+
+Verdicts::
+
+   SIGNOFF OPEN kerrera_rdp (not signed off): 30 passed; open: mutants; not applicable: rebuilt, levels, record
+   SIGNOFF FAIL kerrera_rdp (not signed off): 31 passed; failed: mutants; not applicable: rebuilt, levels
+   SIGNOFF OPEN kerrera_rdp_eco (not signed off): 30 passed; open: mutants; not applicable: rebuilt, levels, record
+   SIGNOFF FAIL kerrera_rdp_eco (not signed off): 31 passed; failed: mutants; not applicable: rebuilt, levels
+
+- signoff-22 and signoff-23 wrote runs/signoff.csv anew.
+- signoff-22 (revision A): setup +0.042 ns, hold +0.047 ns (fast corner), frozen 9 of 9 with
+  0 cells changed and 21 nets rerouted, equivalence and rtl against the CR-1 RTL, antenna,
+  DRC (3,416 s) and LVS (951 s) pass; 97.43 mW; IR drop VSS 0.224%.
+- signoff-23 (revision B): setup +0.182 ns, hold +0.018 ns at the fast corner with 0.06 ns
+  of uncertainty, frozen 4 of 4, equivalence with the CR-1 netlist, antenna, DRC (3,444 s) and
+  LVS (891 s) pass; 647 cells added as the command counts them (the 65 diodes aside); 97.75 mW.
+- The mutant check of each run: 25 of 30 (at least 85% needed) and 15 of 20 in control logic,
+  with the same ten survivors as before (README, section Surviving mutants). Mutant 10 is
+  proved equal by ``make mutant-proof`` (record mutant-proof), which the command's own proof
+  leaves undecided.
+- release-a-08: DRC 962 s and LVS 935 s; record 17 of 17 within bounds; frozen passes.
+- release-b-08: DRC 982 s and LVS 986 s; record 17 of 17 within bounds; equivalence and frozen pass.
+- Every own check of the base, revision A and revision B passed, the strict antenna check of
+  both revisions' GDS among them (0 of 31 rules failed).
+- make ended with status 2: the targets release-a and release-b failed, and nothing else.
+
+VIEWS_SECTION
+
+The first make, at commit 62b5980
+---------------------------------
 
 ``make -k -j4 signoff SIGNOFF_RECORD=--record`` in a clean clone of the repository, with
 build/ a link to an empty folder under /var/cache, started at 14:52:11 on 2026-12-23 at commit
@@ -63,8 +140,8 @@ Verdicts::
 - Every own check of the base, revision A and revision B passed.
 - make ended with status 2: the targets release-a and release-b failed, and nothing else.
 
-Views and integration figures
------------------------------
+Views and integration figures of the first make
+-----------------------------------------------
 
 ``make -j4 views`` in the same clone after the make, from 18:23:51 to 18:30:03 (372 s),
 exit status 0::
@@ -80,8 +157,8 @@ exit status 0::
 ``make integration-figures`` then ran in 7 s, on metal-05's and revb-15's final databases
 (423 signal pins, TopMetal1 straps of 6.0 um on a 151.2 um pitch, 21 VDD and 22 VSS).
 
-What changed since release 1.1
-------------------------------
+What changed since release 1.1, up to the first make
+----------------------------------------------------
 
 - Change CR-1 in the RTL, the documents, the model and the bench (record bench-cr1).
 - Spare cells in the base layers (records route-11 to route-13), and revision A as the base

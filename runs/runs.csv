@@ -71,3 +71,8 @@ revb-16,metal-06 final,revision B ECO on metal-06 at e93e6ae (703 cells added); 
 signoff-20,revb-16 final,sign-off of revb-16 without --record (stopped in DRC at landing; its antenna net cannot pass),,,,,,
 revb-17,metal-06 final,revision B ECO on metal-06 at 9bcf3ea: slew buffers take at most 7 loads; antenna rounds end at 0 nets (712 cells added); every own check passes; GDS,0.18,0.00,0.03,,0,1190956
 signoff-21,metal-06 final,sign-off of revb-17 without --record (SIGNOFF OPEN: mutants on its tool row; antenna and DRC pass),0.182,0.000,0.018,0,pass,1192605
+route-15,RTL 53347 cells (release 1.1's values),the base of the release 1.2 make at 9bcf3ea: byte for byte route-14; GDS,0.04,0.00,0.05,0,0,1182668
+metal-07,route-15 final,revision A of the release 1.2 make at 9bcf3ea: the committed patch on the same six spares (0 cells changed; 21 nets rerouted); byte for byte metal-06; strict antenna check passes; GDS,,,,,0,1182668
+revb-18,metal-07 final,revision B ECO of the release 1.2 make at 9bcf3ea: byte for byte revb-17 (712 cells added; every own check passes); GDS,0.18,0.00,0.03,,0,1190956
+signoff-22,RTL 53433 cells (CR-1),sign-off of metal-07 with --record in the release 1.2 make (SIGNOFF OPEN: mutants on its tool row; release-a-08 FAIL on mutants alone),0.042,0.000,0.047,0,pass,1182668
+signoff-23,metal-07 final,sign-off of revb-18 with --record in the release 1.2 make (SIGNOFF OPEN: mutants on its tool row; release-b-08 FAIL on mutants alone),0.182,0.000,0.018,0,pass,1192605

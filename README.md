@@ -8,13 +8,13 @@ that cross from rx_clk to tx_clk, and encodes them again onto the east port at f
 register stages. An AHB-Lite slave on hclk holds control, status and counters. The block is
 built flat with the kit's standard cells and eleven two-port SRAMs.
 
-![Routed layout](runs/metal-05.png)
+![Routed layout](runs/metal-07.png)
 
-The picture shows revision A of release 1.2's make, run metal-05 (the base of run route-13
-with change CR-1 in metal), without its fill: the three SRAM strips, the decoders (orange) at
-the west end of the rx channel, the tx channel under the north strip, the middle gap, and the
-spare clusters drawn enlarged, green where unused and magenta where change CR-1 uses a spare
-(five clusters by the register block in the north window).
+The picture shows revision A of release 1.2's make at 9bcf3ea, run metal-07 (the base of run
+route-15 with change CR-1 in metal), without its fill: the three SRAM strips, the decoders
+(orange) at the west end of the rx channel, the tx channel under the north strip, the middle
+gap, and the spare clusters drawn enlarged, green where unused and magenta where change CR-1
+uses a spare (five clusters by the register block in the north window).
 Release 1.1's layout is in runs/route-10.png.
 
 ## Revisions
@@ -32,8 +32,8 @@ Two revisions are delivered, and either fits the same place in the chip.
 
 ## Status
 
-**Release 1.2 is not signed off.** Its make (record release-1.2) rebuilt the base, revision
-A and revision B from an empty build folder at commit 62b5980 and ran both recording
+**Release 1.2 is not signed off.** Its make at commit 9bcf3ea (record release-1.2) rebuilt
+the base, revision A and revision B from an empty build folder and ran both recording
 sign-off runs, every own check and both release runs. Every check of the sign-off passes on
 both revisions but one: the mutant check counts 25 of 30 on the CR-1 RTL, because the
 command leaves the proof of one equivalent mutant undecided. That item is open in
@@ -44,26 +44,27 @@ the last release that both revisions signed off.
 
 | Run | What | Result |
 |---|---|---|
-| route-13 | the base, in the release make | byte for byte route-12: 1,898 spares (1.76%); setup +0.14 ns, hold +0.05 ns fast (flow's report); tx_clk skew 0.563 ns; every own check passes |
-| metal-05 | revision A: CR-1 in metal on route-13 | the committed patch on 6 spares, 1,892 left unused; 0 cells added, removed, moved or resized; 21 nets rerouted on Metal1 to Metal4; every own check passes |
-| revb-15 | revision B: its ECO on metal-05 | 721 cells added (547 buffers, 113 delay cells, 61 diodes), none resized or moved; 0 pins over 1.0 ns; every own check passes |
-| signoff-17 | revision A, recording | SIGNOFF OPEN: 30 passed, mutants open; frozen 9 of 9, equiv and rtl against the CR-1 RTL, DRC and LVS pass; setup +0.142 ns, hold +0.045 ns |
-| signoff-18 | revision B, recording | SIGNOFF OPEN: 30 passed, mutants open; frozen 4 of 4, equiv, DRC and LVS pass; setup +0.210 ns, hold +0.016 ns at 0.06 ns uncertainty |
-| release-a-07, release-b-07 | `--release` on both | SIGNOFF FAIL: 31 passed each, mutants failed; record within bounds |
+| route-15 | the base, in the release make | byte for byte route-14: 1,898 spares (1.76%); setup +0.04 ns, hold +0.05 ns fast (flow's report); tx_clk skew 0.545 ns; every own check passes |
+| metal-07 | revision A: CR-1 in metal on route-15 | the committed patch on 6 spares, 1,892 left unused; 0 cells added, removed, moved or resized; 21 nets rerouted on Metal1 to Metal4; every own check passes, the strict antenna check among them |
+| revb-18 | revision B: its ECO on metal-07 | byte for byte revb-17: 712 cells added (541 buffers, 106 delay cells, 65 diodes), none resized or moved; 0 pins over 1.0 ns; both routes end at 0 antenna nets; every own check passes |
+| signoff-22 | revision A, recording | SIGNOFF OPEN: 30 passed, mutants open; frozen 9 of 9, equiv and rtl against the CR-1 RTL, antenna, DRC and LVS pass; setup +0.042 ns, hold +0.047 ns |
+| signoff-23 | revision B, recording | SIGNOFF OPEN: 30 passed, mutants open; frozen 4 of 4, equiv, antenna, DRC and LVS pass; setup +0.182 ns, hold +0.018 ns at 0.06 ns uncertainty |
+| release-a-08, release-b-08 | `--release` on both | SIGNOFF FAIL: 31 passed each, mutants failed; record 17 of 17 within bounds |
 | mutant-proof | own proof of mutant 10 | proved equal in 1.6 s (PDR), bad case fails |
 
-Since that make, the own check antenna_strict, a stricter copy of the kit's antenna deck, found
-14 SRAM input nets of route-13, metal-05 and revb-15 over the cumulative limit of 200 at Metal3
-(209.5 to 276.1), which sign-off's check_antennas passes because it leaves out the SRAMs' own
-metal behind their pins. The flow now reads SRAM LEF copies that allow for that metal (commit
-e93e6ae, record antenna-strict). Its make at e93e6ae gave:
+The first make of release 1.2, at commit 62b5980 (route-13, metal-05, revb-15, signoff-17,
+signoff-18, release-a-07 and release-b-07), had the same verdicts. Its layouts break the kit's
+cumulative antenna limit of 200 at Metal3 on 14 SRAM input nets (209.5 to 276.1), which
+sign-off's check_antennas passes because it leaves out the SRAMs' own metal behind their
+pins; the own check antenna_strict, a stricter copy of the kit's deck, found them (record
+antenna-strict). Since then:
 
-| Run | What | Result |
-|---|---|---|
-| route-14 | the base at e93e6ae | strict antenna check passes; setup +0.04 ns, hold +0.05 ns fast (flow's report); every own check passes |
-| metal-06 | revision A on route-14 | the committed patch, 0 cells changed, 21 nets rerouted; every own check passes, the strict antenna check among them |
-| signoff-19 | revision A, not recording | SIGNOFF FAIL: 30 passed, mutants open, record failed on excepted_endpoints (11,046 against release 1.2's 11,048); antenna, DRC, LVS, frozen and equiv pass; setup +0.042 ns, hold +0.047 ns |
-| revb-16 | revision B on metal-06 | 703 cells added, none moved; setup +0.18 ns, hold +0.03 ns fast (flow's report); one antenna violation left after its second route (a diode over the fanout limit taken away again, ratio 373.8 on Metal2), which both sign-off's antenna check and antenna_strict fail: open |
+- The flow reads SRAM LEF copies that allow for that metal (commit e93e6ae). The base's
+  setup slack fell from +0.14 to +0.04 ns with it, because the global route's antenna repair
+  puts four more diodes and the detailed route starts from other guides (record route-14).
+- Revision B's slew buffers take at most seven loads, so that a net at the fanout limit of 8
+  keeps room for a diode, and an ECO route stops when antenna violations remain (commit
+  9bcf3ea). revb-16, without it, left one net unprotected in its GDS (record revb-17).
 
 Change CR-1 (interface document and specification, section Changes) sets TX_HOLD from
 reset, so that CTRL and both link-domain copies reset to 0x0000_013F and no cell leaves east
@@ -78,26 +79,26 @@ and three tie cells, and 37 of them also with an sg13g2_sdfrbp_1 and an sg13g2_s
 so they keep their names and places from one build of the base to the next. Change CR-1
 uses six of them (spare_116_inv_1, spare_117_inv_1, spare_081_inv_1, spare_082_inv_1,
 spare_123_a21oi_1, spare_123_inv_1, listed in eco/cr1.patch), and 1,892 are left. Every ECO
-round of the flow holds the cells that keep their master: in route-13 the three rounds moved
-8, 0 and 0 cells (route-10's first round: 79).
+round of the flow holds the cells that keep their master: in route-15 the three rounds resized
+or moved 8, 1 and 1 cells (route-13: 8, 0 and 0; route-10's first round: 79).
 
-The base beside release 1.1's revision A (route-13 equals route-12, whose record compares
-the two in full):
+The base beside release 1.1's revision A:
 
-| Figure | Release 1.1 (route-10) | Base of release 1.2 (route-13) |
+| Figure | Release 1.1 (route-10) | Base of release 1.2 (route-15) |
 |---|---|---|
 | Global route use, overflow | 24.09%, 0 | 24.20%, 0 |
-| Setup slow, hold fast (flow's report) | +0.16 ns, +0.05 ns | +0.14 ns, +0.05 ns |
-| Add-compare-select loops | +0.38 / +0.45 ns | +0.14 / +0.32 ns |
-| Skew rx_clk, tx_clk, hclk | 0.469, 0.449, 0.378 ns | 0.440, 0.563, 0.367 ns |
-| Standard-cell area, utilization | 1,159,269 um2, 52.15% | 1,182,675 um2 with 20,860 um2 of spares, 52.57% |
-| Hold buffers | 1.22% | 1.15% |
-| Revision B's exposure, pins over 1.0 ns | 376 | 466 |
+| Setup slow, hold fast (flow's report) | +0.16 ns, +0.05 ns | +0.04 ns, +0.05 ns |
+| Add-compare-select loops | +0.38 / +0.45 ns | +0.08 / +0.20 ns |
+| Skew rx_clk, tx_clk, hclk | 0.469, 0.449, 0.378 ns | 0.484, 0.545, 0.366 ns |
+| Standard-cell area, utilization | 1,159,269 um2, 52.15% | 1,181,372 um2 with 20,860 um2 of spares, 52.57% |
+| Hold buffers | 1.22% | 1.14% |
+| Revision B's exposure, pins over 1.0 ns | 376 | 432 |
 
-The tx channel's detour of route-09 did not return: its net u_queue_e1._502_ measures 44.0 um
-of wire centre line in route-12, and so in route-13 (route-09: 450.9 um).
+The tx channel's detour of route-09 did not return: its net u_queue_e1._502_ has 46.7 um of
+wire in route-15 by the database's wire length (route-13: 44.8 um the same way; route-12's
+record gives 44.0 um of centre line, route-09 450.9 um).
 
-Found and fixed on the way to this make: revision B's second route crashed when diodes
+Found and fixed on the way to the first make: revision B's second route crashed when diodes
 removed over the fanout limit left gaps in the names that repair_antennas counts on (revb-12,
 revb-13), and revision A's database, read again from LEF and DEF, had lost the base's clock
 pin types and supply rules, so revision B froze no register (revb-13) and left its new cells
@@ -141,44 +142,46 @@ What changed since release 1.0 (commit c1825ca, records release-1.0, route-08, r
 
 ## Targets
 
-These are the figures of release 1.2's make at commit 62b5980 (record release-1.2), of the
-CR-1 RTL: revision A is metal-05 on the base route-13, judged by signoff-17; revision B is
-revb-15, judged by signoff-18. Sign-off timing uses extracted parasitics with 12% more or less
-capacitance at the slow and fast corners, and 5% OCV. Release 1.1's figures (route-10,
-revb-10) are in records signoff-13 and signoff-14, and release 1.0's in signoff-11 and
-signoff-12.
+These are the figures of release 1.2's make at commit 9bcf3ea (record release-1.2), of the
+CR-1 RTL: revision A is metal-07 on the base route-15, judged by signoff-22; revision B is
+revb-18, judged by signoff-23. Sign-off timing uses extracted parasitics with 12% more or less
+capacitance at the slow and fast corners, and 5% OCV. The first make of release 1.2 (commit
+62b5980) is in records signoff-17 and signoff-18, release 1.1's figures (route-10, revb-10) in
+signoff-13 and signoff-14, and release 1.0's in signoff-11 and signoff-12.
 
 | Target | Specification | Revision A | Revision B | Runs |
 |---|---|---|---|---|
-| Throughput | 12 bits per rx_clk cycle | 12.0 | 12.0 | signoff-17, signoff-18 (bench) |
-| Setup, both modes, every corner | met | +0.142 ns | +0.210 ns | signoff-17, signoff-18 |
-| Hold, both modes, every corner | met with 0.04 ns (A), 0.06 ns (B) uncertainty | +0.045 ns (fast corner) | +0.016 ns (fast corner) | signoff-17, signoff-18 |
-| Add-compare-select loops | met | +0.14 / +0.32 ns | +0.21 / +0.34 ns | metal-05, revb-15 (flow's reports) |
-| Transition | 1.5 ns (A), 1.0 ns (B) | 0 pins over, worst 0.461 ns | 0 pins over, worst 0.950 ns | signoff-17, signoff-18 |
-| Fanout, capacitance, clock-pin slew at typical | 8, Liberty, 150 ps | pass, clock pins 132 ps | pass, clock pins 110 ps | signoff-17, signoff-18 |
-| Skew within each domain | 0.6 ns | rx_clk 0.440, tx_clk 0.563, hclk 0.367 ns | rx_clk 0.450, tx_clk 0.581, hclk 0.363 ns | route-13, revb-15 (flow/checks/clock_skew.py) |
-| Port registers near the mean clock arrival | 500 ps | worst 0.229 ns | worst 0.213 ns | signoff-17, signoff-18 |
-| Hold buffers | under 8% of cell area | 1.15% | 1.30% | route-13, revb-15 (flow/checks/hold_area.py) |
-| Utilization | 52% | 52.57% | 52.76% | route-13, revb-15 (flow/checks/utilization.py) |
-| Outline | 2:1 die, 5.16 to 5.30 mm2 | 3,250.80 x 1,625.40 um, aspect 2.0000, 5.284 mm2 | same | route-13, revb-15 |
-| Pin sides | AHB-Lite and scan north, rx west, tx east | met | met | route-13, revb-15 |
-| Static IR drop | 3% on each rail | VDD 0.180%, VSS 0.225% (2.69 mV) | VDD 0.180%, VSS 0.225% (2.70 mV) | signoff-17, signoff-18 |
-| Power at typical, workload | under 150 mW planned | 97.49 mW | 97.81 mW | signoff-17, signoff-18 |
-| DRC, LVS, routing, antennas | clean | pass (DRC 3,267 s, LVS 974 s) | pass (DRC 3,402 s, LVS 824 s) | signoff-17, signoff-18 |
-| Antenna ratios of the GDS, strict copy of the kit's deck | 200 cumulative (the kit's rule) | fails: 14 SRAM input nets, 209.5 to 276.1 at Metal3 | fails: the same 14 nets | metal-05, revb-15 (flow/checks/antenna_strict.py, record antenna-strict) |
-| Equivalence with the CR-1 synthesized netlist | proved | proved | proved | signoff-17, signoff-18 |
-| Base layers, placement, pins unchanged by the metal ECO | frozen | 9 of 9 items, 0 changes | | signoff-17 |
-| Scan shift through all 8 chains | passes | 7,732 flops, 0 bits wrong | not run (same flops and chains) | metal-05 (flow/checks/scan_shift.py) |
-| No unknown control output after reset | passes | 68 samples of 7 outputs | not run (same logic) | metal-05 (flow/checks/reset_outputs.py) |
-| No cell whose outputs drive nothing | none | 0 of 73,263, 1,318 unused spares exempt | 0 of 73,923, the same spares exempt | metal-05, revb-15 (flow/checks/unloaded_cells.py) |
-| Spare cells | within 150 um (gates) and 300 um (flops), at most 2% | 135.9 and 271.3 um, 1.76% | the same spares | route-13, metal-05, revb-15 (flow/checks/spare_cells.py) |
-| ECO size | at most 1,500 cells added or resized, no other cell moved over 10 um | | 721 changes (547 buffers, 113 delay cells, 61 diodes); largest move of another cell 0 um | revb-15 (flow/checks/revb_changes.py) |
-| Revision B's exposure on revision A | | 466 pins over 1.0 ns (route-10: 376) | | route-13 (final report) |
-| Cells after synthesis | about 33,000 planned | 53,433 (CR-1 netlist) | same netlist | signoff-17 |
-| Line and branch coverage | 90% | 99.78% of lines, 98.68% of branches | same RTL | signoff-17 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 83.3% of 30 (open, 'tool:' row), 75% of 20 | same RTL | signoff-17, signoff-18 |
+| Throughput | 12 bits per rx_clk cycle | 12.0 | 12.0 | signoff-22, signoff-23 (bench) |
+| Setup, both modes, every corner | met | +0.042 ns | +0.182 ns | signoff-22, signoff-23 |
+| Hold, both modes, every corner | met with 0.04 ns (A), 0.06 ns (B) uncertainty | +0.047 ns (fast corner) | +0.018 ns (fast corner) | signoff-22, signoff-23 |
+| Add-compare-select loops | met | +0.08 / +0.20 ns | +0.18 / +0.19 ns | metal-07, revb-18 (flow's reports) |
+| Transition | 1.5 ns (A), 1.0 ns (B), and each pin's own limit | 0 pins over; nearest its limit an SRAM pin, 0.504 of 0.595 ns | 0 pins over; the same SRAM pin, 0.488 of 0.595 ns | signoff-22, signoff-23 |
+| Fanout, capacitance, clock-pin slew at typical | 8, Liberty, 150 ps | pass, clock pins 132 ps | pass, clock pins 110 ps | signoff-22, signoff-23 |
+| Skew within each domain | 0.6 ns | rx_clk 0.484, tx_clk 0.545, hclk 0.366 ns | rx_clk 0.483, tx_clk 0.574, hclk 0.368 ns | route-15, revb-18 (flow/checks/clock_skew.py) |
+| Port registers near the mean clock arrival | 500 ps | worst 0.220 ns | worst 0.218 ns | signoff-22, signoff-23 |
+| Hold buffers | under 8% of cell area | 1.14% | 1.28% | route-15, revb-18 (flow/checks/hold_area.py) |
+| Utilization | 52% | 52.57% | 52.76% | route-15, revb-18 (flow/checks/utilization.py) |
+| Outline | 2:1 die, 5.16 to 5.30 mm2 | 3,250.80 x 1,625.40 um, aspect 2.0000, 5.284 mm2 | same | route-15, revb-18 |
+| Pin sides | AHB-Lite and scan north, rx west, tx east | met | met | route-15, revb-18 |
+| Static IR drop | 3% on each rail | VDD 0.180%, VSS 0.224% (2.69 mV) | VDD 0.180%, VSS 0.224% (2.69 mV) | signoff-22, signoff-23 |
+| Power at typical, workload | under 150 mW planned | 97.43 mW | 97.75 mW | signoff-22, signoff-23 |
+| DRC, LVS, routing, antennas | clean | pass (DRC 3,416 s, LVS 951 s) | pass (DRC 3,444 s, LVS 891 s) | signoff-22, signoff-23 |
+| Antenna ratios of the GDS, strict copy of the kit's deck | 200 cumulative (the kit's rule) | pass, 0 of 31 rules failed | pass, 0 of 31 rules failed | metal-07, revb-18 (flow/checks/antenna_strict.py, record antenna-strict) |
+| Equivalence with the CR-1 synthesized netlist | proved | proved | proved | signoff-22, signoff-23 |
+| Base layers, placement, pins unchanged by the metal ECO | frozen | 9 of 9 items, 0 changes | | signoff-22 |
+| Scan shift through all 8 chains | passes | 7,732 flops, 0 bits wrong | not run (same flops and chains) | metal-07 (flow/checks/scan_shift.py) |
+| No unknown control output after reset | passes | 68 samples of 7 outputs | not run (same logic) | metal-07 (flow/checks/reset_outputs.py) |
+| No cell whose outputs drive nothing | none | 0 of 73,269, 1,318 unused spares exempt | 0 of 73,916, the same spares exempt | metal-07, revb-18 (flow/checks/unloaded_cells.py) |
+| Spare cells | within 150 um (gates) and 300 um (flops), at most 2% | 135.9 and 271.3 um, 1.76% | the same spares | route-15, metal-07, revb-18 (flow/checks/spare_cells.py) |
+| ECO size | at most 1,500 cells added or resized, no other cell moved over 10 um | | 712 changes (541 buffers, 106 delay cells, 65 diodes); largest move of another cell 0 um | revb-18 (flow/checks/revb_changes.py) |
+| Revision B's exposure on revision A | | 432 pins over 1.0 ns (route-10: 376) | | revb-18 (start) |
+| Cells after synthesis | about 33,000 planned | 53,433 (CR-1 netlist) | same netlist | signoff-22 |
+| Line and branch coverage | 90% | 99.78% of lines, 98.68% of branches | same RTL | signoff-22 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 83.3% of 30 (open, 'tool:' row), 75% of 20 | same RTL | signoff-22, signoff-23 |
 
-Earlier layouts stay recorded in runs/: route-10 and revb-10 (release 1.1, commit 3d64ce7,
+Earlier layouts stay recorded in runs/: route-13, metal-05 and revb-15 (the first make of
+release 1.2, commit 62b5980, judged by signoff-17, signoff-18, release-a-07 and release-b-07),
+route-10 and revb-10 (release 1.1, commit 3d64ce7,
 judged by signoff-13, signoff-14, release-a-06 and release-b-06), route-08 and revb-08 (release 1.0, commit c1825ca,
 judged by signoff-11, signoff-12, release-a-05 and release-b-05), route-07 and revb-07
 (commit 4388a98), and route-04 and revb-04 (commit 509f0fe). Release 1.0 still builds from its
@@ -190,7 +193,7 @@ own commit, as does release 1.1 from its commit.
   test_mode high) are not a mode of their own.
 - The static IR drop is measured at the feed points of an assumed chip grid (integration
   notes, section Supply).
-- Neither revision of release 1.2's make is signed off: signoff-17 and signoff-18 end
+- Neither revision of release 1.2's make is signed off: signoff-22 and signoff-23 end
   SIGNOFF OPEN and both release runs SIGNOFF FAIL, on the mutant check alone (Status).
   Release 1.1 is the last signed-off release.
 - Nine mutants survive the mutant check, and on the CR-1 RTL a tenth, whose proof the
@@ -199,11 +202,12 @@ own commit, as does release 1.1 from its commit.
   apart. The tenth is proved equal by the own check `make mutant-proof` (in CI), which stands
   in for the command's proof; it assumes both resets held at power-up and models the
   synchronizers without delay (record mutant-proof).
-- Release 1.2's layouts (route-13, metal-05, revb-15) break the kit's cumulative antenna
-  limit of 200 at Metal3 on 14 SRAM input nets (ratios 209.5 to 276.1), which the sign-off's
-  check_antennas and the kit's deck both pass. The own check antenna_strict, a stricter copy
-  of the kit's deck, finds them; the flow since commit e93e6ae repairs them (record
-  antenna-strict). Release 1.1's layouts were not checked by it.
+- The layouts of release 1.2's first make (route-13, metal-05, revb-15) break the kit's
+  cumulative antenna limit of 200 at Metal3 on 14 SRAM input nets (ratios 209.5 to 276.1),
+  which the sign-off's check_antennas and the kit's deck both pass. The own check
+  antenna_strict, a stricter copy of the kit's deck, finds them; the flow since commit e93e6ae
+  repairs them, and the layouts of the make at 9bcf3ea pass it (record antenna-strict).
+  Release 1.1's layouts were not checked by it.
 - The pg.v read-back checks the supply connections of the netlist, not the layout. LVS
   compares the layout with the logical netlist.
 
@@ -221,7 +225,7 @@ stops at ABC's limit of 8 time frames. It cannot change an output, because a flu
 acknowledge and the write pointer at zero pass equal two-stage synchronizers from the same
 rx_clk edge. It stands in signoff/pending as a 'tool:' row for both levels. The own check
 `make mutant-proof` proves it equal to the original by PDR in 1.6 s and stands in for the
-command's proof (record mutant-proof). In signoff-17 and signoff-18 the check again catches 25
+command's proof (record mutant-proof). In signoff-17, signoff-18, signoff-22 and signoff-23 the check again catches 25
 of 30 and 15 of 20, and the same ten survive. Each of the ten passes test=handover with seeds 1 to 6 of the changed bench.
 
 Since release 1.1 the bench has a twelfth run, test=handover with seed 1. It plays the
@@ -295,7 +299,7 @@ Other targets:
 | `make revb` | revision B: the ECO on revision A's finished database, to its GDS |
 | `make signoff-a`, `make signoff-b` | one revision's sign-off run and own checks (hours, outside CI); `make -k -j4 signoff-a signoff-b` runs both in one make |
 | `make release` | `signoff run --release` on both revisions |
-| `make signoff` | both revisions to their GDS, both sign-off runs, every own check and both release runs; `make -k -j4 signoff SIGNOFF_RECORD=--record` from an empty folder took 2 h 57 min (10,609 s) at commit 3d64ce7 (record release-1.1), and at release 1.2's make 1 h 32 min for the base and 2 h (7,139 s) from the metal ECO on (record release-1.2) |
+| `make signoff` | both revisions to their GDS, both sign-off runs, every own check and both release runs; `make -k -j4 signoff SIGNOFF_RECORD=--record` from an empty folder took 2 h 57 min (10,609 s) at commit 3d64ce7 (record release-1.1), and at release 1.2's make at 9bcf3ea 3 h 22 min (12,140 s), 1 h 26 min of it the base (record release-1.2) |
 | `make integration-figures` | the outline, pins, first cells, supply straps and back-channel wire of both finished layouts, as the integration notes give them |
 | `make views` | the hand-off views of both revisions (GDS, LEF, Liberty of func and shift modes at three corners, netlists, SPEF, SDC), each read back, pg.v with its supply pins |
 | `make antenna-check-cases` | the strict antenna check on four generated one-gate layouts and on a deck that its substitutions miss, and the kit's deck on the layout that only the strict copy fails |
