@@ -19,34 +19,37 @@ tighter hold and transition limits. It keeps revision A's
 outline, pins, clock trees, flops and SRAMs, so everything below holds for
 both unless the section on revisions says otherwise.
 
-Revision A's layout comes from the make of release 1.2 (record
-release-1.2). Its base is run route-13, and change CR-1 was made on it in
-metal in run metal-05. Route-13 equals route-12 byte for byte, with the same
-synthesized netlist, final netlist, DEF, final timing report and clock-pin
-listing (record route-13). The sections Spare cells and Revisions give the
-figures of these two runs. Route-13's DEF has the same die, pins,
-SRAM places and supply wiring as route-10's.
+Revision A's layout comes from the make of release 1.2 at commit 9bcf3ea
+(record release-1.2). Its base is run route-15, and change CR-1 was made on
+it in metal in run metal-07. Route-15's DEF equals route-14's byte for byte.
+Route-14 differs from route-13, the base of the first make of release 1.2 at
+commit 62b5980, because since commit e93e6ae the flow reads copies of the
+SRAM LEFs that carry the macros' own metal behind each input pin, for the
+antenna checker (records antenna-strict and route-14). The first make's
+layouts (route-13, metal-05 and revb-15) are superseded. The sections Spare
+cells and Revisions give the figures of route-15 and metal-07. Route-15's
+DEF has the same die, pins, SRAM places and supply wiring as route-13's and
+route-10's.
 
 The same make gives the other figures of revision A. The ports' timing
 tables, the mean clock arrivals and the views' read-back figures come from
-run views-a on metal-05, the clock skew from metal-05's final clock-pin
-listing, and the static drop and power from its sign-off run signoff-17.
-Revision B's figures come from run revb-15 (section Revisions), from its
-sign-off run signoff-18 and from run views-b on it.
+run views-a on metal-07, the clock skew from metal-07's final clock-pin
+listing, and the static drop and power from its sign-off run signoff-22.
+Revision B's figures come from run revb-18 (section Revisions), from its
+sign-off run signoff-23 and from run views-b on it.
 
-Only the section Back-channel bus still gives release 1.1's figures, the
-segments of run route-10 and of run revb-10. Route-10 is the layout that
-``make signoff`` built from a clean checkout of commit 3d64ce7 (release 1.1)
-and an empty build folder, and revb-10 is its ECO in the same make. The
-outline, pins, first cells, supply straps and back-channel wire were
+The outline, pins, first cells, supply straps and back-channel wire were
 measured by flow/scripts/integration_figures.py, the script of ``make
-integration-figures``, on route-10's and revb-10's final databases. Except
-for the back-channel wire, it gives the same figures as on route-08 and
-revb-08 (release 1.0), which the tables below name. Elsewhere release
+integration-figures``, on metal-07's and revb-18's final databases in the
+same build. Except for the back-channel wire, it gives the same figures as
+on route-08 and revb-08 (release 1.0), which the tables below name. Release
 1.1's runs appear only beside release 1.2's, for comparison, and are named
-there: route-10 and revb-10 in the sections Supply, Revisions and
-Rebuilding, and signoff-13 and signoff-14 in the sections Revisions and
-Rebuilding. Figures of other runs name their run.
+there: route-10 and revb-10 in the sections Supply, Back-channel bus,
+Revisions and Rebuilding, and signoff-13 and signoff-14 in the sections
+Revisions and Rebuilding. Route-10 is the layout that ``make signoff`` built
+from a clean checkout of commit 3d64ce7 (release 1.1) and an empty build
+folder, and revb-10 is its ECO in the same make. Figures of other runs name
+their run.
 
 Outline
 -------
@@ -147,7 +150,7 @@ last at the north end. The third north group holds the scan inputs and the
 section Register port).
 
 Each pin meets exactly one cell inside the block, except the unread inputs
-and hclk. The table counts them in metal-05 and revb-15, which agree. In
+and hclk. The table counts them in metal-07 and revb-18, which agree. In
 release 1.0 and 1.1 (route-08, route-10) scan_en met two sg13g2_buf_4, and
 352 pins met one.
 
@@ -217,8 +220,8 @@ database into signoff/kerrera_rdp.power.toml, and ``make signoff`` stops when
 the file that it writes differs from the committed one.
 
 On route-03, route-04, revb-04, route-07, revb-07, route-08, revb-08,
-route-10, revb-10, route-13 and revb-15 the script gives exactly the
-committed file, 231 VDD and 220 VSS feed points.
+route-10, revb-10, route-13, revb-15, route-15 and revb-18 the script gives
+exactly the committed file, 231 VDD and 220 VSS feed points.
 
 A chip grid with another pitch or offset gives other feed points. Its
 values then go into power_sources.py, and the drop below must be measured
@@ -248,20 +251,20 @@ committed power file.
      - Run
    * - Static drop, typical corner, workload, revision A
      - 0.1795% (2.15 mV)
-     - 0.2245% (2.69 mV)
-     - signoff-17 (metal-05)
+     - 0.22425% (2.69 mV)
+     - signoff-22 (metal-07)
    * - Power, typical corner, workload, revision A
-     - 97.49 mW
+     - 97.43 mW
      -
-     - signoff-17 (metal-05)
+     - signoff-22 (metal-07)
    * - Static drop, typical corner, workload, revision B
-     - 0.1798% (2.16 mV)
-     - 0.2246% (2.69 mV)
-     - signoff-18 (revb-15)
+     - 0.17983% (2.16 mV)
+     - 0.224% (2.69 mV)
+     - signoff-23 (revb-18)
    * - Power, typical corner, workload, revision B
-     - 97.81 mW
+     - 97.75 mW
      -
-     - signoff-18 (revb-15)
+     - signoff-23 (revb-18)
 
 Clocks
 ------
@@ -281,8 +284,8 @@ The mean arrival is the mean clock latency from the pin to our registers
 pin, extracted parasitics and the 5% derates. The hand-off SDCs carry these
 values. The Liberty models see the bare pin without the driving cell, which
 gives the smaller figure in brackets. The table gives run views-a on
-metal-05 (its arrivals files and hand-off SDCs). Revision A's sign-off run
-signoff-17 measured the same mean arrivals.
+metal-07 (its arrivals files and hand-off SDCs). Revision A's sign-off run
+signoff-22 measured the same mean arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -297,40 +300,40 @@ signoff-17 measured the same mean arrivals.
    * - rx_clk
      - west
      - 8.331 ns
-     - 3.012 (2.853) ns
-     - 1.921 (1.831) ns
-     - 1.320 (1.272) ns
+     - 3.013 (2.854) ns
+     - 1.922 (1.832) ns
+     - 1.321 (1.273) ns
    * - tx_clk
      - east
      - 8.331 ns
-     - 2.931 (2.828) ns
-     - 1.866 (1.808) ns
-     - 1.286 (1.254) ns
+     - 2.937 (2.834) ns
+     - 1.871 (1.813) ns
+     - 1.290 (1.258) ns
    * - hclk
      - north
      - 16.666 ns
-     - 1.222 (1.053) ns
-     - 0.781 (0.684) ns
-     - 0.525 (0.473) ns
+     - 1.227 (1.053) ns
+     - 0.784 (0.685) ns
+     - 0.527 (0.473) ns
 
 Both link clocks are constrained at their fastest, 120 MHz plus 200 ppm. The
 corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
 -40 C, with the SRAMs' fast view at -55 C).
 
 The project's skew check (flow/checks/clock_skew.py) on the final clock-pin
-listing of metal-05 reads the spread of register and SRAM clock arrivals
+listing of metal-07 reads the spread of register and SRAM clock arrivals
 below. Every clock is within the 0.6 ns at both corners, and every SRAM
-clock arrives before the register mean, as planned. On route-13 the check
-gives the same figures, except that the latest tx_clk register is at
-3.457 ns. On route-03, without the SRAM clock stage, routing had left five
-tx_clk SRAMs before the earliest register and the tx_clk spread at
-0.693 ns (record route-04).
+clock arrives before the register mean, as planned. On route-15 the check
+gives the same figures, although the two listings differ at 1,731 of their
+7,754 clock pins, by at most 1.6 ps. On route-03, without the SRAM clock
+stage, routing had left five tx_clk SRAMs before the earliest register and
+the tx_clk spread at 0.693 ns (record route-04).
 
 .. list-table::
    :header-rows: 1
    :widths: 16 14 22 16 16 16
 
-   * - Clock (metal-05)
+   * - Clock (metal-07)
      - Registers
      - Arrival, slow
      - Skew, slow
@@ -338,20 +341,20 @@ tx_clk SRAMs before the earliest register and the tx_clk spread at
      - SRAM clocks
    * - rx_clk
      - 4,496
-     - 2.939 to 3.380 ns
-     - 0.440 ns
-     - 0.185 ns
-     - 0.027 to 0.223 ns early
+     - 2.899 to 3.383 ns
+     - 0.484 ns
+     - 0.202 ns
+     - 0.027 to 0.265 ns early
    * - tx_clk
      - 2,036
-     - 2.895 to 3.458 ns
-     - 0.563 ns
-     - 0.224 ns
-     - 0.023 to 0.183 ns early
+     - 2.908 to 3.453 ns
+     - 0.545 ns
+     - 0.228 ns
+     - 0.035 to 0.176 ns early
    * - hclk
      - 1,200
-     - 1.014 to 1.382 ns
-     - 0.367 ns
+     - 1.022 to 1.388 ns
+     - 0.366 ns
      - 0.155 ns
      -
 
@@ -412,88 +415,88 @@ The tables below give the block's own side of each port group as the Liberty
 models state it, against the clock pin, for func mode and for shift mode.
 Setup and hold are the worst over the group's pins, and clock to output is
 the latest and the earliest. They are taken from the harness figures of
-views-a on metal-05 (release 1.2's make) by flow/scripts/views_port_table.py.
+views-a on metal-07 (release 1.2's make) by flow/scripts/views_port_table.py.
 The models are within 2.1 ps of the flat timing in both modes.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 14 14 14
 
-   * - Ports, func (views-a on metal-05)
+   * - Ports, func (views-a on metal-07)
      - Figure
      - Slow
      - Typical
      - Fast
    * - rx_symbols, rx_valid, rx_frame
      - setup, hold
-     - -1.688, 2.079 ns
-     - -1.132, 1.345 ns
-     - -0.822, 0.957 ns
+     - -1.691, 2.083 ns
+     - -1.134, 1.348 ns
+     - -0.823, 0.959 ns
    * - bc_in_data, bc_in_valid, bc_in_last
      - setup, hold
-     - -1.178, 2.259 ns
-     - -0.770, 1.425 ns
-     - -0.547, 0.987 ns
+     - -1.181, 2.255 ns
+     - -0.772, 1.424 ns
+     - -0.549, 0.986 ns
    * - AHB-Lite inputs
      - setup, hold
-     - 6.225, 0.360 ns
-     - 3.496, 0.250 ns
-     - 2.070, 0.198 ns
+     - 6.218, 0.353 ns
+     - 3.494, 0.246 ns
+     - 2.069, 0.196 ns
    * - tx_symbols, tx_valid, tx_frame
      - clock to output
-     - 3.187 to 3.838 ns
-     - 2.031 to 2.395 ns
-     - 1.403 to 1.608 ns
+     - 3.305 to 3.946 ns
+     - 2.103 to 2.461 ns
+     - 1.451 to 1.653 ns
    * - bc_out_data, bc_out_valid, bc_out_last
      - clock to output
-     - 3.481 to 4.511 ns
-     - 2.212 to 2.787 ns
-     - 1.522 to 1.837 ns
+     - 3.480 to 4.508 ns
+     - 2.214 to 2.785 ns
+     - 1.524 to 1.837 ns
    * - hrdata, hreadyout, hresp, irq
      - clock to output
-     - 1.436 to 1.706 ns
-     - 0.917 to 1.073 ns
-     - 0.635 to 0.729 ns
+     - 1.429 to 1.705 ns
+     - 0.914 to 1.073 ns
+     - 0.633 to 0.729 ns
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 14 14 14
 
-   * - Ports, shift (views-a on metal-05)
+   * - Ports, shift (views-a on metal-07)
      - Figure
      - Slow
      - Typical
      - Fast
    * - scan_in, chains 0 to 4 (rx_clk)
      - setup, hold
-     - -1.529, 2.191 ns
-     - -1.025, 1.413 ns
-     - -0.743, 1.005 ns
+     - -1.521, 2.194 ns
+     - -1.020, 1.415 ns
+     - -0.739, 1.006 ns
    * - scan_in, chains 5 and 6 (tx_clk)
      - setup, hold
-     - -1.788, 2.259 ns
-     - -1.150, 1.468 ns
-     - -0.804, 1.043 ns
+     - -1.787, 2.263 ns
+     - -1.151, 1.470 ns
+     - -0.806, 1.045 ns
    * - scan_in, chain 7 (hclk)
      - setup, hold
      - -0.474, 0.590 ns
-     - -0.321, 0.386 ns
-     - -0.242, 0.288 ns
+     - -0.321, 0.387 ns
+     - -0.243, 0.289 ns
    * - scan_out, chains 0 to 4 (rx_clk)
      - clock to output
-     - 3.804 to 4.486 ns
-     - 2.429 to 2.863 ns
-     - 1.661 to 1.972 ns
+     - 3.811 to 4.463 ns
+     - 2.431 to 2.849 ns
+     - 1.662 to 1.962 ns
    * - scan_out, chains 5 and 6 (tx_clk)
      - clock to output
-     - 3.449 to 4.670 ns
-     - 2.183 to 2.952 ns
-     - 1.497 to 2.000 ns
+     - 3.447 to 4.677 ns
+     - 2.182 to 2.957 ns
+     - 1.497 to 2.003 ns
    * - scan_out, chain 7 (hclk)
      - clock to output
-     - 1.848 to 1.934 ns
-     - 1.175 to 1.227 ns
-     - 0.798 to 0.832 ns
+     - 1.849 to 1.936 ns
+     - 1.176 to 1.229 ns
+     - 0.799 to 0.833 ns
 
 A negative setup means that data may reach the pin after the clock edge
 reaches the clock pin, because the tree delays the capturing registers.
@@ -637,9 +640,9 @@ from the settings in flow/config.mk, section SPARE CELLS.
   placement repair, the flow's ECO rounds and revision B's ECO neither use,
   resize nor move them.
 
-Run route-13 placed 125 clusters (120 on the grid and 5 for coverage), 37
+Run route-15 placed 125 clusters (120 on the grid and 5 for coverage), 37
 of them with flops. They hold 1,898 spare cells of 20,860 um2, which is
-1.76% of route-13's 1,182,675 um2 of standard cells: 1,250 gates, 74 flops,
+1.76% of route-15's 1,182,668 um2 of standard cells: 1,250 gates, 74 flops,
 125 diodes and 449 tie cells (125 tiehi, 324 tielo). The own check
 flow/checks/spare_cells.py measures every kind's reach from every standard
 cell on the final database, and checks the ties, the open outputs and the
@@ -649,7 +652,7 @@ flops' inputs.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (route-13)
+   * - Figure (route-15)
      - Value
      - Limit
    * - Clusters, with flops
@@ -677,13 +680,13 @@ flops' inputs.
      - 74 of 74
      -
 
-Change CR-1 uses six of them in revision A (run metal-05, section
-Revisions). In metal-05 the other 1,892 stay unused, each input on a tie
+Change CR-1 uses six of them in revision A (run metal-07, section
+Revisions). In metal-07 the other 1,892 stay unused, each input on a tie
 cell of its cluster, and the outputs of the 1,318 unused gates and flops
 are open. Because global_connect skips dont_touch cells,
 flow/scripts/spares.tcl joins the spares' supply pins to VDD and VSS when it
-places them. In route-13 no supply pin was left for the metal ECO of
-metal-05 to join.
+places them. In route-15 no supply pin was left for the metal ECO of
+metal-07 to join.
 
 Back-channel bus
 ----------------
@@ -698,10 +701,10 @@ the tx domain is in reset.
 The bus crosses the block in the tx channel, between the middle and north
 SRAM strips, and its east-west wires share Metal5 with the grid's straps.
 
-In route-10, as in route-08, both register stages were placed at the west
-end of the tx channel (x = 485 to 1,101 um), so the east port segment is
-the long one. Segment lengths are summed over the 130 bits and their
-buffers. Every net of the three segments has a load. In route-08 nine
+In metal-07, as in route-10 and route-08, both register stages are placed
+at the west end of the tx channel (x = 471 to 1,056 um), so the east port
+segment is the long one. Segment lengths are summed over the 130 bits and
+their buffers. Every net of the three segments has a load. In route-08 nine
 sg13g2_buf_1 cells on second-stage outputs drove nothing, which the scan
 stitch stage now removes.
 
@@ -709,31 +712,34 @@ stitch stage now removes.
    :header-rows: 1
    :widths: 34 16 16 16 18
 
-   * - Segment (route-10)
+   * - Segment (metal-07)
      - Nets
      - Wire
      - On Metal5
      - On Metal3
    * - bc_in pins to stage 1
-     - 448
-     - 334.8 mm
-     - 71%
-     - 28%
+     - 451
+     - 336.3 mm
+     - 69%
+     - 29%
    * - stage 1 to stage 2
-     - 136
-     - 8.6 mm
-     - 14%
-     - 45%
+     - 139
+     - 8.5 mm
+     - 15%
+     - 42%
    * - stage 2 to bc_out pins
-     - 270
-     - 100.0 mm
-     - 68%
-     - 26%
+     - 275
+     - 99.6 mm
+     - 70%
+     - 24%
 
-In revb-10 the first segment is the same, and the second has one more net
-(137). The ECO buffered the long bc_out nets for the 1.0 ns transition
-limit, so the third segment has 384 nets and 101.3 mm of wire, 56% on
-Metal5 and 37% on Metal3.
+In revb-18 the first segment also has 451 nets, with 336.2 mm of wire.
+The second has one more net (140), from a buffer that the ECO added, and 6%
+of its wire on Metal5 and 51% on Metal3. On the bc_out nets the ECO added 82
+buffers and 62 delay cells, so the third segment has 419 nets and 101.1 mm
+of wire, 60% on Metal5 and 33% on Metal3. In release 1.1 the three
+segments of route-10 had 448, 136 and 270 nets and 334.8, 8.6 and
+100.0 mm of wire.
 
 Hand-off views
 --------------
@@ -803,10 +809,10 @@ kerrera_rdp.pg.v may add to kerrera_rdp.v, and VDD and VSS the only nets.
 among them a netlist with one instance's VDD on VSS and one with a VDD pin
 left open.
 
-Runs views-a on metal-05 and views-b on revb-15 were made together by
-``make -j4 views`` in the clone of commit 62b5980 that built both layouts,
-once that clone's ``make signoff`` had ended (372 s for both). views-a gave
-the results below. The finish stage renames the ECO rounds' clock-trim
+Runs views-a on metal-07 and views-b on revb-18 were made together by
+``make -j4 views`` in the clone of commit 9bcf3ea that built both layouts, once
+that clone's ``make signoff`` had ended (358 s for both). views-a gave the
+results below. The finish stage renames the ECO rounds' clock-trim
 buffers and their nets, whose names began with a digit, before the
 netlists are written.
 
@@ -814,42 +820,42 @@ netlists are written.
    :header-rows: 1
    :widths: 30 18 52
 
-   * - Step (views-a on metal-05)
+   * - Step (views-a on metal-07)
      - Time
      - Result
    * - abstract and netlists
-     - 8.7 s
-     - written, 73,263 instances in the logical netlist
+     - 9.1 s
+     - written, 73,269 instances in the logical netlist
    * - Liberty models and arrivals
-     - 51 to 59 s each
+     - 53 to 62 s each
      - func and shift at slow, typical and fast, each in a session of
        its own
    * - GDS
-     - 2.6 s
+     - 3.3 s
      - top cell kerrera_rdp, 423 signal and 2 supply pins, 0 problems
    * - abstract and model in the harness
      - 0.5 to 0.6 s a model
      - linked as one instance, 423 signal pins agree, 780 figures
    * - logical netlist under the harness
-     - 2.5 s
-     - 73,263 instances of 54 cells linked, no physical cell
+     - 2.6 s
+     - 73,269 instances of 54 cells linked, no physical cell
    * - physical netlist (pg.v)
-     - 41.6 s
-     - 248,179 instances of 59 cells read by Yosys, 496,369 supply pins
-       on VDD or VSS, 0 problems; 73,263 logical instances and 72,450
+     - 40.6 s
+     - 248,184 instances of 59 cells read by Yosys, 496,379 supply pins
+       on VDD or VSS, 0 problems; 73,269 logical instances and 72,456
        nets as in the logical netlist
    * - SPEF annotation and flat timing
-     - 28 to 31 s each
+     - 28 to 32 s each
      - every net with a load annotated at each corner in both modes
    * - Liberty against flat timing
      -
      - 201 input and 189 output arcs at each corner, largest difference
-       2.0 ps in func and 2.1 ps in shift against the tolerance of 5 ps
+       2.1 ps in func and 2.0 ps in shift against the tolerance of 5 ps
    * - hand-off SDCs
-     - 21 to 23 s each
+     - 19 to 25 s each
      - read back for func and shift at each corner, mean arrivals as
-       written (rx_clk 3.012, tx_clk 2.931, hclk 1.222 ns at slow), worst
-       func slack +0.142 ns setup and +0.088 ns hold at slow, +0.039 ns
+       written (rx_clk 3.013, tx_clk 2.937, hclk 1.227 ns at slow), worst
+       func slack +0.042 ns setup and +0.101 ns hold at slow, +0.051 ns
        hold at fast
 
 Each Liberty model holds one cell, kerrera_rdp, with the setup and hold of
@@ -881,31 +887,31 @@ the latest and earliest latency of each clock tree. Its limits are these:
 Revisions
 ---------
 
-Revision A is the base layout of run route-13, built with release 1.1's
+Revision A is the base layout of run route-15, built with release 1.1's
 register values, with change CR-1 (interface document, section Changes) made
-on six of its spare cells in metal alone (run metal-05, ``make metal-gds``).
+on six of its spare cells in metal alone (run metal-07, ``make metal-gds``).
 flow/scripts/metal_patch.py compares the base's synthesis with that of the
 changed RTL, finds the three registers that change, and maps the change onto
 the nearest spares: an inverter before D and one after Q of CTRL's TX_HOLD
 flop (spare_116_inv_1, spare_117_inv_1) and of the tx copy's
 (spare_081_inv_1, spare_082_inv_1), which then store the inverse and reset
 to 1, and an a21oi_1 with an inverter (spare_123_a21oi_1, spare_123_inv_1)
-that add the ID read to hrdata[0]. The patch written in metal-05 equals
+that add the ID read to hrdata[0]. The patch written in metal-07 equals
 eco/cr1.patch, which lists each spare, its function and the pins that move.
 
-In metal-05 no cell was added, removed, resized or moved, and only the
+In metal-07 no cell was added, removed, resized or moved, and only the
 patch's 21 nets were routed again, on Metal1 to Metal4 and Via1 to Via3. One
 of them, the register output u_ahb_regs.ctrl[6], lost its three shapes on
 Via4 and Metal5, because its two functional loads move to the output of
 spare_117_inv_1. Nothing was added on Via4 or above, and TopMetal1 is the
 base's. The metal ECO's final check found no DRC or antenna violation in the
-patch area or on the patch nets, and the spare, unloaded-cell, scan shift and
-four-state reset checks of metal-05 pass.
+patch area or on the patch nets. The spare, unloaded-cell, scan shift,
+four-state reset and strict antenna checks of metal-07 pass.
 
 Revision A's database is read again from LEF and DEF, and it then lacks what
 only the base's database held. The metal ECO therefore gives 28 master pins
 the base's CLOCK pin type back and copies the base's five global_connect
-supply rules (metal-05). Without the pin types revision B's ECO froze no
+supply rules (metal-07). Without the pin types revision B's ECO froze no
 register (run revb-13), and without the supply rules it left its new cells
 and fill off VDD and VSS (run revb-14). Software tells the two layouts apart
 by ID[7:0] (section Bring-up).
@@ -957,30 +963,34 @@ models, SPEFs and netlists differ from revision A's in the added delay cells
 and buffers. Its port figures and mean clock arrivals must be taken from its
 own views, since a repaired net near a port or a clock pin can move them.
 
-Revision B of release 1.2's make was built from metal-05 in run revb-15, in
+Revision B of release 1.2's make was built from metal-07 in run revb-18, in
 two repair rounds, each on the extraction of the layout before it. Its ECO
-added 547 buffers, 113 delay cells and 61 antenna diodes and resized none
-(721 changes), moved no other cell, and left every register, SRAM and clock
-cell as it was. Each net with a pin over 0.75 ns at a round's start got a
-buffer beside its driver, so that the nets rerouted beside it could not take
-it over 1.0 ns. Its sign-off run signoff-18 gives setup +0.210 ns, hold
-+0.016 ns at the fast corner with 0.06 ns of uncertainty and a worst
-transition of 0.950 ns. Its own checks give hold buffers 1.30%, utilization
-52.76% and skew 0.450, 0.581 and 0.363 ns (rx_clk, tx_clk, hclk). Release
-1.1's revision B was revb-10, on route-10 (635 changes, setup +0.091 ns,
-hold +0.028 ns in signoff-14).
+added 541 buffers (sg13g2_buf_4), 106 delay cells (sg13g2_dlygate4sd3_1) and
+65 antenna diodes and resized none (712 changes), moved no other cell, and
+left every register, SRAM and clock cell as it was. Each net with a pin over
+0.75 ns at a round's start got a buffer beside its driver, so that the nets
+rerouted beside it could not take it over 1.0 ns. The buffer takes at most
+seven loads. On a net of eight the load nearest the driver stays on it, so
+that both nets keep room for an antenna diode within the fanout limit
+(record revb-17). Its sign-off run signoff-23 gives setup +0.182 ns and hold
++0.018 ns at the fast corner with 0.06 ns of uncertainty, and no pin over
+its transition limit. The pin nearest its limit is an SRAM input at
+0.488 ns of its own 0.595 ns. Its own checks give hold buffers 1.28%,
+utilization 52.76% and skew 0.483, 0.574 and 0.368 ns (rx_clk, tx_clk,
+hclk). Release 1.1's revision B was revb-10, on route-10 (635 changes,
+setup +0.091 ns, hold +0.028 ns in signoff-14).
 
-Run views-b on revb-15 passed every read-back: the GDS with 423 signal and
-2 supply pins, 73,923 instances linked under the harness, the physical
-netlist with 248,443 instances and every supply pin on VDD or VSS, every
-loaded net annotated at each corner, the Liberty models within 2.0 ps of
+Run views-b on revb-18 passed every read-back: the GDS with 423 signal and
+2 supply pins, 73,916 instances linked under the harness, the physical
+netlist with 248,449 instances and every supply pin on VDD or VSS, every
+loaded net annotated at each corner, the Liberty models within 1.9 ps of
 the flat timing in func and in shift, and the hand-off SDCs with mean
-arrivals of 3.009 ns (rx_clk), 2.939 ns (tx_clk) and 1.229 ns (hclk) at the
-slow corner. Their worst func slacks are +0.210 ns setup and +0.066 ns hold
-at slow, and +0.021 ns hold at fast with the 0.06 ns uncertainty.
+arrivals of 2.992 ns (rx_clk), 2.947 ns (tx_clk) and 1.230 ns (hclk) at the
+slow corner. Their worst func slacks are +0.182 ns setup and +0.073 ns hold
+at slow, and +0.029 ns hold at fast with the 0.06 ns uncertainty.
 
-The final report of route-13 counts what the ECO must mend. At the slow
-corner 466 pins exceed 1.0 ns of transition (route-10: 376).
+The final report of route-15 counts what the ECO must mend. At the slow
+corner 432 pins exceed 1.0 ns of transition (route-10: 376).
 
 Rebuilding
 ----------
@@ -1021,11 +1031,13 @@ Both revisions build from a clean checkout with the installed tools.
    * - ``make views``
      - the hand-off views of both revisions, each read back
 
-From an empty build folder, the same make of release 1.2 (record
-release-1.2) took 1 h 32 min for the base (route-13), under 4 min for the
-metal ECO (metal-05), 41 min for revision B's ECO (revb-15) beside revision
-A's sign-off run of 55 min (signoff-17), 57 min for revision B's sign-off run
-(signoff-18) and 17 min for each release run. At commit 3d64ce7 it took
+From an empty build folder, the make of release 1.2 at commit 9bcf3ea
+(record release-1.2) took 3 h 22 min (12,140 s): 1 h 26 min for the base
+(route-15), 5 min for the metal ECO (metal-07), 37 min for revision B's ECO
+(revb-18) beside revision A's sign-off run of 57 min (signoff-22), 58 min for
+revision B's sign-off run (signoff-23) and 17 min for each release run
+(release-a-08, release-b-08). It ended with status 2, because both release
+runs fail on the open mutant check alone. At commit 3d64ce7 it took
 2 h 57 min (10,609 s) on this machine, within one six-hour window: revision A's flow 1 h 16 min (route-10), revision B's ECO
 35 min (revb-10) beside revision A's sign-off run of 53 min (signoff-13),
 revision B's sign-off run 51 min (signoff-14), and the release runs 13 and
@@ -1053,9 +1065,9 @@ Open items
   (scan_en low with test_mode high) are not a mode of their own.
 * The static drop was measured with the feed points of an assumed chip
   grid (see Supply). Another chip grid needs its own run.
-* Revision A's layouts are the release make's runs, route-13 for the base
-  and metal-05 for change CR-1. Route-13's tx_clk skew at the slow corner is
-  0.563 ns, against route-11's 0.609 ns.
+* Revision A's layouts are the release make's runs, route-15 for the base
+  and metal-07 for change CR-1. Route-15's tx_clk skew at the slow corner is
+  0.545 ns, against route-11's 0.609 ns.
 * Revision B's ECO now routes. Run revb-14, on revision A as metal-04 made
   it, passed every own check of revision B. Revision B's run in the release
-  make is revb-15, and its figures will follow.
+  make is revb-18 (section Revisions).

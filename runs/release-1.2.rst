@@ -83,7 +83,25 @@ Verdicts::
   both revisions' GDS among them (0 of 31 rules failed).
 - make ended with status 2: the targets release-a and release-b failed, and nothing else.
 
-VIEWS_SECTION
+Views and integration figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -j4 views`` in the same clone after the make, from 04:13 to 04:19 (358 s), exit status
+0::
+
+   views-a: 20 views in build/views/a, read back
+   views-a: func Liberty against flat timing, largest difference -2.1 ps at fast (clock to output, latest, bc_out_data[72]), 0 figures outside the tolerance or missing
+   views-a: shift Liberty against flat timing, largest difference -2.0 ps at slow (clock to output, earliest, bc_out_data[72]), 0 figures outside the tolerance or missing
+   views-a: pg.v, 248184 instances of 59 cells read by yosys, 496379 supply pins, 0 problems
+   views-b: 20 views in build/views/b, read back
+   views-b: func Liberty against flat timing, largest difference -1.9 ps at slow (clock to output, latest, bc_out_data[45]), 0 figures outside the tolerance or missing
+   views-b: shift Liberty against flat timing, largest difference -1.9 ps at slow (clock to output, latest, bc_out_data[45]), 0 figures outside the tolerance or missing
+   views-b: pg.v, 248449 instances of 59 cells read by yosys, 496909 supply pins, 0 problems
+
+``make integration-figures`` then ran on metal-07's and revb-18's final databases, exit
+status 0; the integration notes give its figures.
+
+Commits after 9bcf3ea change records and documents only, which no stage reads.
 
 The first make, at commit 62b5980
 ---------------------------------

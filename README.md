@@ -40,7 +40,9 @@ command leaves the proof of one equivalent mutant undecided. That item is open i
 signoff/pending as a 'tool:' row for both levels, and `make mutant-proof` (in CI) stands in for
 it. The recording runs therefore end SIGNOFF OPEN, and both release runs, which allow
 nothing open, end SIGNOFF FAIL on that check alone. Release 1.1 (commit 3d64ce7, below) stays
-the last release that both revisions signed off.
+the last release that both revisions signed off. Commits after 9bcf3ea change records and
+documents only. `make -j4 views` on the same build read back every view of both revisions,
+and `make integration-figures` gave the integration notes' figures.
 
 | Run | What | Result |
 |---|---|---|
