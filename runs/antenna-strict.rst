@@ -201,3 +201,27 @@ revision B (revb-18)   PASS: 0 of 31 rules failed                            abo
 
 signoff-22 and signoff-23 pass sign-off's antenna check. Release 1.1's layouts were still not
 checked with antenna_strict.
+
+Release 1.1's revision A
+------------------------
+
+Release 1.1's base (its revision A) was rebuilt with ``make flow-gds`` in a clean clone of
+commit 3d64ce7 with an empty build folder, from 04:25:25 to 06:05:29 on 2026-12-24 (6,004 s),
+as run route-16. Its flow report gives the figures of route-10 (setup +0.16 ns, hold +0.05 ns
+fast, add-compare-select loops +0.38 and +0.45 ns); its layout was not compared with
+route-10's byte for byte, since route-10's build is gone. The strict check of this commit ran
+on its GDS with 8 threads in about 19 min::
+
+   FAIL Ant.b_Metal2: 2 markers
+   FAIL Ant.b_Metal3: 48 markers
+   FAIL Ant.b_Metal4: 50 markers
+   FAIL Ant.b_Metal5: 50 markers
+   FAIL Ant.b_TopMetal1: 50 markers
+   FAIL Ant.b_TopMetal2: 50 markers
+   FAIL strict antenna deck on .../flow/final.gds (kerrera_rdp): 6 of 31 rules failed
+
+So release 1.1's revision A, the last signed-off layout, also breaks the kit's cumulative
+limit without a diode, which sign-off's check_antennas passed (signoff-13). The report stops
+at 50 markers a rule. The nets behind the markers were not listed, so it is not known how
+many of them are SRAM input nets of the kind found in release 1.2's first make. Release 1.1's
+revision B (revb-10) was not rebuilt or checked.

@@ -76,3 +76,4 @@ metal-07,route-15 final,revision A of the release 1.2 make at 9bcf3ea: the commi
 revb-18,metal-07 final,revision B ECO of the release 1.2 make at 9bcf3ea: byte for byte revb-17 (712 cells added; every own check passes); GDS,0.18,0.00,0.03,,0,1190956
 signoff-22,RTL 53433 cells (CR-1),sign-off of metal-07 with --record in the release 1.2 make (SIGNOFF OPEN: mutants on its tool row; release-a-08 FAIL on mutants alone),0.042,0.000,0.047,0,pass,1182668
 signoff-23,metal-07 final,sign-off of revb-18 with --record in the release 1.2 make (SIGNOFF OPEN: mutants on its tool row; release-b-08 FAIL on mutants alone),0.182,0.000,0.018,0,pass,1192605
+route-16,RTL 53347 cells (sorted synthesis),release 1.1's base rebuilt from 3d64ce7 (make flow-gds); same flow figures as route-10; strict antenna check fails (6 of 31 rules); GDS,0.16,0.00,0.05,0,0,

@@ -209,7 +209,9 @@ own commit, as does release 1.1 from its commit.
   which the sign-off's check_antennas and the kit's deck both pass. The own check
   antenna_strict, a stricter copy of the kit's deck, finds them; the flow since commit e93e6ae
   repairs them, and the layouts of the make at 9bcf3ea pass it (record antenna-strict).
-  Release 1.1's layouts were not checked by it.
+  Release 1.1's revision A, rebuilt from its commit (route-16), fails it too (6 of 31 rules,
+  48 markers at Metal3), although signoff-13 passed its antenna check; the nets were not
+  listed. Release 1.1's revision B was not checked.
 - The pg.v read-back checks the supply connections of the netlist, not the layout. LVS
   compares the layout with the logical netlist.
 
