@@ -33,9 +33,10 @@ CONSTRAINTS_ASYNC_INPUTS = rx_rst_n tx_rst_n
 
 # SYNTHESIS
 SURVIVOR_DEPTH ?= 24
-# The base layers keep the register values of release 1.1 (CTRL resets to 0x3F, ID reads 0x4B52_0100),
-# and change CR-1 is made on them in metal alone. Decimal, because the stamps quote the settings.
-SYNTH_PARAMETERS ?= CTRL_RESET=63 ID_VALUE=1263665408
+# The base layers keep the register values of release 1.1 (CTRL resets to 0x3F, ID reads 0x4B52_0100)
+# and its register crossings, whose held words load during a reset of the sending domain. Change CR-1
+# and the held-word mend are made on them in metal alone. Decimal, because the stamps quote the settings.
+SYNTH_PARAMETERS ?= CTRL_RESET=63 ID_VALUE=1263665408 HELD_RESET_OPEN=1
 SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_antennanp
 SYNTH_KEEP_MODULES = kr_branch_metric* kr_viterbi* kr_cell_queue*
 SYNTH_ABC_SCRIPT = flow/abc.script

@@ -1,11 +1,12 @@
-# REVISION A: THE BASE AND CHANGE CR-1 IN METAL
-# The flow in FLOW_DIR builds the base layers with release 1.1's register values. Revision A is that
-# layout with change CR-1 made on its spare cells in metal alone: the changed RTL is synthesized, its
-# changed registers are found by comparing it with the base's synthesis, and flow/scripts/metal_patch.py
-# maps the difference onto the nearest spares of the base's final database. The patch must equal the
-# committed eco/cr1.patch, and only its nets are routed again, on Metal1 to Metal4.
+# REVISION A: THE BASE, CHANGE CR-1 AND THE HELD-WORD MEND IN METAL
+# The flow in FLOW_DIR builds the base layers with release 1.1's register values and register crossings.
+# Revision A is that layout with change CR-1 and the held-word mend made in metal alone: the changed RTL
+# is synthesized, its changed registers and clock-gate enables are found by comparing it with the base's
+# synthesis, and flow/scripts/metal_patch.py maps the difference onto the nearest spares and tie nets of
+# the base's final database. The patch must equal the committed eco/metal.patch, and only its nets are
+# routed again, on Metal1 to Metal4.
 METAL_DIR ?= build/metal
-METAL_PATCH_FILE = eco/cr1.patch
+METAL_PATCH_FILE = eco/metal.patch
 # Nets of the base routed again with the patch: in metal-01 the patch nets eco_cr1_hrdata_0_d and
 # eco_cr1_tx_ctrl_word_6_q were left shorted to these two on Metal2, whose held wires cross the pins.
 METAL_REROUTE = u_ahb_regs.u_tx_counters.count[185] u_ahb_regs.rx_shadow[146]
@@ -19,7 +20,7 @@ METAL_SCRIPTS = flow/scripts/metal_eco.tcl flow/scripts/metal_route.tcl flow/scr
 
 define metal_step
 	@mkdir -p $(METAL_DIR)/logs
-	METAL_DIR=$(METAL_DIR) METAL_FROM=$(FLOW_DIR)/final.odb METAL_PATCH=$(METAL_DIR)/cr1.patch METAL_HIGH_NETS='$(METAL_HIGH_NETS)' \
+	METAL_DIR=$(METAL_DIR) METAL_FROM=$(FLOW_DIR)/final.odb METAL_PATCH=$(METAL_DIR)/metal.patch METAL_HIGH_NETS='$(METAL_HIGH_NETS)' \
 	  /usr/bin/time -f '%e' -o $(METAL_DIR)/logs/$(1).time $(2) > $(METAL_DIR)/logs/$(1).log 2>&1 \
 	  || { tail -20 $(METAL_DIR)/logs/$(1).log; exit 1; }
 endef
@@ -29,7 +30,7 @@ $(METAL_DIR)/stamps/synth.hash: $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/
 	$(call flow_stamp,$(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/abc.script flow/scripts/sort_rtlil.py,KIT_% SRAM_% SYNTH_% SURVIVOR_DEPTH TOP)
 
 $(METAL_DIR)/stamps/patch.hash: $(METAL_DIR)/stamps/synth.hash $(FLOW_DIR)/final.gds flow/scripts/metal_patch.py flow/scripts/spare_listing.py $(METAL_PATCH_FILE) FORCE
-	$(call flow_stamp,$(METAL_DIR)/stamps/synth.hash $(FLOW_DIR)/final.def flow/scripts/metal_patch.py flow/scripts/spare_listing.py $(METAL_PATCH_FILE),KIT_LIB_SLOW SRAM_% METAL_REROUTE)
+	$(call flow_stamp,$(METAL_DIR)/stamps/synth.hash $(FLOW_DIR)/final.def flow/scripts/metal_patch.py flow/scripts/spare_listing.py $(METAL_PATCH_FILE),KIT_LIB_SLOW SRAM_% METAL_REROUTE SPARE_TIE_FANOUT)
 
 $(METAL_DIR)/stamps/eco.hash: $(METAL_DIR)/stamps/patch.hash $(METAL_SCRIPTS) $(SRAM_LEF_FLOW) FORCE
 	$(call flow_stamp,$< $(METAL_SCRIPTS) $(SRAM_LEF_FLOW),KIT_% SRAM_% ROUTE_% METAL_HIGH_NETS)
@@ -47,18 +48,18 @@ $(METAL_DIR)/1_synth.v: $(METAL_DIR)/stamps/synth.hash
 # PATCH
 # Written from the base's final database and compared with the committed patch, so that a change of
 # either shows.
-$(METAL_DIR)/cr1.patch: $(METAL_DIR)/stamps/patch.hash | $(METAL_DIR)/1_synth.v
+$(METAL_DIR)/metal.patch: $(METAL_DIR)/stamps/patch.hash | $(METAL_DIR)/1_synth.v
 	@mkdir -p $(METAL_DIR)/logs
 	$(OPENROAD) -no_init -no_splash -exit -python flow/scripts/spare_listing.py $(FLOW_DIR)/final.odb $(METAL_DIR)/base_spares.txt \
 	  > $(METAL_DIR)/logs/base_spares.log 2>&1 || { tail -20 $(METAL_DIR)/logs/base_spares.log; exit 1; }
 	$(PYTHON) flow/scripts/metal_patch.py --liberty $(METAL_LIBERTY) --base-synth $(FLOW_DIR)/1_synth.v \
 	  --changed-synth $(METAL_DIR)/1_synth.v --final $(FLOW_DIR)/final.v --spares $(METAL_DIR)/base_spares.txt \
-	  --patch $@.new --report $(METAL_DIR)/cr1_cones.txt --reroute $(METAL_REROUTE)
+	  --patch $@.new --report $(METAL_DIR)/metal_cones.txt --tie-fanout $(SPARE_TIE_FANOUT) --reroute $(METAL_REROUTE)
 	cmp $@.new $(METAL_PATCH_FILE) || { echo "the patch differs from $(METAL_PATCH_FILE): commit $@.new"; exit 1; }
 	@mv -f $@.new $@
 
 # METAL ECO
-$(METAL_DIR)/final.odb: $(METAL_DIR)/stamps/eco.hash | $(METAL_DIR)/cr1.patch
+$(METAL_DIR)/final.odb: $(METAL_DIR)/stamps/eco.hash | $(METAL_DIR)/metal.patch
 	rm -f $(METAL_DIR)/final.odb $(METAL_DIR)/12_final.odb
 	$(call metal_step,metal_eco,$(OPENROAD) -no_init -no_splash -exit flow/scripts/metal_eco.tcl)
 	$(call metal_step,metal_route,$(OPENROAD) -no_init -no_splash -exit flow/scripts/metal_route.tcl)
@@ -90,11 +91,11 @@ $(METAL_DIR)/final.png: $(METAL_DIR)/final.odb flow/scripts/picture.py
 # the strict copy of the kit's deck.
 METAL_CHECKS = spare_cells unloaded_cells scan_shift reset_outputs antenna_strict
 
-$(METAL_DIR)/checks/spare_cells.txt: $(METAL_DIR)/final.odb flow/scripts/spare_listing.py flow/checks/spare_cells.py $(METAL_DIR)/cr1.patch
+$(METAL_DIR)/checks/spare_cells.txt: $(METAL_DIR)/final.odb flow/scripts/spare_listing.py flow/checks/spare_cells.py $(METAL_DIR)/metal.patch
 	@mkdir -p $(@D)
 	$(OPENROAD) -no_init -no_splash -exit -python flow/scripts/spare_listing.py $(METAL_DIR)/final.odb $(METAL_DIR)/final_spares.txt \
 	  > $(METAL_DIR)/logs/final_spares.log 2>&1 || { tail -20 $(METAL_DIR)/logs/final_spares.log; exit 1; }
-	grep -o '^# spare_[0-9]*_[a-z0-9_]*' $(METAL_DIR)/cr1.patch | cut -c3- > $(METAL_DIR)/spares_used.txt
+	grep -o '^# spare_[0-9]*_[a-z0-9_]*' $(METAL_DIR)/metal.patch | cut -c3- > $(METAL_DIR)/spares_used.txt
 	$(PYTHON) flow/checks/spare_cells.py $(METAL_DIR)/final_spares.txt --used $(METAL_DIR)/spares_used.txt \
 	  --unused-out $(METAL_DIR)/spares_unused.txt > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	@mv -f $@.new $@
@@ -129,7 +130,7 @@ $(METAL_DIR)/checks/antenna_strict.txt: $(METAL_DIR)/final.gds flow/checks/anten
 
 .PHONY: metal-synth metal-patch metal-eco metal-gds metal-checks metal-times
 metal-synth: $(METAL_DIR)/1_synth.v
-metal-patch: $(METAL_DIR)/cr1.patch
+metal-patch: $(METAL_DIR)/metal.patch
 metal-eco: $(METAL_DIR)/final.odb
 metal-gds: $(METAL_DIR)/final.gds $(METAL_DIR)/final.png $(METAL_DIR)/12_final_timing.txt
 metal-checks: $(foreach check,$(METAL_CHECKS),$(METAL_DIR)/checks/$(check).txt)

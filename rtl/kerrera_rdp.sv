@@ -5,7 +5,10 @@ module kerrera_rdp #(
   // the ID's low byte counts metal revisions). The base layers were built with 32'h0000_003F
   // and 32'h4B52_0100.
   parameter logic [31:0] CTRL_RESET = 32'h0000_013F,
-  parameter logic [31:0] ID_VALUE = 32'h4B52_0101
+  parameter logic [31:0] ID_VALUE = 32'h4B52_0101,
+  // 1 builds the base layers' register crossings, whose held words load during a reset of the
+  // sending domain; the design's value is 0 (kr_regs_send)
+  parameter bit HELD_RESET_OPEN = 1'b0
 ) (
   // WEST PORT
   input  logic         rx_clk,
@@ -82,7 +85,8 @@ module kerrera_rdp #(
 
   kr_ahb_regs #(
     .CTRL_RESET(CTRL_RESET),
-    .ID_VALUE(ID_VALUE)
+    .ID_VALUE(ID_VALUE),
+    .HELD_RESET_OPEN(HELD_RESET_OPEN)
   ) u_ahb_regs (
     .hclk(hclk),
     .hresetn(hresetn),

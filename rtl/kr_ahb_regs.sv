@@ -1,7 +1,8 @@
 // AHB-Lite register block for control, status, interrupt and the link counters.
 module kr_ahb_regs #(
   parameter logic [31:0] CTRL_RESET = 32'h0000_013F,  // CTRL and both link-domain copies
-  parameter logic [31:0] ID_VALUE = 32'h4B52_0101
+  parameter logic [31:0] ID_VALUE = 32'h4B52_0101,
+  parameter bit          HELD_RESET_OPEN = 1'b0       // see kr_regs_send
 ) (
   input  logic        hclk,
   input  logic        hresetn,
@@ -166,7 +167,8 @@ module kr_ahb_regs #(
   // CONTROL WORD TO RX
   kr_regs_send #(
     .WIDTH(7),
-    .GUARD(4)                                  // eight rx_clk periods
+    .GUARD(4),                                 // eight rx_clk periods
+    .HELD_RESET_OPEN(HELD_RESET_OPEN)
   ) u_rx_ctrl_send (
     .clk(hclk),
     .rst_n(hresetn),
@@ -199,7 +201,8 @@ module kr_ahb_regs #(
   // CONTROL WORD TO TX
   kr_regs_send #(
     .WIDTH(7),
-    .GUARD(4)                                  // eight tx_clk periods
+    .GUARD(4),                                 // eight tx_clk periods
+    .HELD_RESET_OPEN(HELD_RESET_OPEN)
   ) u_tx_ctrl_send (
     .clk(hclk),
     .rst_n(hresetn),
@@ -233,7 +236,8 @@ module kr_ahb_regs #(
   kr_regs_counters #(
     .COUNT(27),
     .WATCH(RX_FAIL_MASK | RX_DROP_MASK),
-    .SLOT_BITS(5)
+    .SLOT_BITS(5),
+    .HELD_RESET_OPEN(HELD_RESET_OPEN)
   ) u_rx_counters (
     .clk(rx_clk),
     .rst_n(rx_rst_n),
@@ -262,7 +266,8 @@ module kr_ahb_regs #(
   kr_regs_counters #(
     .COUNT(8),
     .WATCH(8'h00),
-    .SLOT_BITS(3)
+    .SLOT_BITS(3),
+    .HELD_RESET_OPEN(HELD_RESET_OPEN)
   ) u_tx_counters (
     .clk(tx_clk),
     .rst_n(tx_rst_n),

@@ -2,7 +2,8 @@
 module kr_regs_counters #(
   parameter int               COUNT = 27,
   parameter logic [COUNT-1:0] WATCH = '0,      // counters that report an advance
-  parameter int               SLOT_BITS = 5
+  parameter int               SLOT_BITS = 5,
+  parameter bit               HELD_RESET_OPEN = 1'b0   // see kr_regs_send
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -80,7 +81,8 @@ module kr_regs_counters #(
   // CROSSING TO HCLK
   kr_regs_send #(
     .WIDTH(SLOT_BITS + 33),
-    .GUARD(8)                                  // four hclk periods
+    .GUARD(8),                                 // four hclk periods
+    .HELD_RESET_OPEN(HELD_RESET_OPEN)
   ) u_send (
     .clk(clk),
     .rst_n(rst_n),

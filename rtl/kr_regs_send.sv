@@ -1,7 +1,10 @@
 // Sending side of a held-data crossing that reloads its word on every request.
 module kr_regs_send #(
   parameter int WIDTH = 32,
-  parameter int GUARD = 8
+  parameter int GUARD = 8,
+  // 1 opens the held word's clock gate during a reset of this domain, as the base layers were
+  // built; the design's value is 0
+  parameter bit HELD_RESET_OPEN = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -54,11 +57,12 @@ module kr_regs_send #(
   end
 
   // HELD WORD
-  // No reset here, because a reset must not change the word while the other
-  // side may still be taking it.
+  // No reset here, and the gate opens on a load alone, not during a reset of
+  // this domain: a reset must not change the word while the other side may
+  // still be taking it.
   kr_clock_gate u_data_gate (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(HELD_RESET_OPEN ? rst_n : 1'b1),
     .enable(load),
     .scan_en(scan_en),
     .gated_clk(data_clk)

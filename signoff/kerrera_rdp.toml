@@ -79,7 +79,7 @@ from = [
   "u_ahb_regs.u_rx_counters.u_send.data_out", "u_ahb_regs.u_tx_counters.u_send.data_out",
   "u_ahb_regs.u_rx_ctrl_send.data_out*", "u_ahb_regs.u_tx_ctrl_send.data_out*",
 ]
-reason = "snapshot and control words are held by the sender until the acknowledge returns, and are taken only on the take pulse of the synchronised request"
+reason = "snapshot and control words are held by the sender from its load until the acknowledge returns, through a reset of the sending domain too, since the held word's clock gate opens on a load alone, and are taken only on the take pulse of the synchronised request"
 
 # ALLOWED STRUCTURE
 [[allow]]

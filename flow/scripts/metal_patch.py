@@ -253,10 +253,11 @@ def register_key(name):
 class Simulation:
     """Values of every net for random register values, inputs and macro outputs."""
 
-    def __init__(self, netlist, library, seed):
+    def __init__(self, netlist, library, seed, alias=None):
         self.netlist = netlist
         self.library = library
         self.seed = seed
+        self.alias = alias or {}
         self.values = {"<0>": 0, "<1>": MASK}
         self.registers = {}
         self.driven = {}
@@ -304,7 +305,7 @@ class Simulation:
             cell = self.library[master]
             if cell["ff"]:
                 key, _ = register_key(name)
-                value = self.free(f"reg:{key}") ^ (MASK if polarity.get(key) else 0)
+                value = self.free(f"reg:{self.alias.get(key, key)}") ^ (MASK if polarity.get(key) else 0)
                 self.registers[name] = key
                 for pin, net in pins.items():
                     if direction(cell, pin) == "output":
@@ -384,13 +385,32 @@ def compare(base, changed, library, seed, spares=(), inverted=()):
     for key in inverted:
         base_polarity[key] = 1
     changed_polarity = polarity_of(changed, library)
-    base_sim = Simulation(base, library, seed).run(base_polarity)
-    changed_sim = Simulation(changed, library, seed).run(changed_polarity)
-    differences = []
     base_flops = {register_key(n)[0]: n for n, (m, p) in base.instances.items() if library[m]["ff"] and n not in spares}
     changed_flops = {register_key(n)[0]: n for n, (m, p) in changed.instances.items() if library[m]["ff"]}
+    base_sim = Simulation(base, library, seed).run(base_polarity)
+    alias = {}
     if set(base_flops) != set(changed_flops):
-        raise ValueError(f"registers differ: {sorted(set(base_flops) ^ set(changed_flops))[:10]}")
+        # Synthesis merges equal registers and keeps either name, so a register that only one side has
+        # is paired with the one of the other side that has its next state and reset value.
+        changed_sim = Simulation(changed, library, seed).run(changed_polarity)
+        only_base = sorted(set(base_flops) - set(changed_flops))
+        for key in sorted(set(changed_flops) - set(base_flops)):
+            name = changed_flops[key]
+            new = flop_next(changed_sim, name) ^ (MASK if changed_polarity[key] else 0)
+            twins = [other for other in only_base
+                     if flop_next(base_sim, base_flops[other]) ^ (MASK if base_polarity[other] else 0) == new
+                     and register_key(base_flops[other])[1] == register_key(name)[1]]
+            if len(twins) != 1:
+                raise ValueError(f"registers differ: {key} has {len(twins)} twins among {only_base[:10]}")
+            alias[key] = twins[0]
+            only_base.remove(twins[0])
+        if only_base:
+            raise ValueError(f"registers differ: {only_base[:10]}")
+        changed_flops = {alias.get(key, key): name for key, name in changed_flops.items()}
+        changed_polarity = {alias.get(key, key): value for key, value in changed_polarity.items()}
+    changed_sim = Simulation(changed, library, seed, alias).run(
+        {key: value for key, value in polarity_of(changed, library).items()})
+    differences = []
     for key in sorted(base_flops):
         old_name, new_name = base_flops[key], changed_flops[key]
         old = flop_next(base_sim, old_name) ^ (MASK if base_polarity[key] else 0)
@@ -408,7 +428,7 @@ def compare(base, changed, library, seed, spares=(), inverted=()):
             differences.append({"output": port})
     for name, (master, pins) in base.instances.items():
         cell = library[master]
-        if cell["ff"] or cell["functions"]:
+        if cell["ff"] or cell["functions"] or cell.get("state"):
             continue
         other = changed.instances.get(name)
         for pin, net in pins.items():
@@ -450,14 +470,21 @@ def read_spares(path):
 
 
 class Patch:
-    def __init__(self, cells, spares, final):
+    def __init__(self, cells, spares, final, tie_fanout):
         self.cells = cells
         self.spares = spares
         self.final = final
+        self.tie_fanout = tie_fanout
         self.taken = set()
         self.lines = []
         self.used = []
         self.new_nets = 0
+        self.held = 0
+        self.tie_loads = {}
+        for name, spare in spares.items():
+            if spare["master"] == "sg13g2_tiehi":
+                for net, loads in spare["outputs"].values():
+                    self.tie_loads[net] = [loads, name]
 
     def spare(self, master, near):
         x, y = self.cells[near]
@@ -477,7 +504,21 @@ class Patch:
         return f"new:eco_cr1_{label}"
 
     def connect(self, instance, pin, net, why):
+        old = self.spares.get(instance, {}).get("inputs", {}).get(pin)
+        if old in self.tie_loads:
+            self.tie_loads[old][0] -= 1
+        if net in self.tie_loads:
+            self.tie_loads[net][0] += 1
         self.lines.append(f"connect {instance} {pin} {net}  # {why}")
+
+    def tie_high(self, near):
+        """The tie-high net of a spare cluster nearest the cell near that has room for one more load."""
+        x, y = self.cells[near]
+        free = [(math.hypot(self.spares[tie]["at"][0] - x, self.spares[tie]["at"][1] - y), net, tie)
+                for net, (loads, tie) in self.tie_loads.items() if loads < self.tie_fanout]
+        if not free:
+            raise ValueError("no tie-high net with room for a load")
+        return min(free)
 
     def gate(self, master, near, inputs, output, why):
         name, distance = self.spare(master, near)
@@ -507,6 +548,7 @@ def main():
     parser.add_argument("--spares", required=True, help="spare listing of the base's final database")
     parser.add_argument("--patch", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--tie-fanout", type=int, required=True, help="most loads on a spare tie net")
     parser.add_argument("--reroute", nargs="*", default=[],
                         help="nets of the base routed again, whose held wires leave a patch net no legal way")
     arguments = parser.parse_args()
@@ -520,16 +562,18 @@ def main():
     # CHANGED REGISTERS
     differences, base_sim, changed_sim = compare(base, changed, library, 1)
     registers = [entry for entry in differences if "register" in entry]
-    others = [entry for entry in differences if "register" not in entry]
+    gates = [entry for entry in differences if "gate" in entry]
+    others = [entry for entry in differences if "register" not in entry and "gate" not in entry]
     for entry in others:
         report.append(f"differs {entry}")
     if others:
-        raise ValueError(f"outputs, macro inputs or clock gates differ: {others[:5]}")
+        raise ValueError(f"outputs or macro inputs differ: {others[:5]}")
     report.append(f"registers changed: {len(registers)}")
+    report.append(f"clock-gate enables changed: {len(gates)}")
 
     # PATCH
     cells, spares = read_spares(arguments.spares)
-    patch = Patch(cells, spares, final)
+    patch = Patch(cells, spares, final, arguments.tie_fanout)
     final_flops = {register_key(n)[0]: n for n, (m, p) in final.instances.items() if library[m]["ff"]}
     final_polarity = polarity_of(final, library)
     final_sim = Simulation(final, library, 1).run(final_polarity)
@@ -613,6 +657,43 @@ def main():
         else:
             raise ValueError(f"{key}: change not of a mapped form")
 
+    # CLOCK-GATE ENABLES
+    # An enable that loses a term: the cell that drives it alone keeps one input at 1 from a spare
+    # cluster's tie-high net, where that gives the changed enable. No spare gate is used.
+    drivers = {}
+    for name, (cell_master, cell_pins) in final.instances.items():
+        for pin, net in cell_pins.items():
+            if direction(library[cell_master], pin) == "output":
+                drivers[net] = name
+    polarity = dict(final_polarity)
+    for key in inverted:
+        polarity[key] = 1
+    for entry in gates:
+        gate, gate_pin = entry["gate"].rsplit("/", 1)
+        target = changed_sim.value_of(changed.instances[gate][1][gate_pin])
+        enable = final.instances[gate][1][gate_pin]
+        driver = drivers.get(enable)
+        if driver is None or len(loads_of(final, library, enable)) != 1:
+            raise ValueError(f"{gate}/{gate_pin}: {enable} is not driven by a cell of its own")
+        driver_master, driver_pins = final.instances[driver]
+        held = None
+        for pin in sorted(driver_pins):
+            if direction(library[driver_master], pin) != "input":
+                continue
+            trial = apply(final, patch.lines + [f"connect {driver} {pin} <1>"], library)
+            if Simulation(trial, library, 1).run(polarity).value_of(enable) == target:
+                held = pin
+                break
+        if held is None:
+            raise ValueError(f"{gate}/{gate_pin}: no input of {driver} held at 1 gives the changed enable")
+        distance, tie_net, tie = patch.tie_high(driver)
+        report.append(f"{gate}/{gate_pin}: {driver_master} {driver}/{held} from {driver_pins[held]} to "
+                      f"{tie_net} ({tie}, {distance:.0f} um)")
+        patch.lines.append(f"# {driver} ({driver_master}), which drives {gate_pin} of {gate} alone: "
+                           f"{held} held at 1 by {tie_net}, {distance:.0f} um away")
+        patch.connect(driver, held, tie_net, f"was {driver_pins[held]}")
+        patch.held += 1
+
     # SELF-CHECK
     # The patch is applied to the base's final netlist and simulated against the changed synthesis.
     patched = apply(final, patch.lines, library)
@@ -630,9 +711,9 @@ def main():
         patch.lines.append(f"# {net}: its held wires left a patch net no legal way in an earlier routing")
         patch.lines.append(f"reroute {net}")
 
-    heading = [f"# CR-1 metal patch, written by flow/scripts/metal_patch.py from {arguments.changed_synth}",
+    heading = [f"# Metal patch of revision A, written by flow/scripts/metal_patch.py from {arguments.changed_synth}",
                f"# and the base's final netlist {arguments.final}; {len(patch.used)} spares, "
-               f"{patch.new_nets} new nets"]
+               f"{patch.new_nets} new nets, {patch.held} pins held by tie nets"]
     Path(arguments.patch).write_text("\n".join(heading + patch.lines) + "\n")
     Path(arguments.report).write_text("\n".join(report) + "\n")
     print("\n".join(report))
