@@ -233,8 +233,9 @@ Level index k of an east cycle is ``tx_symbols[4k+3:4k]``, with the same
 symbol, stream and bit order as the receive port. tx_frame is high with
 tx_valid in cycle 0 of every frame.
 
-After a tx reset, tx_valid stays low until the first frame is built and then
-rises together with tx_frame. From then on frames follow back to back, so
+After a tx reset, tx_valid stays low until the first frame is built, and then
+rises together with tx_frame on the 1,045th rising edge of tx_clk after
+tx_rst_n rises. From then on frames follow back to back, so
 tx_valid is high in every cycle and tx_frame in every 1,362nd. Cell slots
 with nothing queued carry idle cells, whose header bytes are 0x07, 0x00, 0x00
 and their CRC-8, followed by 48 zero bytes. The choice among queues at each
@@ -376,8 +377,8 @@ CELLS_IDLE_RX, the CELLS_IN counters, the frame and codeword-corrected
 counters and the tx counters never raise an interrupt.
 
 Bit 2 sets two to three hclk cycles after a link reset begins. A link reset
-that begins while hresetn is low, or within two hclk cycles after it rises,
-shows in STATUS but does not set bit 2.
+that begins while hresetn is low, or before the first hclk edge after it
+rises, shows in STATUS but does not set bit 2.
 
 Control words in the link domains
 ---------------------------------
@@ -487,7 +488,12 @@ Queue q is tunnel q: V0, V1, V2, E0, E1 and C. A codeword without errors is
 counted in neither codeword counter.
 
 Every cell of a frame handed to the RS decoder is counted exactly once, when
-its header is decided. The first rule that applies, in this order, picks the
+its header is decided. While rx_clk runs, RX_FRAMES counts a frame
+SURVIVOR_DEPTH/2 + 4 rx_clk cycles after the edge that takes its cycle 1361,
+codeword i of it is counted SURVIVOR_DEPTH/2 + 292 + 128i cycles after that
+edge, and its cell headers are decided in order from SURVIVOR_DEPTH/2 + 321 to
+SURVIVOR_DEPTH/2 + 1,314 cycles after it (16, 304 + 128i, and 333 to 1,326
+cycles at the delivered depth of 24). The first rule that applies, in this order, picks the
 counter:
 
 #. it touches a codeword flagged uncorrectable (CELLS_RS_FAIL);

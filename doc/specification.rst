@@ -22,10 +22,12 @@ Symbols
 Every rx_clk cycle with rx_valid carries four soft symbols on rx_symbols, and
 every tx_clk cycle with tx_valid carries four level indices on tx_symbols.
 Symbols 0 and 2 belong to trellis stream A and symbols 1 and 3 to stream B, so
-each stream advances two trellis steps per cycle.
+each stream advances two trellis steps per cycle. Symbols 0 and 1 carry the
+earlier step of streams A and B.
 
 A PAM-16 level index L (0 to 15) carries three bits: the coded input bit x,
-the parity bit z0 and two uncoded bits u1 u0, with ``L = 4u + 2x + z0``. The
+the parity bit z0 and two uncoded bits u1 u0, with ``u = 2u1 + u0`` and
+``L = 4u + 2x + z0``. The
 subset of a level is ``L mod 4``. A soft symbol is an unsigned 8-bit value,
 and the ideal soft value of level L is ``16L + 8``.
 
@@ -74,8 +76,9 @@ Cells
 
 A cell is a 4-byte header and 48 payload bytes. Header byte 0 holds the tunnel
 number in bits 2 to 0. Bits 7 to 3 of byte 0 and bytes 1 and 2 are carried
-unchanged. Byte 3 is a CRC-8 over bytes 0 to 2 with the polynomial
-x^8 + x^2 + x + 1, initial value zero and no final inversion.
+unchanged. Byte 3 is a CRC-8 over bytes 0 to 2, most significant bit first
+and not reflected, with the polynomial x^8 + x^2 + x + 1, initial value zero
+and no final inversion (0xF4 over the ASCII string 123456789).
 
 .. list-table::
    :header-rows: 1
@@ -139,7 +142,9 @@ has four predecessors over the two steps, and the path metric register, four
 13-bit additions, a four-way modulo comparison and the select form one loop
 that no pipelining can cut. The comparison ``less(a, b)`` is true when
 ``(a - b) mod 8192 >= 4096``. The winner is chosen by a fixed tree, so the
-decision is exact and repeatable:
+decision is exact and repeatable. State (a1, a2, a3) has the number
+4a1 + 2a2 + a3, and a state's four predecessors are numbered 0 to 3 in
+ascending order of their numbers.
 
 * the better of predecessors 0 and 1 (ties to 0);
 * the better of predecessors 2 and 3 (ties to 2);
@@ -161,7 +166,9 @@ and 51,714 at 24 (runs flow-05-fence-bm and flow-06-depth24), so the depth is
 24, about five constraint lengths. Every even depth from 24 to 48 decodes the
 testbench's noise case without error in the model.
 
-The decoded steps leave from state 0's survivor. At the end of a frame the
+Each cycle decodes the two steps that drop out of state 0's path when it is cut
+to SURVIVOR_DEPTH steps after the cycle's update, steps n - SURVIVOR_DEPTH - 1
+and n - SURVIVOR_DEPTH when step n is the newest. At the end of a frame the
 trellis is in state 0, and the last SURVIVOR_DEPTH steps are flushed from
 state 0's survivor two per cycle without waiting for rx_valid, so a gap in the
 input never holds a decoded frame back.
@@ -266,6 +273,10 @@ preference:
    queue served last;
 #. a complete Ethernet cell, round robin over E0 and E1;
 #. an idle cell (tunnel 7, zero payload).
+
+The scheduler decides a frame's slots in order, slots 0 to 2 up to 1,790
+tx_clk cycles and slots 3 to 37 between 1,370 and 110 cycles before the frame
+starts east.
 
 A queue can lose its cell between the choice and the first read, when the
 flush after an rx reset begins. The first read then goes to the choice made
