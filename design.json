@@ -58,7 +58,8 @@
       "+test=h_reset",
       "+test=ahb",
       "+test=backchannel",
-      "+test=handover +seed=1"
+      "+test=handover +seed=1",
+      "+test=link_reset"
     ]
   },
   "spec": "doc/specification.rst",

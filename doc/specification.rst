@@ -400,7 +400,10 @@ in the link clock. The sender lowers req_n together with a newly held word,
 raises it again when it sees the acknowledge, and keeps it high for
 GUARD = 4 hclk cycles before it lowers it with the next word. Each side sees
 the other's level through a two-stage synchronizer (kr_sync2), and the
-receiver takes the word in the cycle after it sees req_n low. A link domain
+receiver takes the word in the cycle after it sees req_n low. The held word
+has no reset, and its clock gate opens only to load a new word, so the word
+stays whole through a reset of either side, also when the receiver takes it
+then. The counter snapshots cross the same way. A link domain
 in reset holds its acknowledge high and uses the reset value of CTRL
 (0x13F, change CR-1).
 
