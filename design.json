@@ -57,7 +57,6 @@
       "+test=tx_reset",
       "+test=h_reset",
       "+test=ahb",
-      "+test=backchannel",
       "+test=handover +seed=1",
       "+test=link_reset"
     ]

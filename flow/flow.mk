@@ -37,8 +37,10 @@ define flow_openroad
 	  > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 endef
 
-$(FLOW_DIR)/stamps/synth.hash: $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/abc.script flow/scripts/sort_rtlil.py FORCE
-	$(call flow_stamp,$(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/abc.script flow/scripts/sort_rtlil.py,KIT_% SRAM_% SYNTH_% SURVIVOR_DEPTH TOP)
+# Synthesis reads the top and the file list from the design file, and both are in the hash as TOP and
+# RTL_FILES, so a change of the bench's runs there does not rebuild the layout.
+$(FLOW_DIR)/stamps/synth.hash: $(RTL_FILES) flow/synth.tcl flow/abc.script flow/scripts/sort_rtlil.py FORCE
+	$(call flow_stamp,$(RTL_FILES) flow/synth.tcl flow/abc.script flow/scripts/sort_rtlil.py,KIT_% SRAM_% SYNTH_% SURVIVOR_DEPTH TOP)
 
 $(FLOW_DIR)/stamps/floorplan.hash: $(FLOW_DIR)/stamps/synth.hash flow/scripts/floorplan.tcl $(FLOW_SCRIPTS) $(SRAM_LEF_FLOW) FORCE
 	$(call flow_stamp,$< flow/scripts/floorplan.tcl $(FLOW_SCRIPTS) $(SRAM_LEF_FLOW),KIT_% SRAM_% FLOORPLAN_% PLACE_PADDING)

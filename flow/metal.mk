@@ -26,8 +26,8 @@ define metal_step
 endef
 
 # STAMPS
-$(METAL_DIR)/stamps/synth.hash: $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/abc.script flow/scripts/sort_rtlil.py FORCE
-	$(call flow_stamp,$(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/abc.script flow/scripts/sort_rtlil.py,KIT_% SRAM_% SYNTH_% SURVIVOR_DEPTH TOP)
+$(METAL_DIR)/stamps/synth.hash: $(RTL_FILES) flow/synth.tcl flow/abc.script flow/scripts/sort_rtlil.py FORCE
+	$(call flow_stamp,$(RTL_FILES) flow/synth.tcl flow/abc.script flow/scripts/sort_rtlil.py,KIT_% SRAM_% SYNTH_% SURVIVOR_DEPTH TOP)
 
 $(METAL_DIR)/stamps/patch.hash: $(METAL_DIR)/stamps/synth.hash $(FLOW_DIR)/final.gds flow/scripts/metal_patch.py flow/scripts/spare_listing.py $(METAL_PATCH_FILE) FORCE
 	$(call flow_stamp,$(METAL_DIR)/stamps/synth.hash $(FLOW_DIR)/final.def flow/scripts/metal_patch.py flow/scripts/spare_listing.py $(METAL_PATCH_FILE),KIT_LIB_SLOW SRAM_% METAL_REROUTE SPARE_TIE_FANOUT)

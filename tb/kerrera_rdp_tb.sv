@@ -350,8 +350,8 @@ module kerrera_rdp_tb;
   int rx_line_now = -1;
   bit west_playing = 1'b0;
   bit west_done = 1'b0;
-  int rx_assert_line [8];
-  int rx_release_line [8];
+  int rx_assert_line [16];
+  int rx_release_line [16];
   int rx_reset_count = 0;
   int rx_reset_next = 0;
 
@@ -2080,6 +2080,106 @@ module kerrera_rdp_tb;
              ctrl_marks, tx_events, rx_reset_marks, bound_checks, status_checks);
   endtask
 
+  // LINK RESET RUN
+  localparam int LINK_ROUNDS = 11;
+  localparam int RX_RESET_LINE = 960;              // lines into the frame, first round
+  localparam int RX_RESET_STEP = 2;                // rx_clk cycles per round
+  localparam int TX_RESET_LINE = 400;
+  localparam int TX_RESET_STEP = 2;                // tx_clk cycles per round
+  localparam int TX_RESET_CYCLES = 340;            // about 170 hclk cycles
+  localparam int IN_RESET_DELAY = 20;              // hclk cycles from the pin to the first read
+
+  logic [31:0] read_before_reset [RX_COUNTERS+TX_COUNTERS];
+  int link_resets [2] = '{0, 0};
+  int link_resets_counted [2] = '{0, 0};          // frame counter above 0 before the reset
+  int link_resets_missed [2] = '{0, 0};
+  int link_reads = 0;
+
+  function automatic int first_counter(bit on_tx);
+    return on_tx ? RX_COUNTERS : 0;
+  endfunction
+
+  function automatic int end_counter(bit on_tx);
+    return on_tx ? RX_COUNTERS + TX_COUNTERS : RX_COUNTERS;
+  endfunction
+
+  task automatic read_before_link_reset(bit on_tx);
+    for (int n = first_counter(on_tx); n < end_counter(on_tx); n++)
+      read_counter(n, read_before_reset[n]);
+  endtask
+
+  // A domain in reset shows the last snapshots taken before it, and counters only count up, so no
+  // read in the reset may fall below the read just before it.
+  task automatic compare_in_link_reset(bit on_tx);
+    logic [31:0] value;
+    real start;
+    int misses;
+    string side;
+    side = on_tx ? "tx" : "rx";
+    start = $realtime;
+    misses = 0;
+
+    repeat (IN_RESET_DELAY) @(posedge hclk);
+    for (int n = first_counter(on_tx); n < end_counter(on_tx); n++) begin
+      read_counter(n, value);
+      link_reads++;
+      if (value < read_before_reset[n]) begin
+        fail($sformatf("link_reset: %s reads %0d in the %s reset from %0.1f ns, %0d before it",
+                       counter_name(n), value, side, start, read_before_reset[n]));
+        misses++;
+      end
+    end
+    if ((on_tx ? tx_rst_n : rx_rst_n) !== 1'b0)
+      fail($sformatf("bench: the %s reset ended before its counters were read", side));
+    link_resets[on_tx]++;
+    if (read_before_reset[on_tx ? TX_FRAMES : RX_FRAMES] != 0)
+      link_resets_counted[on_tx]++;
+    if (misses > 0)
+      link_resets_missed[on_tx]++;
+  endtask
+
+  // Each round holds an rx reset late in an odd frame, so the frame before it has been counted, and
+  // then a tx reset early in the next frame. The hand-over cannot be seen at the ports, but the
+  // snapshot loop restarts at each release. So every reset ends at a fixed line, and its start moves
+  // away from the last release of its domain by less than a hand-over in each round.
+  task automatic run_link_reset();
+    bring_up();
+    for (int r = 0; r < LINK_ROUNDS; r++)
+      schedule_rx_reset(2 * r + 1, RX_RESET_LINE + RX_RESET_STEP * r);
+    play();
+
+    // A counter read takes three hclk cycles, or six lines
+    for (int r = 0; r < LINK_ROUNDS; r++) begin
+      wait_line(case_frame_line[2 * r + 1] + RX_RESET_LINE + RX_RESET_STEP * r - 180);
+      read_before_link_reset(1'b0);
+      wait (rx_rst_n == 1'b0);
+      compare_in_link_reset(1'b0);
+
+      wait_line(case_frame_line[2 * r + 2] + TX_RESET_LINE - 60);
+      read_before_link_reset(1'b1);
+      wait_line(case_frame_line[2 * r + 2] + TX_RESET_LINE);
+      repeat (TX_RESET_STEP * r) @(posedge tx_clk);
+      fork
+        pulse_tx_reset(TX_RESET_CYCLES - TX_RESET_STEP * r);
+        begin
+          wait (tx_rst_n == 1'b0);
+          compare_in_link_reset(1'b1);
+        end
+      join
+    end
+
+    wait (west_done);
+    drain();
+
+    // The read bound lets a shadow lag, so a frame counter may still read 0 before some resets
+    for (int side = 0; side < 2; side++)
+      if (link_resets_counted[side] == 0)
+        fail($sformatf("bench: no %s reset began with its frame counter above 0", side ? "tx" : "rx"));
+    $display("link_reset: %0d rx and %0d tx resets (%0d and %0d after a counted frame), %0d reads compared, %0d rx and %0d tx resets with a read below the one before",
+             link_resets[0], link_resets[1], link_resets_counted[0], link_resets_counted[1], link_reads,
+             link_resets_missed[0], link_resets_missed[1]);
+  endtask
+
   // MAIN
   real watchdog_ns = 0.0;
 
@@ -2133,8 +2233,8 @@ module kerrera_rdp_tb;
       "tx_reset": begin case_name = "workload"; ppm = -200.0; strict = 1'b0; end
       "h_reset": begin case_name = "workload"; ppm = 200.0; strict = 1'b0; end
       "ahb": begin case_name = "cells"; ppm = 50.0; end
-      "backchannel": begin case_name = "cells"; ppm = -200.0; end
       "handover": begin case_name = "workload"; ppm = 400.0; h_ppm = -400.0; strict = 1'b0; end
+      "link_reset": begin case_name = "workload"; ppm = 0.0; h_ppm = 400.0; strict = 1'b0; end
       default: fail({"unknown test ", test_name});
     endcase
     tx_period = rx_period * (1.0 + ppm * 1.0e-6);
@@ -2162,13 +2262,18 @@ module kerrera_rdp_tb;
       "tx_reset": run_tx_reset();
       "h_reset": run_h_reset();
       "ahb": run_ahb();
-      "backchannel": run_backchannel();
       "handover": run_handover();
+      "link_reset": run_link_reset();
       default: ;
     endcase
 
-    if (test_name != "backchannel")
-      judge_cells();
+    judge_cells();
+
+    // The back-channel's short tx resets come after the tx reset run's cells are judged, since
+    // they cut cells on the way east
+    if (test_name == "tx_reset")
+      run_backchannel();
+
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
