@@ -1,5 +1,5 @@
 # Metal patch of revision A, written by flow/scripts/metal_patch.py from build/metal/1_synth.v
-# and the base's final netlist build/flow/final.v; 6 spares, 6 new nets, 4 pins held by tie nets
+# and the base's final netlist build/flow/final.v; 10 spares, 6 new nets, 4 pins held by tie nets
 # spare_116_inv_1 (sg13g2_inv_1, 49 um from u_ahb_regs.ctrl[6]$_DFF_PN0_): D of u_ahb_regs.ctrl[6], inverted
 connect spare_116_inv_1 A u_ahb_regs.ctrl_next[6]  # input
 connect spare_116_inv_1 Y new:eco_cr1_ctrl_6_d  # output
@@ -27,13 +27,13 @@ connect spare_082_inv_1 A tx_ctrl[8]  # input
 connect spare_082_inv_1 Y new:eco_cr1_tx_ctrl_word_6_q  # output
 connect _26995_ A0 new:eco_cr1_tx_ctrl_word_6_q  # functional load of u_ahb_regs.tx_ctrl_word[6]
 connect u_scheduler.hold$_DFF_PN0_ D new:eco_cr1_tx_ctrl_word_6_q  # functional load of u_ahb_regs.tx_ctrl_word[6]
-# _25802_ (sg13g2_nand2_1), which drives GATE of u_ahb_regs.u_rx_counters.u_send.u_data_gate.u_cell alone: B held at 1 by spare_071_tie_2, 192 um away
+# spare_071_tiehi_2 (sg13g2_tiehi, 192 um from _25802_): holds B of _25802_ (sg13g2_nand2_1) at 1, which drives GATE of u_ahb_regs.u_rx_counters.u_send.u_data_gate.u_cell alone
 connect _25802_ B spare_071_tie_2  # was net9070
-# _25790_ (sg13g2_o21ai_1), which drives GATE of u_ahb_regs.u_rx_ctrl_send.u_data_gate.u_cell alone: B1 held at 1 by spare_082_tie_1, 49 um away
+# spare_082_tiehi_1 (sg13g2_tiehi, 49 um from _25790_): holds B1 of _25790_ (sg13g2_o21ai_1) at 1, which drives GATE of u_ahb_regs.u_rx_ctrl_send.u_data_gate.u_cell alone
 connect _25790_ B1 spare_082_tie_1  # was net12700
-# _25873_ (sg13g2_nand2_1), which drives GATE of u_ahb_regs.u_tx_counters.u_send.u_data_gate.u_cell alone: B held at 1 by spare_116_tie_1, 72 um away
+# spare_116_tiehi_1 (sg13g2_tiehi, 72 um from _25873_): holds B of _25873_ (sg13g2_nand2_1) at 1, which drives GATE of u_ahb_regs.u_tx_counters.u_send.u_data_gate.u_cell alone
 connect _25873_ B spare_116_tie_1  # was net9279
-# _25794_ (sg13g2_o21ai_1), which drives GATE of u_ahb_regs.u_tx_ctrl_send.u_data_gate.u_cell alone: B1 held at 1 by spare_081_tie_2, 54 um away
+# spare_081_tiehi_2 (sg13g2_tiehi, 54 um from _25794_): holds B1 of _25794_ (sg13g2_o21ai_1) at 1, which drives GATE of u_ahb_regs.u_tx_ctrl_send.u_data_gate.u_cell alone
 connect _25794_ B1 spare_081_tie_2  # was net12689
 # u_ahb_regs.u_tx_counters.count[185]: its held wires left a patch net no legal way in an earlier routing
 reroute u_ahb_regs.u_tx_counters.count[185]

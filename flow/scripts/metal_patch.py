@@ -689,8 +689,9 @@ def main():
         distance, tie_net, tie = patch.tie_high(driver)
         report.append(f"{gate}/{gate_pin}: {driver_master} {driver}/{held} from {driver_pins[held]} to "
                       f"{tie_net} ({tie}, {distance:.0f} um)")
-        patch.lines.append(f"# {driver} ({driver_master}), which drives {gate_pin} of {gate} alone: "
-                           f"{held} held at 1 by {tie_net}, {distance:.0f} um away")
+        patch.lines.append(f"# {tie} (sg13g2_tiehi, {distance:.0f} um from {driver}): holds {held} of {driver} "
+                           f"({driver_master}) at 1, which drives {gate_pin} of {gate} alone")
+        patch.used.append((tie, "sg13g2_tiehi", distance, driver))
         patch.connect(driver, held, tie_net, f"was {driver_pins[held]}")
         patch.held += 1
 
