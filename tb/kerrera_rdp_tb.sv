@@ -381,6 +381,10 @@ module kerrera_rdp_tb;
 
   // The release sits two lines ahead of the next strobe, so the strobe meets the third rx_clk edge.
   function automatic void schedule_rx_reset(int frame, int offset);
+    if (rx_reset_count == $size(rx_assert_line)) begin
+      fail("bench: more rx resets scheduled than the table holds");
+      return;
+    end
     rx_assert_line[rx_reset_count] = case_frame_line[frame] + offset;
     rx_release_line[rx_reset_count] = case_frame_line[frame+1] - 2;
     rx_reset_count++;
