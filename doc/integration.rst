@@ -13,34 +13,40 @@ floorplan was sized is given in the Kerrera-RDP specification, section
 Floorplan.
 
 Two revisions ship, and either fits the same place in the chip. Revision A is
-the base layout with change CR-1 made in metal alone on its spare cells.
+the base layout with change CR-1 and the mend of the register crossings'
+held words made in metal alone on its spare cells.
 Revision B, the grade-1 stepping, is an ECO on revision A's routed layout for
 tighter hold and transition limits. It keeps revision A's
 outline, pins, clock trees, flops and SRAMs, so everything below holds for
 both unless the section on revisions says otherwise.
 
-Revision A's layout comes from the make of release 1.2 at commit 9bcf3ea
-(record release-1.2). Its base is run route-15, and change CR-1 was made on
-it in metal in run metal-07. Route-15's DEF equals route-14's byte for byte.
-Route-14 differs from route-13, the base of the first make of release 1.2 at
-commit 62b5980, because since commit e93e6ae the flow reads copies of the
-SRAM LEFs that carry the macros' own metal behind each input pin, for the
-antenna checker (records antenna-strict and route-14). The first make's
-layouts (route-13, metal-05 and revb-15) are superseded. The sections Spare
-cells and Revisions give the figures of route-15 and metal-07. Route-15's
+Revision A's layout comes from the third make of release 1.2 (record
+release-1.2), which built the base at commit 7a72de4 and everything after it
+at commit cde23d2. Its base is run route-18, and change CR-1 and the
+held-word mend were made on it in metal in run metal-09. Route-18's final
+DEF and netlist equal those of route-17, a trial base of the same inputs,
+byte for byte (record metal-08), and its flow report equals route-15's.
+Route-15 and route-14 differ from route-13, the base of the first make of
+release 1.2 at commit 62b5980, because since commit e93e6ae the flow reads
+copies of the SRAM LEFs that carry the macros' own metal behind each input
+pin, for the antenna checker (records antenna-strict and route-14). The
+first make's layouts (route-13, metal-05 and revb-15) are superseded, and so
+are those of the make at commit 9bcf3ea (route-15, metal-07 and revb-18),
+which have the crossing fault that the mend removes. The sections Spare
+cells and Revisions give the figures of route-18 and metal-09. Route-15's
 DEF has the same die, pins, SRAM places and supply wiring as route-13's and
 route-10's.
 
 The same make gives the other figures of revision A. The ports' timing
 tables, the mean clock arrivals and the views' read-back figures come from
-run views-a on metal-07, the clock skew from metal-07's final clock-pin
-listing, and the static drop and power from its sign-off run signoff-22.
-Revision B's figures come from run revb-18 (section Revisions), from its
-sign-off run signoff-23 and from run views-b on it.
+run views-a on metal-09, the clock skew from metal-09's final clock-pin
+listing, and the static drop and power from its sign-off run signoff-24.
+Revision B's figures come from run revb-20 (section Revisions), from its
+sign-off run signoff-25 and from run views-b on it.
 
 The outline, pins, first cells, supply straps and back-channel wire were
 measured by flow/scripts/integration_figures.py, the script of ``make
-integration-figures``, on metal-07's and revb-18's final databases in the
+integration-figures``, on metal-09's and revb-20's final databases in the
 same build. Except for the back-channel wire, it gives the same figures as
 on route-08 and revb-08 (release 1.0), which the tables below name. Release
 1.1's runs appear only beside release 1.2's, for comparison, and are named
@@ -150,7 +156,7 @@ last at the north end. The third north group holds the scan inputs and the
 section Register port).
 
 Each pin meets exactly one cell inside the block, except the unread inputs
-and hclk. The table counts them in metal-07 and revb-18, which agree. In
+and hclk. The table counts them in metal-09 and revb-20, which agree. In
 release 1.0 and 1.1 (route-08, route-10) scan_en met two sg13g2_buf_4, and
 352 pins met one.
 
@@ -220,8 +226,9 @@ database into signoff/kerrera_rdp.power.toml, and ``make signoff`` stops when
 the file that it writes differs from the committed one.
 
 On route-03, route-04, revb-04, route-07, revb-07, route-08, revb-08,
-route-10, revb-10, route-13, revb-15, route-15 and revb-18 the script gives
-exactly the committed file, 231 VDD and 220 VSS feed points.
+route-10, revb-10, route-13, revb-15, route-15, revb-18, route-18 and
+revb-20 the script gives exactly the committed file, 231 VDD and 220 VSS
+feed points.
 
 A chip grid with another pitch or offset gives other feed points. Its
 values then go into power_sources.py, and the drop below must be measured
@@ -252,19 +259,19 @@ committed power file.
    * - Static drop, typical corner, workload, revision A
      - 0.1795% (2.15 mV)
      - 0.22425% (2.69 mV)
-     - signoff-22 (metal-07)
+     - signoff-24 (metal-09)
    * - Power, typical corner, workload, revision A
      - 97.43 mW
      -
-     - signoff-22 (metal-07)
+     - signoff-24 (metal-09)
    * - Static drop, typical corner, workload, revision B
      - 0.17983% (2.16 mV)
      - 0.224% (2.69 mV)
-     - signoff-23 (revb-18)
+     - signoff-25 (revb-20)
    * - Power, typical corner, workload, revision B
      - 97.75 mW
      -
-     - signoff-23 (revb-18)
+     - signoff-25 (revb-20)
 
 Clocks
 ------
@@ -284,8 +291,8 @@ The mean arrival is the mean clock latency from the pin to our registers
 pin, extracted parasitics and the 5% derates. The hand-off SDCs carry these
 values. The Liberty models see the bare pin without the driving cell, which
 gives the smaller figure in brackets. The table gives run views-a on
-metal-07 (its arrivals files and hand-off SDCs). Revision A's sign-off run
-signoff-22 measured the same mean arrivals.
+metal-09 (its arrivals files and hand-off SDCs). Revision A's sign-off run
+signoff-24 measured the same mean arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -321,10 +328,10 @@ corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
 -40 C, with the SRAMs' fast view at -55 C).
 
 The project's skew check (flow/checks/clock_skew.py) on the final clock-pin
-listing of metal-07 reads the spread of register and SRAM clock arrivals
+listing of metal-09 reads the spread of register and SRAM clock arrivals
 below. Every clock is within the 0.6 ns at both corners, and every SRAM
-clock arrives before the register mean, as planned. On route-15 the check
-gives the same figures, although the two listings differ at 1,731 of their
+clock arrives before the register mean, as planned. On route-18 the check
+gives the same figures, although the two listings differ at 1,835 of their
 7,754 clock pins, by at most 1.6 ps. On route-03, without the SRAM clock
 stage, routing had left five tx_clk SRAMs before the earliest register and
 the tx_clk spread at 0.693 ns (record route-04).
@@ -333,7 +340,7 @@ the tx_clk spread at 0.693 ns (record route-04).
    :header-rows: 1
    :widths: 16 14 22 16 16 16
 
-   * - Clock (metal-07)
+   * - Clock (metal-09)
      - Registers
      - Arrival, slow
      - Skew, slow
@@ -415,14 +422,14 @@ The tables below give the block's own side of each port group as the Liberty
 models state it, against the clock pin, for func mode and for shift mode.
 Setup and hold are the worst over the group's pins, and clock to output is
 the latest and the earliest. They are taken from the harness figures of
-views-a on metal-07 (release 1.2's make) by flow/scripts/views_port_table.py.
+views-a on metal-09 (release 1.2's third make) by flow/scripts/views_port_table.py.
 The models are within 2.1 ps of the flat timing in both modes.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 14 14 14
 
-   * - Ports, func (views-a on metal-07)
+   * - Ports, func (views-a on metal-09)
      - Figure
      - Slow
      - Typical
@@ -462,7 +469,7 @@ The models are within 2.1 ps of the flat timing in both modes.
    :header-rows: 1
    :widths: 34 22 14 14 14
 
-   * - Ports, shift (views-a on metal-07)
+   * - Ports, shift (views-a on metal-09)
      - Figure
      - Slow
      - Typical
@@ -494,7 +501,7 @@ The models are within 2.1 ps of the flat timing in both modes.
      - 1.497 to 2.003 ns
    * - scan_out, chain 7 (hclk)
      - clock to output
-     - 1.849 to 1.936 ns
+     - 1.850 to 1.937 ns
      - 1.176 to 1.229 ns
      - 0.799 to 0.833 ns
 
@@ -617,7 +624,7 @@ Spare cells
 -----------
 
 The base layers carry spare cells, so that a late change can be made in
-metal alone (change CR-1 is the first, section Revisions). They stand in
+metal alone (change CR-1 and the held-word mend, section Revisions). They stand in
 clusters of two abutting rows, placed and fixed before global placement, so
 that the logic is placed around them. flow/scripts/spares.tcl places them
 from the settings in flow/config.mk, section SPARE CELLS.
@@ -640,9 +647,9 @@ from the settings in flow/config.mk, section SPARE CELLS.
   placement repair, the flow's ECO rounds and revision B's ECO neither use,
   resize nor move them.
 
-Run route-15 placed 125 clusters (120 on the grid and 5 for coverage), 37
+Run route-18 placed 125 clusters (120 on the grid and 5 for coverage), 37
 of them with flops. They hold 1,898 spare cells of 20,860 um2, which is
-1.76% of route-15's 1,182,668 um2 of standard cells: 1,250 gates, 74 flops,
+1.76% of route-18's 1,182,668 um2 of standard cells: 1,250 gates, 74 flops,
 125 diodes and 449 tie cells (125 tiehi, 324 tielo). The own check
 flow/checks/spare_cells.py measures every kind's reach from every standard
 cell on the final database, and checks the ties, the open outputs and the
@@ -652,7 +659,7 @@ flops' inputs.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (route-15)
+   * - Figure (route-18)
      - Value
      - Limit
    * - Clusters, with flops
@@ -680,13 +687,14 @@ flops' inputs.
      - 74 of 74
      -
 
-Change CR-1 uses six of them in revision A (run metal-07, section
-Revisions). In metal-07 the other 1,892 stay unused, each input on a tie
+Revision A uses ten of them (run metal-09, section Revisions): six gates
+for change CR-1 and four tie-high cells for the held-word mend. In metal-09
+the other 1,888 stay unused, each input on a tie
 cell of its cluster, and the outputs of the 1,318 unused gates and flops
 are open. Because global_connect skips dont_touch cells,
 flow/scripts/spares.tcl joins the spares' supply pins to VDD and VSS when it
-places them. In route-15 no supply pin was left for the metal ECO of
-metal-07 to join.
+places them. In route-18 no supply pin was left for the metal ECO of
+metal-09 to join.
 
 Back-channel bus
 ----------------
@@ -701,7 +709,7 @@ the tx domain is in reset.
 The bus crosses the block in the tx channel, between the middle and north
 SRAM strips, and its east-west wires share Metal5 with the grid's straps.
 
-In metal-07, as in route-10 and route-08, both register stages are placed
+In metal-09, as in route-10 and route-08, both register stages are placed
 at the west end of the tx channel (x = 471 to 1,056 um), so the east port
 segment is the long one. Segment lengths are summed over the 130 bits and
 their buffers. Every net of the three segments has a load. In route-08 nine
@@ -712,7 +720,7 @@ stitch stage now removes.
    :header-rows: 1
    :widths: 34 16 16 16 18
 
-   * - Segment (metal-07)
+   * - Segment (metal-09)
      - Nets
      - Wire
      - On Metal5
@@ -733,11 +741,11 @@ stitch stage now removes.
      - 70%
      - 24%
 
-In revb-18 the first segment also has 451 nets, with 336.2 mm of wire.
+In revb-20 the first segment also has 451 nets, with 336.2 mm of wire.
 The second has one more net (140), from a buffer that the ECO added, and 6%
-of its wire on Metal5 and 51% on Metal3. On the bc_out nets the ECO added 82
-buffers and 62 delay cells, so the third segment has 419 nets and 101.1 mm
-of wire, 60% on Metal5 and 33% on Metal3. In release 1.1 the three
+of its wire on Metal5 and 51% on Metal3. On the bc_out nets the ECO added
+141 buffers and delay cells, so the third segment has 416 nets and 101.1 mm
+of wire, 59% on Metal5 and 34% on Metal3. In release 1.1 the three
 segments of route-10 had 448, 136 and 270 nets and 334.8, 8.6 and
 100.0 mm of wire.
 
@@ -809,50 +817,51 @@ kerrera_rdp.pg.v may add to kerrera_rdp.v, and VDD and VSS the only nets.
 among them a netlist with one instance's VDD on VSS and one with a VDD pin
 left open.
 
-Runs views-a on metal-07 and views-b on revb-18 were made together by
-``make -j4 views`` in the clone of commit 9bcf3ea that built both layouts, once
-that clone's ``make signoff`` had ended (358 s for both). views-a gave the
-results below. The finish stage renames the ECO rounds' clock-trim
-buffers and their nets, whose names began with a digit, before the
-netlists are written.
+Runs views-a on metal-09 and views-b on revb-20 were made by ``make
+views-a`` and ``make views-b`` at commit cde23d2 in the build folder of both
+layouts, while that folder's ``make signoff`` was still running the sign-off
+runs, and no stage of either layout ran again (views-a 19:05 to 19:17,
+views-b 19:38 to 19:51). views-a gave the results below. The finish stage
+renames the ECO rounds' clock-trim buffers and their nets, whose names began
+with a digit, before the netlists are written.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 18 52
 
-   * - Step (views-a on metal-07)
+   * - Step (views-a on metal-09)
      - Time
      - Result
    * - abstract and netlists
-     - 9.1 s
+     - 10.1 s
      - written, 73,269 instances in the logical netlist
    * - Liberty models and arrivals
-     - 53 to 62 s each
+     - 51 to 66 s each
      - func and shift at slow, typical and fast, each in a session of
        its own
    * - GDS
-     - 3.3 s
+     - 3.1 s
      - top cell kerrera_rdp, 423 signal and 2 supply pins, 0 problems
    * - abstract and model in the harness
-     - 0.5 to 0.6 s a model
+     - 0.4 to 0.6 s a model
      - linked as one instance, 423 signal pins agree, 780 figures
    * - logical netlist under the harness
-     - 2.6 s
+     - 2.5 s
      - 73,269 instances of 54 cells linked, no physical cell
    * - physical netlist (pg.v)
-     - 40.6 s
+     - 40.5 s
      - 248,184 instances of 59 cells read by Yosys, 496,379 supply pins
        on VDD or VSS, 0 problems; 73,269 logical instances and 72,456
        nets as in the logical netlist
    * - SPEF annotation and flat timing
-     - 28 to 32 s each
+     - 24 to 32 s each
      - every net with a load annotated at each corner in both modes
    * - Liberty against flat timing
      -
      - 201 input and 189 output arcs at each corner, largest difference
        2.1 ps in func and 2.0 ps in shift against the tolerance of 5 ps
    * - hand-off SDCs
-     - 19 to 25 s each
+     - 20 to 27 s each
      - read back for func and shift at each corner, mean arrivals as
        written (rx_clk 3.013, tx_clk 2.937, hclk 1.227 ns at slow), worst
        func slack +0.042 ns setup and +0.101 ns hold at slow, +0.051 ns
@@ -887,31 +896,42 @@ the latest and earliest latency of each clock tree. Its limits are these:
 Revisions
 ---------
 
-Revision A is the base layout of run route-15, built with release 1.1's
-register values, with change CR-1 (interface document, section Changes) made
-on six of its spare cells in metal alone (run metal-07, ``make metal-gds``).
-flow/scripts/metal_patch.py compares the base's synthesis with that of the
-changed RTL, finds the three registers that change, and maps the change onto
-the nearest spares: an inverter before D and one after Q of CTRL's TX_HOLD
-flop (spare_116_inv_1, spare_117_inv_1) and of the tx copy's
-(spare_081_inv_1, spare_082_inv_1), which then store the inverse and reset
-to 1, and an a21oi_1 with an inverter (spare_123_a21oi_1, spare_123_inv_1)
-that add the ID read to hrdata[0]. The patch written in metal-07 equals
-eco/cr1.patch, which lists each spare, its function and the pins that move.
+Revision A is the base layout of run route-18, built with release 1.1's
+register values and register crossings, with change CR-1 (interface document,
+section Changes) and the held-word mend made in metal alone (run metal-09,
+``make metal-gds``). flow/scripts/metal_patch.py compares the base's
+synthesis with that of the changed RTL and maps each difference onto the
+nearest spares.
 
-In metal-07 no cell was added, removed, resized or moved, and only the
-patch's 21 nets were routed again, on Metal1 to Metal4 and Via1 to Via3. One
-of them, the register output u_ahb_regs.ctrl[6], lost its three shapes on
-Via4 and Metal5, because its two functional loads move to the output of
+* CR-1 changes three registers. An inverter goes before D and one after Q of
+  CTRL's TX_HOLD flop (spare_116_inv_1, spare_117_inv_1) and of the tx
+  copy's (spare_081_inv_1, spare_082_inv_1), which then store the inverse
+  and reset to 1, and an a21oi_1 with an inverter (spare_123_a21oi_1,
+  spare_123_inv_1) adds the ID read to hrdata[0].
+* The mend changes the enable of the held word's clock gate in each of the
+  four crossings, which loses its reset term. The cell that drives the
+  enable alone (a nand2_1 in the counter senders, an o21ai_1 in the CTRL
+  senders) gets its reset input from a spare tie-high net instead
+  (spare_071_tiehi_2, spare_082_tiehi_1, spare_116_tiehi_1 and
+  spare_081_tiehi_2, 49 to 192 um away), so that the gate opens on a load
+  alone. Each of those tie nets keeps at most 8 loads.
+
+The patch written in metal-09 equals eco/metal.patch, which lists each
+spare, its function and the pins that move.
+
+In metal-09 no cell was added, removed, resized or moved, and only the
+patch's 26 nets were routed again, on Metal1 to Metal4 and Via1 to Via3. One
+of them, the register output u_ahb_regs.ctrl[6], lost its shapes on Via4 and
+Metal5, because its two functional loads move to the output of
 spare_117_inv_1. Nothing was added on Via4 or above, and TopMetal1 is the
 base's. The metal ECO's final check found no DRC or antenna violation in the
 patch area or on the patch nets. The spare, unloaded-cell, scan shift,
-four-state reset and strict antenna checks of metal-07 pass.
+four-state reset and strict antenna checks of metal-09 pass.
 
 Revision A's database is read again from LEF and DEF, and it then lacks what
 only the base's database held. The metal ECO therefore gives 28 master pins
 the base's CLOCK pin type back and copies the base's five global_connect
-supply rules (metal-07). Without the pin types revision B's ECO froze no
+supply rules (metal-09). Without the pin types revision B's ECO froze no
 register (run revb-13), and without the supply rules it left its new cells
 and fill off VDD and VSS (run revb-14). Software tells the two layouts apart
 by ID[7:0] (section Bring-up).
@@ -963,33 +983,34 @@ models, SPEFs and netlists differ from revision A's in the added delay cells
 and buffers. Its port figures and mean clock arrivals must be taken from its
 own views, since a repaired net near a port or a clock pin can move them.
 
-Revision B of release 1.2's make was built from metal-07 in run revb-18, in
-two repair rounds, each on the extraction of the layout before it. Its ECO
-added 541 buffers (sg13g2_buf_4), 106 delay cells (sg13g2_dlygate4sd3_1) and
-65 antenna diodes and resized none (712 changes), moved no other cell, and
-left every register, SRAM and clock cell as it was. Each net with a pin over
-0.75 ns at a round's start got a buffer beside its driver, so that the nets
-rerouted beside it could not take it over 1.0 ns. The buffer takes at most
-seven loads. On a net of eight the load nearest the driver stays on it, so
-that both nets keep room for an antenna diode within the fanout limit
-(record revb-17). Its sign-off run signoff-23 gives setup +0.182 ns and hold
-+0.018 ns at the fast corner with 0.06 ns of uncertainty, and no pin over
-its transition limit. The pin nearest its limit is an SRAM input at
-0.488 ns of its own 0.595 ns. Its own checks give hold buffers 1.28%,
-utilization 52.76% and skew 0.483, 0.574 and 0.368 ns (rx_clk, tx_clk,
-hclk). Release 1.1's revision B was revb-10, on route-10 (635 changes,
-setup +0.091 ns, hold +0.028 ns in signoff-14).
+Revision B of release 1.2's third make was built from metal-09 in run
+revb-20, in two repair rounds, each on the extraction of the layout before
+it. Its ECO added 540 buffers (sg13g2_buf_4), 104 delay cells
+(sg13g2_dlygate4sd3_1) and 63 antenna diodes and resized none (707 changes),
+moved no other cell, and left every register, SRAM and clock cell as it was.
+Each net with a pin over 0.75 ns at a round's start got a buffer beside its
+driver, so that the nets rerouted beside it could not take it over 1.0 ns.
+The buffer takes at most seven loads. On a net of eight the load nearest the
+driver stays on it, so that both nets keep room for an antenna diode within
+the fanout limit (record revb-17). Its sign-off run signoff-25 gives setup
++0.182 ns and hold +0.017 ns at the fast corner with 0.06 ns of uncertainty,
+and no pin over its transition limit. The pin nearest its limit is the input
+of the output buffer of bc_out_data[61], at 0.904 ns of 1.0 ns at the slow
+corner. Its own checks give hold buffers 1.28%, utilization 52.76% and skew
+0.483, 0.574 and 0.368 ns (rx_clk, tx_clk, hclk). Release 1.1's revision B
+was revb-10, on route-10 (635 changes, setup +0.091 ns, hold +0.028 ns in
+signoff-14).
 
-Run views-b on revb-18 passed every read-back: the GDS with 423 signal and
-2 supply pins, 73,916 instances linked under the harness, the physical
-netlist with 248,449 instances and every supply pin on VDD or VSS, every
+Run views-b on revb-20 passed every read-back: the GDS with 423 signal and
+2 supply pins, 73,913 instances linked under the harness, the physical
+netlist with 248,444 instances and every supply pin on VDD or VSS, every
 loaded net annotated at each corner, the Liberty models within 1.9 ps of
 the flat timing in func and in shift, and the hand-off SDCs with mean
-arrivals of 2.992 ns (rx_clk), 2.947 ns (tx_clk) and 1.230 ns (hclk) at the
+arrivals of 2.993 ns (rx_clk), 2.945 ns (tx_clk) and 1.230 ns (hclk) at the
 slow corner. Their worst func slacks are +0.182 ns setup and +0.073 ns hold
 at slow, and +0.029 ns hold at fast with the 0.06 ns uncertainty.
 
-The final report of route-15 counts what the ECO must mend. At the slow
+The final report of route-18 counts what the ECO must mend. At the slow
 corner 432 pins exceed 1.0 ns of transition (route-10: 376).
 
 Rebuilding
@@ -1006,8 +1027,9 @@ Both revisions build from a clean checkout with the installed tools.
    * - ``make flow-gds``
      - the base's layout with its spare cells and its GDS in build/flow
    * - ``make metal-gds``
-     - revision A in build/metal, change CR-1 made in metal on the base in
-       build/flow (built first if need be), and its GDS
+     - revision A in build/metal, change CR-1 and the held-word mend made
+       in metal on the base in build/flow (built first if need be), and its
+       GDS
    * - ``make revb``
      - revision B's ECO on build/metal/final.odb to its GDS in build/revb
        (another revision A folder can be given with REVA_DIR, and is used
@@ -1031,21 +1053,24 @@ Both revisions build from a clean checkout with the installed tools.
    * - ``make views``
      - the hand-off views of both revisions, each read back
 
-From an empty build folder, the make of release 1.2 at commit 9bcf3ea
-(record release-1.2) took 3 h 22 min (12,140 s): 1 h 26 min for the base
-(route-15), 5 min for the metal ECO (metal-07), 37 min for revision B's ECO
-(revb-18) beside revision A's sign-off run of 57 min (signoff-22), 58 min for
-revision B's sign-off run (signoff-23) and 17 min for each release run
-(release-a-08, release-b-08). It ended with status 2, because both release
-runs fail on the open mutant check alone. At commit 3d64ce7 it took
-2 h 57 min (10,609 s) on this machine, within one six-hour window: revision A's flow 1 h 16 min (route-10), revision B's ECO
-35 min (revb-10) beside revision A's sign-off run of 53 min (signoff-13),
-revision B's sign-off run 51 min (signoff-14), and the release runs 13 and
-13 min (release-a-06, release-b-06). With SIGNOFF_RECORD set, each release
-run waits for its revision's recorded run, since a release run compares
-its figures with runs/signoff.csv. The same make at commit c1825ca took
-2 h 52 min (record release-1.0). Run only
-one make at a time in a build folder: two makes that check the same stage's
+The third make of release 1.2 (record release-1.2) built the base by ``make
+flow-gds`` at commit 7a72de4 in 1 h 36 min (route-18). ``make -k -j4 signoff
+SIGNOFF_RECORD=--record`` at commit cde23d2 then ran in the same build
+folder: 5 min for the metal ECO (metal-09), 42 min for revision B's ECO
+(revb-20) beside revision A's sign-off run of 64 min (signoff-24), 64 min
+for revision B's sign-off run (signoff-25) and 18 min for revision A's
+release run (release-a-09) and 17 min for revision B's (release-b-09), in
+2 h 9 min (7,769 s) with status 0. All four runs end SIGNOFF PASS. From an
+empty build folder,
+``make signoff`` at commit 3d64ce7 took 2 h 57 min (10,609 s) on this
+machine, within one six-hour window: revision A's flow 1 h 16 min
+(route-10), revision B's ECO 35 min (revb-10) beside revision A's sign-off
+run of 53 min (signoff-13), revision B's sign-off run 51 min (signoff-14),
+and the release runs 13 and 13 min (release-a-06, release-b-06). With
+SIGNOFF_RECORD set, each release run waits for its revision's recorded run,
+since a release run compares its figures with runs/signoff.csv. The same
+make at commit c1825ca took 2 h 52 min (record release-1.0). Run only one
+make at a time in a build folder: two makes that check the same stage's
 inputs at once can both rewrite its stamp, and the stage then runs again.
 
 Revision A's folder can be given to ``make views-a`` with METAL_DIR, and
@@ -1065,9 +1090,9 @@ Open items
   (scan_en low with test_mode high) are not a mode of their own.
 * The static drop was measured with the feed points of an assumed chip
   grid (see Supply). Another chip grid needs its own run.
-* Revision A's layouts are the release make's runs, route-15 for the base
-  and metal-07 for change CR-1. Route-15's tx_clk skew at the slow corner is
-  0.545 ns, against route-11's 0.609 ns.
+* Revision A's layouts are the third release make's runs, route-18 for the
+  base and metal-09 for change CR-1 and the held-word mend. Route-18's tx_clk
+  skew at the slow corner is 0.545 ns, against route-11's 0.609 ns.
 * Revision B's ECO now routes. Run revb-14, on revision A as metal-04 made
-  it, passed every own check of revision B. Revision B's run in the release
-  make is revb-18 (section Revisions).
+  it, passed every own check of revision B. Revision B's run in the third
+  release make is revb-20 (section Revisions).

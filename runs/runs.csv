@@ -77,3 +77,11 @@ revb-18,metal-07 final,revision B ECO of the release 1.2 make at 9bcf3ea: byte f
 signoff-22,RTL 53433 cells (CR-1),sign-off of metal-07 with --record in the release 1.2 make (SIGNOFF OPEN: mutants on its tool row; release-a-08 FAIL on mutants alone),0.042,0.000,0.047,0,pass,1182668
 signoff-23,metal-07 final,sign-off of revb-18 with --record in the release 1.2 make (SIGNOFF OPEN: mutants on its tool row; release-b-08 FAIL on mutants alone),0.182,0.000,0.018,0,pass,1192605
 route-16,RTL 53347 cells (sorted synthesis),release 1.1's base rebuilt from 3d64ce7 (make flow-gds); same flow figures as route-10; strict antenna check fails (6 of 31 rules); GDS,0.16,0.00,0.05,0,0,
+route-17,RTL 53347 cells (release 1.1's values and crossings),trial base at 9647c8d (make flow-gds); synthesis byte for byte that of 599ae02; flow report as route-15's; GDS,0.04,0.00,0.05,0,0,1182668
+metal-08,route-17 final,trial of revision A: CR-1 on six spare gates and the held-word mend on four spare tie-high nets (0 cells changed; 26 nets rerouted); spare check failed on the tie cells missing from its used list (fixed in 4368dae); other own checks pass; GDS,0.04,0.00,0.05,,0,
+revb-19,metal-08 final,trial of revision B's ECO on metal-08 (707 cells added); own checks pass but the spare check of metal-08's used list; GDS,0.18,0.00,0.03,,0,1190909
+route-18,RTL 53347 cells (release 1.1's values and crossings),the base of release 1.2's third make (make flow-gds at 7a72de4); byte for byte route-17; GDS,0.04,0.00,0.05,0,0,1182668
+metal-09,route-18 final,revision A of the third make at cde23d2: CR-1 and the held-word mend in metal on 10 spares (0 cells changed; 26 nets rerouted); byte for byte metal-08; every own check passes; GDS,0.04,0.00,0.05,,0,
+revb-20,metal-09 final,revision B ECO of the third make at cde23d2: byte for byte revb-19 (707 cells added; every own check passes); GDS,0.18,0.00,0.03,,0,1190909
+signoff-24,RTL 53326 cells (mended),sign-off of metal-09 with --record in the third make (SIGNOFF PASS; release-a-09 SIGNOFF PASS),0.042,0.000,0.047,0,pass,1182668
+signoff-25,metal-09 final,sign-off of revb-20 with --record in the third make (SIGNOFF PASS; release-b-09 SIGNOFF PASS),0.182,0.000,0.017,0,pass,1192550

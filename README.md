@@ -8,13 +8,14 @@ that cross from rx_clk to tx_clk, and encodes them again onto the east port at f
 register stages. An AHB-Lite slave on hclk holds control, status and counters. The block is
 built flat with the kit's standard cells and eleven two-port SRAMs.
 
-![Routed layout](runs/metal-07.png)
+![Routed layout](runs/metal-09.png)
 
-The picture shows revision A of release 1.2's make at 9bcf3ea, run metal-07 (the base of run
-route-15 with change CR-1 in metal), without its fill: the three SRAM strips, the decoders
-(orange) at the west end of the rx channel, the tx channel under the north strip, the middle
-gap, and the spare clusters drawn enlarged, green where unused and magenta where change CR-1
-uses a spare (five clusters by the register block in the north window).
+The picture shows revision A of release 1.2's third make, run metal-09 (the base of run
+route-18 with change CR-1 and the held-word mend in metal), without its fill: the three SRAM
+strips, the decoders (orange) at the west end of the rx channel, the tx channel under the
+north strip, the middle gap, and the spare clusters drawn enlarged, green where unused and
+magenta where one of their gates drives a load (five clusters by the register block in the
+north window). The tie-high nets that the mend uses are not marked.
 Release 1.1's layout is in runs/route-10.png.
 
 ## Revisions
@@ -22,9 +23,10 @@ Release 1.1's layout is in runs/route-10.png.
 Two revisions are delivered, and either fits the same place in the chip.
 
 - Revision A is the base layout (`make flow-gds`, with spare cells in its base layers) with
-  change CR-1 made in metal alone on six of its spares (`make metal-gds`, patch in
-  eco/cr1.patch). The base is built with release 1.1's register values, and the changed RTL
-  is synthesized for the patch and for the sign-off's equivalence.
+  change CR-1 and the mend of the register crossings' held words made in metal alone, on six
+  spare gates and four spare tie-high nets (`make metal-gds`, patch in eco/metal.patch). The
+  base is built with release 1.1's register values and register crossings, and the RTL is
+  synthesized for the patch and for the sign-off's equivalence.
 - Revision B, the grade-1 stepping, is an ECO script on revision A's finished database
   (`make revb`, settings and SDCs in eco/) for a hold uncertainty of 0.06 ns on every clock
   and a maximum transition of 1.0 ns. It changes no logic, clock tree, SRAM, flop, pin or
@@ -32,27 +34,43 @@ Two revisions are delivered, and either fits the same place in the chip.
 
 ## Status
 
-**Release 1.2 is not signed off.** Its make at commit 9bcf3ea (record release-1.2) rebuilt
-the base, revision A and revision B from an empty build folder and ran both recording
-sign-off runs, every own check and both release runs. Every check of the sign-off passes on
-both revisions but one: the mutant check counts 25 of 30 on the CR-1 RTL, because the
-command leaves the proof of one equivalent mutant undecided. That item is open in
-signoff/pending as a 'tool:' row for both levels, and `make mutant-proof` (in CI) stands in for
-it. The recording runs therefore end SIGNOFF OPEN, and both release runs, which allow
-nothing open, end SIGNOFF FAIL on that check alone. Release 1.1 (commit 3d64ce7, below) stays
-the last release that both revisions signed off. Commits after 9bcf3ea change records and
-documents only. `make -j4 views` on the same build read back every view of both revisions,
-and `make integration-figures` gave the integration notes' figures.
+**Release 1.2 is signed off at commit cde23d2**, revision A by signoff-24 and release-a-09,
+revision B by signoff-25 and release-b-09. Its third make (record release-1.2)
+built the base with `make flow-gds` at commit 7a72de4 in an empty build folder (run route-18),
+then ran `make -k -j4 signoff SIGNOFF_RECORD=--record` at commit cde23d2 in the same folder:
+revision A's metal ECO, revision B's ECO, both recording sign-off runs, every own check and
+both release runs. The base's inputs are the same at both commits. `make views-a`, `make
+views-b` and `make integration-figures` ran in the same build, and every view was read back.
+Commits after cde23d2 change records and documents only.
+
+The make mends the register crossings. The held word of kr_regs_send has no reset, and its
+clock gate opened whenever the sending domain was in reset, so the word took the domain's
+reset state while the other side could still be taking it: a link reset between a
+snapshot's request and its take left RX_FRAMES or TX_FRAMES at 0 during the reset, and a
+link copy of CTRL could take a mixed word after hresetn. The gate now opens on a load alone
+(record bench-mend). The base layers keep release 1.1's crossings, and the mend is made in
+metal with change CR-1: the reset input of each enable's own gate is held at 1 from a spare
+tie-high net. Release 1.1 and the earlier makes of release 1.2 have the fault.
 
 | Run | What | Result |
 |---|---|---|
-| route-15 | the base, in the release make | byte for byte route-14: 1,898 spares (1.76%); setup +0.04 ns, hold +0.05 ns fast (flow's report); tx_clk skew 0.545 ns; every own check passes |
-| metal-07 | revision A: CR-1 in metal on route-15 | the committed patch on 6 spares, 1,892 left unused; 0 cells added, removed, moved or resized; 21 nets rerouted on Metal1 to Metal4; every own check passes, the strict antenna check among them |
-| revb-18 | revision B: its ECO on metal-07 | byte for byte revb-17: 712 cells added (541 buffers, 106 delay cells, 65 diodes), none resized or moved; 0 pins over 1.0 ns; both routes end at 0 antenna nets; every own check passes |
-| signoff-22 | revision A, recording | SIGNOFF OPEN: 30 passed, mutants open; frozen 9 of 9, equiv and rtl against the CR-1 RTL, antenna, DRC and LVS pass; setup +0.042 ns, hold +0.047 ns |
-| signoff-23 | revision B, recording | SIGNOFF OPEN: 30 passed, mutants open; frozen 4 of 4, equiv, antenna, DRC and LVS pass; setup +0.182 ns, hold +0.018 ns at 0.06 ns uncertainty |
-| release-a-08, release-b-08 | `--release` on both | SIGNOFF FAIL: 31 passed each, mutants failed; record 17 of 17 within bounds |
-| mutant-proof | own proof of mutant 10 | proved equal in 1.6 s (PDR), bad case fails |
+| route-18 | the base | its final DEF and netlist byte for byte route-17's (a trial of the same inputs, record metal-08); flow report as route-15's: setup +0.04 ns, hold +0.05 ns fast, ACS +0.08 / +0.20 ns; every own check passes |
+| metal-09 | revision A: CR-1 and the mend in metal on route-18 | byte for byte metal-08: 6 spare gates and 4 spare tie-high nets, 1,888 spares left unused; 0 cells added, removed, moved or resized; 26 nets rerouted on Metal1 to Metal4; every own check passes, the strict antenna check among them |
+| revb-20 | revision B: its ECO on metal-09 | byte for byte revb-19: 707 cells added (540 buffers, 104 delay cells, 63 diodes), none resized or moved; 0 pins over 1.0 ns; antenna rounds end at 0 nets; every own check passes |
+| signoff-24 | revision A, recording | SIGNOFF PASS: 31 passed; frozen 9 of 9, equiv and rtl against the mended RTL, mutants 26 of 30, antenna, DRC and LVS pass; setup +0.042 ns, hold +0.047 ns |
+| signoff-25 | revision B, recording | SIGNOFF PASS: 31 passed; frozen 4 of 4, equiv against revision A's netlist, mutants 26 of 30, antenna, DRC and LVS pass; setup +0.182 ns, hold +0.017 ns at 0.06 ns uncertainty |
+| release-a-09, release-b-09 | `--release` on both | SIGNOFF PASS: 32 passed each, record among them |
+| bench-mend | the new bench run and unit case | link_reset and the register unit bench's hresetn case fail the old crossing and pass the mended one |
+
+Release 1.2 is the last signed-off release; release 1.1 (commit 3d64ce7, below) was the one
+before.
+
+### Release 1.2's earlier makes
+
+The make at commit 9bcf3ea (route-15, metal-07, revb-18, signoff-22, signoff-23,
+release-a-08 and release-b-08) passed every check but the mutant check: on the CR-1 RTL the
+command left mutant 10 undecided, so the recording runs ended SIGNOFF OPEN and the release
+runs SIGNOFF FAIL (section Surviving mutants). Its layouts have the crossing fault.
 
 The first make of release 1.2, at commit 62b5980 (route-13, metal-05, revb-15, signoff-17,
 signoff-18, release-a-07 and release-b-07), had the same verdicts. Its layouts break the kit's
@@ -78,15 +96,17 @@ The spare plan: 125 clusters of two rows on a 180 um grid over the standard-cell
 with one inv, nand2, nand3, nor2, nor3, a21oi, o21ai, mux2, xor2 and buf, an antenna diode
 and three tie cells, and 37 of them also with an sg13g2_sdfrbp_1 and an sg13g2_sdfbbp_1
 (integration notes, section Spare cells). They are placed and fixed before global placement,
-so they keep their names and places from one build of the base to the next. Change CR-1
-uses six of them (spare_116_inv_1, spare_117_inv_1, spare_081_inv_1, spare_082_inv_1,
-spare_123_a21oi_1, spare_123_inv_1, listed in eco/cr1.patch), and 1,892 are left. Every ECO
-round of the flow holds the cells that keep their master: in route-15 the three rounds resized
+so they keep their names and places from one build of the base to the next. Revision A
+uses ten of them, listed in eco/metal.patch: change CR-1 six gates (spare_116_inv_1,
+spare_117_inv_1, spare_081_inv_1, spare_082_inv_1, spare_123_a21oi_1, spare_123_inv_1), and
+the held-word mend the tie-high nets of four clusters (spare_071_tiehi_2, spare_081_tiehi_2,
+spare_082_tiehi_1, spare_116_tiehi_1), each at most 8 loads with it. 1,888 are left. Every
+ECO round of the flow holds the cells that keep their master: in route-15 the three rounds resized
 or moved 8, 1 and 1 cells (route-13: 8, 0 and 0; route-10's first round: 79).
 
 The base beside release 1.1's revision A:
 
-| Figure | Release 1.1 (route-10) | Base of release 1.2 (route-15) |
+| Figure | Release 1.1 (route-10) | Base of release 1.2 (route-18, as route-15) |
 |---|---|---|
 | Global route use, overflow | 24.09%, 0 | 24.20%, 0 |
 | Setup slow, hold fast (flow's report) | +0.16 ns, +0.05 ns | +0.04 ns, +0.05 ns |
@@ -144,44 +164,47 @@ What changed since release 1.0 (commit c1825ca, records release-1.0, route-08, r
 
 ## Targets
 
-These are the figures of release 1.2's make at commit 9bcf3ea (record release-1.2), of the
-CR-1 RTL: revision A is metal-07 on the base route-15, judged by signoff-22; revision B is
-revb-18, judged by signoff-23. Sign-off timing uses extracted parasitics with 12% more or less
-capacitance at the slow and fast corners, and 5% OCV. The first make of release 1.2 (commit
-62b5980) is in records signoff-17 and signoff-18, release 1.1's figures (route-10, revb-10) in
+These are the figures of release 1.2's third make (record release-1.2), of the RTL with
+change CR-1 and the held-word mend: revision A is metal-09 on the base route-18, judged by
+signoff-24; revision B is revb-20, judged by signoff-25. Sign-off timing uses extracted parasitics with 12% more or less
+capacitance at the slow and fast corners, and 5% OCV. The earlier makes of release 1.2 (commits
+62b5980 and 9bcf3ea) are in records signoff-17, signoff-18, signoff-22 and signoff-23, release 1.1's figures (route-10, revb-10) in
 signoff-13 and signoff-14, and release 1.0's in signoff-11 and signoff-12.
 
 | Target | Specification | Revision A | Revision B | Runs |
 |---|---|---|---|---|
-| Throughput | 12 bits per rx_clk cycle | 12.0 | 12.0 | signoff-22, signoff-23 (bench) |
-| Setup, both modes, every corner | met | +0.042 ns | +0.182 ns | signoff-22, signoff-23 |
-| Hold, both modes, every corner | met with 0.04 ns (A), 0.06 ns (B) uncertainty | +0.047 ns (fast corner) | +0.018 ns (fast corner) | signoff-22, signoff-23 |
-| Add-compare-select loops | met | +0.08 / +0.20 ns | +0.18 / +0.19 ns | metal-07, revb-18 (flow's reports) |
-| Transition | 1.5 ns (A), 1.0 ns (B), and each pin's own limit | 0 pins over; nearest its limit an SRAM pin, 0.504 of 0.595 ns | 0 pins over; the same SRAM pin, 0.488 of 0.595 ns | signoff-22, signoff-23 |
-| Fanout, capacitance, clock-pin slew at typical | 8, Liberty, 150 ps | pass, clock pins 132 ps | pass, clock pins 110 ps | signoff-22, signoff-23 |
-| Skew within each domain | 0.6 ns | rx_clk 0.484, tx_clk 0.545, hclk 0.366 ns | rx_clk 0.483, tx_clk 0.574, hclk 0.368 ns | route-15, revb-18 (flow/checks/clock_skew.py) |
-| Port registers near the mean clock arrival | 500 ps | worst 0.220 ns | worst 0.218 ns | signoff-22, signoff-23 |
-| Hold buffers | under 8% of cell area | 1.14% | 1.28% | route-15, revb-18 (flow/checks/hold_area.py) |
-| Utilization | 52% | 52.57% | 52.76% | route-15, revb-18 (flow/checks/utilization.py) |
-| Outline | 2:1 die, 5.16 to 5.30 mm2 | 3,250.80 x 1,625.40 um, aspect 2.0000, 5.284 mm2 | same | route-15, revb-18 |
-| Pin sides | AHB-Lite and scan north, rx west, tx east | met | met | route-15, revb-18 |
-| Static IR drop | 3% on each rail | VDD 0.180%, VSS 0.224% (2.69 mV) | VDD 0.180%, VSS 0.224% (2.69 mV) | signoff-22, signoff-23 |
-| Power at typical, workload | under 150 mW planned | 97.43 mW | 97.75 mW | signoff-22, signoff-23 |
-| DRC, LVS, routing, antennas | clean | pass (DRC 3,416 s, LVS 951 s) | pass (DRC 3,444 s, LVS 891 s) | signoff-22, signoff-23 |
-| Antenna ratios of the GDS, strict copy of the kit's deck | 200 cumulative (the kit's rule) | pass, 0 of 31 rules failed | pass, 0 of 31 rules failed | metal-07, revb-18 (flow/checks/antenna_strict.py, record antenna-strict) |
-| Equivalence with the CR-1 synthesized netlist | proved | proved | proved | signoff-22, signoff-23 |
-| Base layers, placement, pins unchanged by the metal ECO | frozen | 9 of 9 items, 0 changes | | signoff-22 |
-| Scan shift through all 8 chains | passes | 7,732 flops, 0 bits wrong | not run (same flops and chains) | metal-07 (flow/checks/scan_shift.py) |
-| No unknown control output after reset | passes | 68 samples of 7 outputs | not run (same logic) | metal-07 (flow/checks/reset_outputs.py) |
-| No cell whose outputs drive nothing | none | 0 of 73,269, 1,318 unused spares exempt | 0 of 73,916, the same spares exempt | metal-07, revb-18 (flow/checks/unloaded_cells.py) |
-| Spare cells | within 150 um (gates) and 300 um (flops), at most 2% | 135.9 and 271.3 um, 1.76% | the same spares | route-15, metal-07, revb-18 (flow/checks/spare_cells.py) |
-| ECO size | at most 1,500 cells added or resized, no other cell moved over 10 um | | 712 changes (541 buffers, 106 delay cells, 65 diodes); largest move of another cell 0 um | revb-18 (flow/checks/revb_changes.py) |
-| Revision B's exposure on revision A | | 432 pins over 1.0 ns (route-10: 376) | | revb-18 (start) |
-| Cells after synthesis | about 33,000 planned | 53,433 (CR-1 netlist) | same netlist | signoff-22 |
-| Line and branch coverage | 90% | 99.78% of lines, 98.68% of branches | same RTL | signoff-22 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 83.3% of 30 (open, 'tool:' row), 75% of 20 | same RTL | signoff-22, signoff-23 |
+| Throughput | 12 bits per rx_clk cycle | 12.0 | 12.0 | signoff-24, signoff-25 (bench) |
+| Setup, both modes, every corner | met | +0.042 ns | +0.182 ns | signoff-24, signoff-25 |
+| Hold, both modes, every corner | met with 0.04 ns (A), 0.06 ns (B) uncertainty | +0.047 ns (fast corner) | +0.017 ns (fast corner) | signoff-24, signoff-25 |
+| Add-compare-select loops | met | +0.08 / +0.20 ns | +0.18 / +0.19 ns | metal-09, revb-20 (flow's reports) |
+| Transition | 1.5 ns (A), 1.0 ns (B), and each pin's own limit | 0 pins over; nearest its limit an SRAM pin, 0.504 of 0.595 ns | 0 pins over; worst output13600/A, 0.904 of 1.0 ns | signoff-24, signoff-25 |
+| Fanout, capacitance, clock-pin slew at typical | 8, Liberty, 150 ps | pass, clock pins 132 ps | pass, clock pins 110 ps | signoff-24, signoff-25 |
+| Skew within each domain | 0.6 ns | rx_clk 0.484, tx_clk 0.545, hclk 0.366 ns | rx_clk 0.483, tx_clk 0.574, hclk 0.368 ns | route-18, revb-20 (flow/checks/clock_skew.py) |
+| Port registers near the mean clock arrival | 500 ps | worst 0.220 ns | worst 0.218 ns | signoff-24, signoff-25 |
+| Hold buffers | under 8% of cell area | 1.14% | 1.28% | route-18, revb-20 (flow/checks/hold_area.py) |
+| Utilization | 52% | 52.57% | 52.76% | route-18, revb-20 (flow/checks/utilization.py) |
+| Outline | 2:1 die, 5.16 to 5.30 mm2 | 3,250.80 x 1,625.40 um, aspect 2.0000, 5.284 mm2 | same | route-18, revb-20 |
+| Pin sides | AHB-Lite and scan north, rx west, tx east | met | met | route-18, revb-20 |
+| Static IR drop | 3% on each rail | VDD 0.180%, VSS 0.224% (2.69 mV) | VDD 0.180%, VSS 0.224% (2.69 mV) | signoff-24, signoff-25 |
+| Power at typical, workload | under 150 mW planned | 97.43 mW | 97.75 mW | signoff-24, signoff-25 |
+| DRC, LVS, routing, antennas | clean | pass (DRC 3,808 s, LVS 1,008 s) | pass (DRC 3,816 s, LVS 1,048 s) | signoff-24, signoff-25 |
+| Antenna ratios of the GDS, strict copy of the kit's deck | 200 cumulative (the kit's rule) | pass, 0 of 31 rules failed | pass, 0 of 31 rules failed | metal-09, revb-20 (flow/checks/antenna_strict.py, record antenna-strict) |
+| Equivalence with the synthesized netlist of the RTL | proved | proved | proved | signoff-24, signoff-25 |
+| Base layers, placement, pins unchanged by the metal ECO | frozen | 9 of 9 items, 0 changes | | signoff-24 |
+| Scan shift through all 8 chains | passes | 7,732 flops, 0 bits wrong | not run (same flops and chains) | metal-09 (flow/checks/scan_shift.py) |
+| No unknown control output after reset | passes | 68 samples of 7 outputs | not run (same logic) | metal-09 (flow/checks/reset_outputs.py) |
+| No cell whose outputs drive nothing | none | 0 of 73,269, 1,318 unused spares exempt | 0 of 73,913, the same spares exempt | metal-09, revb-20 (flow/checks/unloaded_cells.py) |
+| Spare cells | within 150 um (gates) and 300 um (flops), at most 2% | 135.9 and 271.3 um, 1.76% | the same spares | route-18, metal-09, revb-20 (flow/checks/spare_cells.py) |
+| ECO size | at most 1,500 cells added or resized, no other cell moved over 10 um | | 707 changes (540 buffers, 104 delay cells, 63 diodes); largest move of another cell 0 um | revb-20 (flow/checks/revb_changes.py) |
+| Revision B's exposure on revision A | | 432 pins over 1.0 ns (route-10: 376) | | revb-20 (start) |
+| Cells after synthesis | about 33,000 planned | 53,326 (mended netlist) | same netlist | signoff-24 |
+| Line and branch coverage | 90% | 99.78% of lines, 98.68% of branches | same RTL | signoff-24 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 86.7% of 30, 75% of 20 | same RTL | signoff-24, signoff-25 |
 
-Earlier layouts stay recorded in runs/: route-13, metal-05 and revb-15 (the first make of
+Earlier layouts stay recorded in runs/: route-17, metal-08 and revb-19 (the trial of the
+third make's inputs, byte for byte its layouts, not signed off), route-15, metal-07 and
+revb-18 (the second make of release 1.2, commit 9bcf3ea, judged by signoff-22, signoff-23,
+release-a-08 and release-b-08), route-13, metal-05 and revb-15 (the first make of
 release 1.2, commit 62b5980, judged by signoff-17, signoff-18, release-a-07 and release-b-07),
 route-10 and revb-10 (release 1.1, commit 3d64ce7,
 judged by signoff-13, signoff-14, release-a-06 and release-b-06), route-08 and revb-08 (release 1.0, commit c1825ca,
@@ -195,20 +218,20 @@ own commit, as does release 1.1 from its commit.
   test_mode high) are not a mode of their own.
 - The static IR drop is measured at the feed points of an assumed chip grid (integration
   notes, section Supply).
-- Neither revision of release 1.2's make is signed off: signoff-22 and signoff-23 end
-  SIGNOFF OPEN and both release runs SIGNOFF FAIL, on the mutant check alone (Status).
-  Release 1.1 is the last signed-off release.
-- Nine mutants survive the mutant check, and on the CR-1 RTL a tenth, whose proof the
-  command decided on release 1.1's RTL and now leaves undecided. The bench's handover run was
-  added for them and catches none, and each line below says why the ports cannot tell it
-  apart. The tenth is proved equal by the own check `make mutant-proof` (in CI), which stands
-  in for the command's proof; it assumes both resets held at power-up and models the
-  synchronizers without delay (record mutant-proof).
+- Release 1.1 and the first two makes of release 1.2 have the crossing fault that the
+  held-word mend removes (Status, record bench-mend). Release 1.1 was signed off with it.
+- Nine mutants survive the mutant check. The bench's handover run was added for them and
+  catches none, and each line below says why the ports cannot tell it apart.
+- The run link_reset catches the crossing fault in 5 of its 22 resets, by chance of phase,
+  and the register unit bench's hresetn case models the crossing from the RTL's sender and
+  receiver with the bench's own copy registers and no metastability (record bench-mend).
+  The unit case runs in `make unit` (in CI), not in the sign-off.
 - The layouts of release 1.2's first make (route-13, metal-05, revb-15) break the kit's
   cumulative antenna limit of 200 at Metal3 on 14 SRAM input nets (ratios 209.5 to 276.1),
   which the sign-off's check_antennas and the kit's deck both pass. The own check
   antenna_strict, a stricter copy of the kit's deck, finds them; the flow since commit e93e6ae
-  repairs them, and the layouts of the make at 9bcf3ea pass it (record antenna-strict).
+  repairs them, and the layouts of the makes at 9bcf3ea and of the third make pass it
+  (record antenna-strict).
   Release 1.1's revision A, rebuilt from its commit (route-16), fails it too (6 of 31 rules,
   48 markers at Metal3), although signoff-13 passed its antenna check; the nets were not
   listed. Release 1.1's revision B was not checked.
@@ -222,17 +245,19 @@ The mutant check of signoff-13 catches 26 of the 30 mutants drawn over the whole
 check on the same sources leaves the same nine. Its proof decided none of them. They are
 named here by place and change, because their numbers in mutants.csv move between runs.
 
-On the CR-1 RTL (two runs of `make mutants`, record bench-cr1) the check catches 25 of 30 and
-15 of 20. The same nine survive, and so does kr_cell_queue.sv:235 ('write_gray_seen == '0'
-stuck at 1 in u_queue_v1.read_clear), which signoff-13 proved equivalent and whose proof now
-stops at ABC's limit of 8 time frames. It cannot change an output, because a flush's
-acknowledge and the write pointer at zero pass equal two-stage synchronizers from the same
-rx_clk edge. It stands in signoff/pending as a 'tool:' row for both levels. The own check
-`make mutant-proof` proves it equal to the original by PDR in 1.6 s and stands in for the
-command's proof (record mutant-proof). In signoff-17, signoff-18, signoff-22 and signoff-23 the check again catches 25
-of 30 and 15 of 20, and the same ten survive. Each of the ten passes test=handover with seeds 1 to 6 of the changed bench.
+On the CR-1 RTL (two runs of `make mutants`, record bench-cr1, and signoff-17, signoff-18,
+signoff-22 and signoff-23) the check caught 25 of 30 and 15 of 20. The same nine survived,
+and the command's proof left mutant 10 (kr_cell_queue.sv:235, 'write_gray_seen == '0' stuck
+at 1 in u_queue_v1.read_clear) undecided at ABC's limit of 8 time frames, so both levels
+held a 'tool:' row in signoff/pending. On the RTL with the held-word mend the command proves
+mutant 10 equivalent again and catches 26 of 30 and 15 of 20, with the same nine survivors
+(record bench-mend, signoff-24 and signoff-25), so signoff/pending is empty. Each survivor
+passes every run of the bench, link_reset among them. The mutant cannot change an output,
+because a flush's acknowledge and the write pointer at zero pass equal two-stage
+synchronizers from the same rx_clk edge, and the own check `make mutant-proof` (in CI)
+proves it equal to the original by PDR in 1.6 s as well (record mutant-proof).
 
-Since release 1.1 the bench has a twelfth run, test=handover with seed 1. It plays the
+Since release 1.1 the bench has the run test=handover with seed 1. It plays the
 workload case with tx_clk 400 ppm slow and hclk 400 ppm fast, six rx resets at random points
 of frames 1 to 15, tx resets, tx_clk stops (some with a tx reset that begins while the clock
 is stopped), hresetn pulses of under one to three hclk cycles, CTRL writes that change
@@ -282,7 +307,7 @@ Python 3 with NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`. The Murphi model nee
 `.ci/run` installs what it needs and runs `make ci`: the model's self-checks and a check that
 the committed vectors match their generator, the unit benches, `signoff run --only
 lock,design,bench`, the mutants and coverage, the own proof of mutant 10 (`make
-mutant-proof`, with its failing case), and beside them the flow to global placement
+mutant-proof`, with its failing case, kept beside the command's proof), and beside them the flow to global placement
 with its floorplan check and `signoff run --early` on the placed database. It ends with a
 line "N passed, M failed".
 
@@ -294,16 +319,16 @@ Other targets:
 | `make cases` | writes tests/cases from the model's generator |
 | `make unit` | the unit benches under tests/unit |
 | `make bench`, `make mutants` | the sign-off command's bench, and its mutant and coverage checks |
-| `make mutant-proof` | own proof that mutant 10 of the sign-off's draw equals kr_cell_queue, and a mutant that must fail the same proof |
+| `make mutant-proof` | own proof that mutant 10 of the sign-off's draw equals kr_cell_queue (which the command's proof now decides too), and a mutant that must fail the same proof |
 | `make flow-place`, `make flow-check` | the flow to global placement and its floorplan check |
 | `make early` | `signoff run --early` on the placed database |
 | `make flow-gds` | the base: every stage to the routed, repaired and filled layout and its GDS, with two ECO rounds on the routed database, the SRAM clock stage and a third ECO round |
-| `make metal-gds`, `make metal-checks` | revision A: change CR-1 on the base's spare cells in metal (patch written and compared with eco/cr1.patch, scratch routing of the patch's nets, splice, GDS, final report), and its own checks of spares, unloaded cells, scan shift, four-state reset and antenna ratios by the strict copy of the kit's deck |
+| `make metal-gds`, `make metal-checks` | revision A: change CR-1 and the held-word mend on the base's spare cells in metal (patch written and compared with eco/metal.patch, scratch routing of the patch's nets, splice, GDS, final report), and its own checks of spares, unloaded cells, scan shift, four-state reset and antenna ratios by the strict copy of the kit's deck |
 | `make flow-backend-checks` | the base's own checks of skew, hold-buffer area, utilization, outline and pin sides, scan shift, four-state reset, spare cells and unloaded cells |
 | `make revb` | revision B: the ECO on revision A's finished database, to its GDS |
 | `make signoff-a`, `make signoff-b` | one revision's sign-off run and own checks (hours, outside CI); `make -k -j4 signoff-a signoff-b` runs both in one make |
 | `make release` | `signoff run --release` on both revisions |
-| `make signoff` | both revisions to their GDS, both sign-off runs, every own check and both release runs; `make -k -j4 signoff SIGNOFF_RECORD=--record` from an empty folder took 2 h 57 min (10,609 s) at commit 3d64ce7 (record release-1.1), and at release 1.2's make at 9bcf3ea 3 h 22 min (12,140 s), 1 h 26 min of it the base (record release-1.2) |
+| `make signoff` | both revisions to their GDS, both sign-off runs, every own check and both release runs; `make -k -j4 signoff SIGNOFF_RECORD=--record` from an empty folder took 2 h 57 min (10,609 s) at commit 3d64ce7 (record release-1.1), at release 1.2's make at 9bcf3ea 3 h 22 min (12,140 s), 1 h 26 min of it the base, and at its third make 2 h 9 min (7,769 s) after a base of 1 h 36 min built beforehand in the same folder (record release-1.2) |
 | `make integration-figures` | the outline, pins, first cells, supply straps and back-channel wire of both finished layouts, as the integration notes give them |
 | `make views` | the hand-off views of both revisions (GDS, LEF, Liberty of func and shift modes at three corners, netlists, SPEF, SDC), each read back, pg.v with its supply pins |
 | `make antenna-check-cases` | the strict antenna check on four generated one-gate layouts and on a deck that its substitutions miss, and the kit's deck on the layout that only the strict copy fails |
@@ -319,7 +344,7 @@ Other targets:
 | tests/cases/ | vectors written by model/gen_cases.py, and bad inputs of the own checks |
 | model/ | Python reference model and the Murphi model of the queue flush |
 | constraints/ | SDC for the func and shift modes of revision A |
-| eco/ | revision B's SDCs and ECO settings, and change CR-1's metal patch (cr1.patch) |
+| eco/ | revision B's SDCs and ECO settings, and revision A's metal patch (metal.patch) |
 | flow/ | Yosys and OpenROAD scripts, one a stage, and our own checks |
 | signoff/ | sign-off configurations of both revisions, locked limits and open items |
 | doc/ | specification, interface, design review table, integration notes |
