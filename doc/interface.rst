@@ -487,13 +487,13 @@ Receive counters
 Queue q is tunnel q: V0, V1, V2, E0, E1 and C. A codeword without errors is
 counted in neither codeword counter.
 
-Every cell of a frame handed to the RS decoder is counted exactly once, when
-its header is decided. While rx_clk runs, RX_FRAMES counts a frame
-SURVIVOR_DEPTH/2 + 4 rx_clk cycles after the edge that takes its cycle 1361,
-codeword i of it is counted SURVIVOR_DEPTH/2 + 292 + 128i cycles after that
-edge, and its cell headers are decided in order from SURVIVOR_DEPTH/2 + 321 to
-SURVIVOR_DEPTH/2 + 1,314 cycles after it (16, 304 + 128i, and 333 to 1,326
-cycles at the delivered depth of 24). The first rule that applies, in this order, picks the
+Every cell of a frame handed to the RS decoder is counted exactly once, 26 to
+31 rx_clk cycles after its header is decided. While rx_clk runs, RX_FRAMES
+counts a frame SURVIVOR_DEPTH/2 + 4 rx_clk cycles after the edge that takes its
+cycle 1361, codeword i of it is counted SURVIVOR_DEPTH/2 + 292 + 128i cycles
+after that edge, and its cell headers are decided in order from
+SURVIVOR_DEPTH/2 + 295 to SURVIVOR_DEPTH/2 + 1,288 cycles after it (16,
+304 + 128i, and 307 to 1,300 cycles at the delivered depth of 24). The first rule that applies, in this order, picks the
 counter:
 
 #. it touches a codeword flagged uncorrectable (CELLS_RS_FAIL);

@@ -274,9 +274,9 @@ preference:
 #. a complete Ethernet cell, round robin over E0 and E1;
 #. an idle cell (tunnel 7, zero payload).
 
-The scheduler decides a frame's slots in order, slots 0 to 2 up to 1,790
-tx_clk cycles and slots 3 to 37 between 1,370 and 110 cycles before the frame
-starts east.
+The scheduler decides a frame's slots in order, slot 0 up to 1,740 tx_clk
+cycles and slots 1 to 37 up to 1,370 cycles before the frame starts east, and
+every slot at least 55 cycles before it.
 
 A queue can lose its cell between the choice and the first read, when the
 flush after an rx reset begins. The first read then goes to the choice made
